@@ -1,0 +1,316 @@
+Strakonice PFU specification
+============================
+
+The page-fault unit (PFU) is the page-fault sharer and residency unit of one compute die of a four-die GPU. Each die has one PFU, and each PFU is home for a quarter of the virtual tile pages. It takes translation misses from the die's translation caches and from the other dies, forwards misses whose page is homed elsewhere, and for its own pages keeps a shared fault table so that the driver sees one fault record for each page, however many clients miss on it. When the driver resolves a fault, the PFU shoots the page down in the die's 16 translation clients, waits for every acknowledgement, and then replays every client that waited on the page.
+
+The block is one flat level, ``pfu``, with the top module ``pfu``. It is built in two revisions from one floorplan: ``base``, and ``range``, which adds range resolution as a patch on the base RTL. Both have identical pins. This document describes ``base`` and marks what ``range`` adds.
+
+Terms
+-----
+
+Tile page
+   A 64 KB page of the virtual address space. A page number is 40 bits (virtual address bits 55 to 16).
+
+Client
+   One of the 64 requesters across the four dies, numbered 0 to 63. Client ``c`` is translation client ``c[3:0]`` of die ``c[5:4]``.
+
+Entry
+   One of the 1,024 fault table entries, numbered by set (8 bits) and way (2 bits).
+
+Slot
+   One of the ``TRACKER_DEPTH`` shootdown tracker slots.
+
+Edge
+   A rising edge of ``clk``. Edges are counted from the end of the core reset sweep, and an edge is even or odd by that count.
+
+Clocks and resets
+-----------------
+
+=========== ======== ===================================================
+clock       period   domain
+=========== ======== ===================================================
+``clk``     1.0 ns   everything but the APB slave
+``pclk``    10 ns    APB slave, asynchronous to ``clk``
+=========== ======== ===================================================
+
+``rst_n`` and ``presetn`` are active-low asynchronous inputs. Each passes through its own two-flop reset synchronizer, whose output resets the rest of its domain synchronously, because no ASAP7 scan flop has an asynchronous reset. With ``test_mode`` high both synchronizers are bypassed and the pin drives the domain reset directly.
+
+Core reset
+   A core reset alone clears the fault table state, the residency map, every queue, the tracker, the configuration registers and the counters. When it ends the PFU runs a sweep of 256 cycles that writes every tag word to invalid and every residency word to zero. The sharer macros are not swept. During the reset and the sweep no port is ready, ``fault_active`` is low and the credit count is zero. After the sweep the west ports stay not ready until software sets ``CONTROL.enable``. Software must write ``DIE``, ``WINDOW`` and ``EPOCH`` before it sets the enable bit.
+
+APB reset
+   An APB reset alone aborts the access in flight (``pready`` is low while ``presetn`` is asserted) and leaves the core, its configuration and its counters untouched.
+
+Clock gating
+   Every register bank with an enable is clocked through an integrated clock gate (``pfu_clock_gate``). Every clock-gate enable includes the synchronized reset of its domain, so that gated banks are reset, and every west ready is masked by the synchronized core reset, so that no transfer is taken at the first edge of a reset.
+
+Ports
+-----
+
+Every interface keeps all its pins on one edge of the block. West ports are inputs from the translation hub, east ports are outputs to the fabric egress station and the invalidation ring. All valid/ready interfaces transfer on an edge at which valid and ready are both high. A sender must hold valid and data steady until the transfer, and a receiver may take its ready low at any time.
+
+=========== ===================================================== =========== ==============
+edge        pins                                                  direction   budget (func)
+=========== ===================================================== =========== ==============
+west        ``miss0_`` to ``miss3_``: ``valid``, ``ready``,        in          400 ps
+            ``data[63:0]``
+west        ``relay_``: ``valid``, ``ready``, ``data[63:0]``       in          450 ps
+west        ``resolution_``: ``valid``, ``ready``,                 in          450 ps
+            ``data[127:0]``
+west        ``ack_``: ``valid``, ``ready``, ``id[6:0]``,           in          400 ps
+            ``clients[15:0]``
+east        ``fault_``: ``valid``, ``data[127:0]``, ``credit``,    out         400 ps
+            ``active``
+east        ``forward_``: ``valid``, ``ready``, ``data[63:0]``     out         400 ps
+east        ``replay_``: ``valid``, ``ready``, ``data[63:0]``      out         450 ps
+east        ``invalidate_``: ``valid``, ``ready``, ``data[47:0]``  out         550 ps
+north       ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``,    APB         45% of pclk
+            ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``,
+            ``pslverr``
+north       ``clk``, ``rst_n``, ``pclk``, ``presetn``              in
+north       ``scan_en``, ``test_mode``, ``scan_in[7:0]``,          test        45% of the
+            ``scan_out[7:0]``                                                  shift clock
+=========== ===================================================== =========== ==============
+
+The returned handshake of an interface (a ready output on the west, a ready or credit input on the east) has the budget of its interface. Each port is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF. A budget is the part of the period that the outside uses, counted from the mean clock arrival at the block's registers.
+
+Field layouts
+-------------
+
+Miss word
+~~~~~~~~~
+
+The miss word is carried by ``missN_data``, ``relay_data`` and ``forward_data``, and as the low half of a fault record.
+
+========= ========= =====================================================
+bits      field     meaning
+========= ========= =====================================================
+39:0      page      tile page number
+45:40     client    requesting client (die in 45:44, client on that die in 43:40)
+63:46     request   requester's own information, carried unchanged
+========= ========= =====================================================
+
+Resolution
+~~~~~~~~~~
+
+========= =============== ===============================================
+bits      field           meaning
+========= =============== ===============================================
+39:0      page            tile page number (any page of the range for a range)
+40        size            0 for a tile page, 1 for an aligned 2 MB range of 32 tile pages
+41        unmap           0 maps the page (residency bit set), 1 unmaps it (bit cleared)
+42        entry_valid     1 when the resolution answers a fault record
+50:43     entry_set       set of the entry named by the fault record
+52:51     entry_way       way of that entry
+127:53    reserved        ignored
+========= =============== ===============================================
+
+Acknowledgement
+~~~~~~~~~~~~~~~
+
+``ack_id[6:5]`` is the epoch and ``ack_id[4:0]`` the slot that the invalidation carried. ``ack_clients[15:0]`` has a bit for each of the die's translation clients that acknowledges with this beat. One invalidation may be answered by any number of beats, and a client may acknowledge more than once.
+
+Fault record
+~~~~~~~~~~~~
+
+========== ============ ==================================================
+bits       field        meaning
+========== ============ ==================================================
+63:0       miss         the miss word of the miss that opened the entry
+71:64      entry_set    set of the allocated entry
+73:72      entry_way    way of the allocated entry
+76:74      source       0 to 3 for ``miss0`` to ``miss3``, 4 for ``relay``
+79:77      reserved     zero
+95:80      sequence     fault record count since the core reset, modulo 2^16
+127:96     reserved     zero
+========== ============ ==================================================
+
+Replay
+~~~~~~
+
+========== ============ ==================================================
+bits       field        meaning
+========== ============ ==================================================
+39:0       page         tile page number
+47:40      sharers      one bit for each client of the group (bit i is client 8 x group + i)
+50:48      group        client group (client bits 5:3)
+52:51      kind         0 released, 1 resident, 2 retry
+63:53      reserved     zero
+========== ============ ==================================================
+
+Invalidation
+~~~~~~~~~~~~
+
+========== ============ ==================================================
+bits       field        meaning
+========== ============ ==================================================
+39:0       page         tile page number, as the resolution carried it
+40         size         the resolution's size field
+47:41      id           epoch in 47:46, slot in 45:41
+========== ============ ==================================================
+
+``invalidate_data[47:41]`` is the 7-bit id {epoch, slot} that the acknowledgements return.
+
+Home die, table index and window
+--------------------------------
+
+The home die of a page is the exclusive OR of its twenty 2-bit groups.
+
+.. code-block:: text
+
+   home(page) = page[1:0] ^ page[3:2] ^ ... ^ page[39:38]
+
+A page is home here when ``home(page)`` equals ``DIE.die``. For a home page the two low bits follow from the rest, so the fault table indexes a page by ``set = page[9:2]`` and keeps ``tag = page[39:10]``.
+
+The residency window is an aligned block of 2^19 tile pages whose page bits 39:19 are ``WINDOW.base``. A page is in the window when ``page[39:19] == WINDOW.base``. Exactly a quarter of the window's pages are home on each die, and the residency map holds one bit for each home page of the window, at index ``page[18:2]`` (17 bits). Macro ``page[18:17]`` holds the bit, at word ``page[16:9]`` and bit ``page[8:2]``. The eight home pages of an aligned 2 MB range share one residency word and occupy eight neighbouring bits of it. The residency check and update apply only to home pages inside the window. A page outside it is never resident.
+
+Operation
+---------
+
+Ingress
+~~~~~~~
+
+Each west port has a two-entry skid buffer, so its ready is a register output. A miss is sampled at edge 0 when it is accepted. The home hash is computed on the buffered miss.
+
+A local miss whose page is not home is forwarded. It leaves through the forward queue and ``forward_data`` carries the miss word unchanged, in order for each port. A local port whose head miss waits for room in the forward queue is passed over by the lookup arbiter, and other ports go on. A forwarded miss is first presented at the east pins two or three cycles after it was accepted on an idle block.
+
+A relayed miss is never forwarded again. A relayed miss whose page is not home here is counted in ``RELAY_MISROUTED`` and answered with a retry replay.
+
+Every other miss takes a lookup. The arbiter takes one lookup every two cycles, round robin over the five ports, on odd edges.
+
+Admission
+~~~~~~~~~
+
+A lookup is admitted only while the fault queue and the waiter queue both have room for one more record for it and for every older lookup that has not yet decided, so a decision never finds its output full. Forward-queue room is never a condition of a lookup, because a lookup never forwards, so two dies whose forward queues are both blocked still look up each other's relayed misses.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+A lookup reads all four tag macros, all four sharer macros and one residency macro on an even edge, and writes at most one way three edges later, on an odd edge.
+
+======= ================= =====================================================================
+edge    register          work before it
+======= ================= =====================================================================
+0       port input        miss accepted
+1       arbitration       round robin over the ports, home hash, set and residency index, admission, tracker match
+2       macro read        the nine macros sample their addresses
+3       read capture      read data registered beside the macros, tag compare for each way
+4       decision          way select with the bypass, residency, tracker match, merge, allocate or retry, write data
+5       write             table write, fault record in the east output register
+======= ================= =====================================================================
+
+The read at edge 2k+2 does not see the write at edge 2k+3 of the lookup one slot ahead, nor a release write on that edge. The decision compares its set index with those operations in flight and takes their written tag, state and sharer word in place of what it read, and compares its residency word with a release's write of that word and takes the written word. Back-to-back misses to one page therefore merge, and two new pages of one set take different ways.
+
+Decision
+~~~~~~~~
+
+The decision applies the first rule that holds.
+
+1. A page that a tracker slot holds is parked. If an entry holds the page, the client's sharer bit is merged into it. If none does and a way of the set is invalid, an entry is allocated in state parked, with the client's bit alone as its sharers and no fault record, and the slot records its way. If the slot's release is already in progress, the client is added to the released set instead and the table is not written. A parked miss that finds no entry and no free way is answered with a retry replay.
+2. A resident page (home, in the window, residency bit set) is answered at once with a replay of kind resident.
+3. A page that an entry holds is merged: the client's sharer bit is set in the entry's sharer word.
+4. A new page allocates an invalid way and emits one fault record. Ways are tried from a rotating start, which advances by one at every allocation, so that entries spread over the four ways. The allocation writes the tag, state pending and the whole sharer word (the requester's bit alone), because the sharer macros are not swept.
+5. A new page whose set has no invalid way is answered with a replay of kind retry.
+
+Nothing pending is ever evicted.
+
+Tracker
+~~~~~~~
+
+A resolution is accepted into a free slot. The slot holds the page, the size bit, the unmap bit, the entry number and its valid bit, a 16-bit acknowledgement vector and its state. A resolution for a page that a slot already holds waits in the resolution input register, with ``resolution_ready`` low, until that slot is free, so two resolutions of one page complete in order. A resolution that finds every slot busy waits there too.
+
+For each new slot the tracker sends one invalidation east, in the order the slots were filled. Each acknowledgement beat whose epoch equals ``EPOCH.epoch`` and whose slot is waiting for acknowledgements ORs its client mask into the slot's vector. Other beats are dropped and counted in ``STALE_ACKS``. ``ack_ready`` is high whenever the west ports are enabled.
+
+A lookup carries a match bit for each slot. The bits are computed at arbitration, and a slot installed later compares itself with every lookup between arbitration and decision and sets their bits. The slot keeps matching its page until its release has written the table. When it does, it clears its match bit in every lookup in flight, so a lookup that decides afterwards sees the free entry and the new residency bit through the bypass instead of parking.
+
+Release
+~~~~~~~
+
+When all 16 acknowledgement bits are set, the slot queues a release. A release uses odd edges only. On one it reads the entry's tag and sharer word and the residency word. On a later one it writes the tag to invalid if the tag still holds the page, and writes the residency word with the page's bit set for a map or cleared for an unmap (home pages in the window only). The lookup write of an odd edge touches one way, and never the residency map. The release scheduler therefore starts, on each odd edge, the oldest queued release whose way the lookup write of that edge does not touch, and it never starts a release on the edge at which a lookup of the release's own page decides. A release write waits while the lookup write of its edge allocates into the same way. A release that has waited four odd edges makes the arbiter skip one lookup slot, which frees an odd edge four cycles later. Back-to-back read-modify-writes of one residency word are forwarded. A release whose slot has no valid entry only writes the residency word.
+
+The release hands its sharer word, with any clients added while it was in progress, and the page to the waiter queue. A release starts only while the waiter queue has room for eight records on top of those reserved by admission. When the release has written the table, its slot is free.
+
+Waiter queue and replay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The waiter queue makes one record for each group of eight clients that has a sharer bit set in a release (at most eight for a release), and one record for each resident or retry answer, so the replay port has one producer. A record is the 64-bit replay word. Records are stored across both 256x32 macros at one address, 32 bits in each, with writes and reads on alternate cycles, so 256 records fit. When the queue is empty and the replay output register is free, a record passes straight to the output register. Replays leave in the order their records were made.
+
+Fault queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Fault records are stored in the two 128x64 macros, one half of each record in each, 128 records in all. When the queue is empty and the output can send, a record passes straight to the output register. ``fault_valid`` is high for one cycle for each record, and only while the credit count is above zero. Each cycle with ``fault_credit`` high adds one credit, and each record sent takes one. A read from the macros in flight counts as occupancy and reserves its credit when it is issued.
+
+``fault_active`` is high while the core is out of reset, the sweep has ended and ``CONTROL.enable`` is set. While it is low the credit count is held at zero and ``fault_credit`` is ignored. The egress station returns one credit for each of its free buffers when ``fault_active`` rises, and one for each occupied buffer when that buffer drains. The count saturates at 255, which bounds the station's buffers.
+
+Forward queue
+~~~~~~~~~~~~~
+
+The forward queue is a four-entry flop FIFO in front of the ``forward_`` output register. When it is empty and the output register is free or sending, a miss passes straight to the output register.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted from the edge at which a miss is sampled at the west pins to the edge after which its record is first presented at the east pins, on an idle block with credits available and all east readies high. A new page's fault record is presented after 5 cycles, or 6 when the miss is accepted on an odd edge, against the specification's bound of 7. A forwarded miss is presented after 2 or 3 cycles.
+
+The PFU sustains one lookup every two cycles and one page resolution every four cycles together, while the round trip from an invalidation leaving to its last acknowledgement beat stays within 64 cycles, with up to four beats a resolution. Tracker depth 16 covers that round trip: 16 slots at one resolution every four cycles last 64 cycles.
+
+Range resolution (``range`` only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``base`` a resolution with the size bit set resolves only its named page, is counted in ``RANGE_UNSUPPORTED``, and its invalidation carries the size bit as received. In ``range`` the tracker compares a range slot's page under a mask of the 2 MB range, probes each home page of the range in a lookup slot (at most one lookup slot in two), frees every entry found, and writes the range's residency bits as one word. The range's residency word is written before its first probe is arbitrated and is forwarded to lookups in flight, and a page leaves the compare when its probe is arbitrated. ``REVISION.revision`` tells software which revision it has.
+
+Registers
+---------
+
+The APB slave runs on ``pclk``. Configuration and counters live in the core domain. An access crosses by a four-phase request and acknowledge handshake through two-flop synchronizers, with address and write data held steady by the ``pclk`` side and read data loaded into a holding register in the core before the acknowledge, so a counter is never read mid-increment. ``pready`` is low until the access completes. An access to an address not in the table, or a write to a read-only register, completes with ``pslverr`` and changes nothing.
+
+While the synchronized core reset is asserted, the ``pclk`` side answers every access at once with ``pslverr``. A core reset latches a reset event in the core side, and until the ``pclk`` side has lowered its request the core takes no request: a request still high from before the reset is answered with an error acknowledge and is not executed, so a short core reset that the ``pclk`` side never saw cannot let an old write run after the reset.
+
+========= =================== ====== ========================================================
+address   name                access fields
+========= =================== ====== ========================================================
+0x000     REVISION            RO     7:0 revision (0 base, 1 range), 15:8 ``TRACKER_DEPTH``
+0x004     CONTROL             RW     0 enable
+0x008     DIE                 RW     1:0 die number
+0x00C     WINDOW              RW     20:0 base, page bits 39:19 of the residency window
+0x010     EPOCH               RW     1:0 epoch
+0x014     STATUS              RO     0 sweep done, 1 ``fault_active``, 15:8 credit count, 20:16 busy slots
+0x100     MISSES              RW     misses accepted on all five ports
+0x104     FORWARDS            RW     misses forwarded
+0x108     FAULTS              RW     fault records made
+0x10C     MERGES              RW     misses merged into a pending entry
+0x110     RESIDENT            RW     misses answered resident
+0x114     RETRIES             RW     misses answered retry (full set, parked with no free way)
+0x118     RELAY_MISROUTED     RW     relayed misses not home here
+0x11C     RESOLUTIONS         RW     resolutions accepted
+0x120     RANGE_UNSUPPORTED   RW     range resolutions resolved as one page (``base``)
+0x124     RELEASES            RW     releases that wrote the table
+0x128     REPLAYS             RW     replay records sent
+0x12C     STALE_ACKS          RW     acknowledgement beats dropped
+0x130     INVALIDATIONS       RW     invalidations sent
+0x134     PARKED              RW     misses parked
+========= =================== ====== ========================================================
+
+Every register resets to zero with the core. Counters are 32 bits and wrap. A write loads the written value. A counter increment in the same core cycle as a write of that counter is lost, so software that clears a counter under traffic reads either the written value or a later count. The configuration registers may be written at any time, but the hash and window take effect for lookups arbitrated after the write, and software changes ``DIE``, ``WINDOW`` and ``EPOCH`` only while ``CONTROL.enable`` is clear.
+
+Memories
+--------
+
+All macros are single-port (one read or one write an edge, no write mask, read data after the edge).
+
+============================ ======= ====================================================
+macro                        count   use
+============================ ======= ====================================================
+``fakeram7_256x34``          4       tag and state of one way: tag in 29:0, state in 31:30 (0 invalid, 1 pending, 2 parked), 33:32 zero
+``fakeram_256x64``           4       sharer word of one way, one bit for each client
+``fakeram_256x128``          4       residency map, 32,768 bits each
+``fakeram7_256x32``          2       waiter queue, replay word bits 31:0 and 63:32
+``fakeram7_128x64``          2       fault queue, record bits 63:0 and 127:64
+============================ ======= ====================================================
+
+Each macro sits behind a wrapper (``pfu_sram_256x34`` and so on) that holds the macro instance ``u_ram``. The Liberty views of the macros are typical only, so timing that rests on them is an estimate and is derated by 10%.
+
+Test
+----
+
+Full scan uses 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after the first global placement. Chain 7 holds the ``pclk`` domain and chains 0 to 6 hold the ``clk`` domain, balanced within 10%. The reset synchronizers stay off the chains. In RTL ``scan_out`` is tied low. ``scan_en`` is the test enable of every clock gate. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high, and every port is held to 45% of the shift period.
