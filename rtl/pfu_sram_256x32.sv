@@ -1,0 +1,19 @@
+module pfu_sram_256x32 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  fakeram7_256x32 u_ram (
+    .rd_out  (rdata),
+    .wd_in   (wdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .ce_in   (ce),
+    .clk     (clk)
+  );
+
+endmodule

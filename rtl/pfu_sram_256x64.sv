@@ -1,0 +1,19 @@
+module pfu_sram_256x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 u_ram (
+    .rd_out  (rdata),
+    .wd_in   (wdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .ce_in   (ce),
+    .clk     (clk)
+  );
+
+endmodule
