@@ -75,7 +75,7 @@ class Slot:
     entry_valid: bool
     entry: tuple
     acks: int = 0
-    state: str = "waiting"
+    state: str = "installed"
     waited: int = 0
     released: int = 0
     holds_page: bool = False
@@ -271,7 +271,9 @@ class Pfu:
                 self.replays_sent.append(self.waiter_queue.popleft())
                 self._count("REPLAYS")
             while self.invalidate_ready and self.invalidate_queue:
-                self.invalidations_sent.append(self.invalidate_queue.popleft())
+                index, word = self.invalidate_queue.popleft()
+                self.slots[index].state = "waiting"
+                self.invalidations_sent.append(word)
                 self._count("INVALIDATIONS")
             if not self.hold_releases and self.release_queue:
                 if self.waiter_room() >= RELEASE_RECORDS:
@@ -422,7 +424,7 @@ class Pfu:
         if size:
             self._count("RANGE_UNSUPPORTED")
         identifier = self.config["EPOCH"] << 5 | index
-        self.invalidate_queue.append(page | size << 40 | identifier << 41)
+        self.invalidate_queue.append((index, page | size << 40 | identifier << 41))
         return True
 
     def ack(self, identifier, clients):
@@ -448,10 +450,10 @@ class Pfu:
         assert slot.state == "queued"
         slot.state = "releasing"
         slot.holds_page = False
-        if slot.entry_valid:
+        if slot.entry_valid and self.is_home(slot.page):
             entry_set, way = slot.entry
             state, tag = self.tags[entry_set][way]
-            if state != INVALID and tag == slot.page >> 10:
+            if state != INVALID and tag == slot.page >> 10 and entry_set == slot.page >> 2 & 0xFF:
                 slot.holds_page = True
                 slot.released |= self.sharers[entry_set][way]
 
@@ -461,6 +463,7 @@ class Pfu:
         if slot.holds_page:
             entry_set, way = slot.entry
             self.tags[entry_set][way] = (INVALID, 0)
+            self._count("RELEASES")
         residency = self.residency_index(slot.page)
         if residency is not None:
             value = 0 if slot.unmap else 1
@@ -472,7 +475,6 @@ class Pfu:
                 self.waiter_queue.append(replay_word(RELEASED, group, sharers, slot.page))
         self.release_queue.remove(index)
         self.slots[index] = None
-        self._count("RELEASES")
         self._advance()
 
     def run_releases(self):

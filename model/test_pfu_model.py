@@ -157,6 +157,7 @@ def test_release_replays_each_group_once_and_frees_the_entry():
         {"page": page, "sharers": 0x80, "group": 7, "kind": RELEASED},
     ]
     assert pfu.entry(*entry)[0] == INVALID
+    assert pfu.counters["RELEASES"] == 1
     assert pfu.resident(page)
     assert pfu.miss(2, miss_word(page, 7)).outcome is Outcome.RESIDENT
     assert replays(pfu)[-1] == {"page": page, "sharers": 0x80, "group": 0, "kind": RESIDENT}
@@ -177,7 +178,19 @@ def test_stale_and_repeated_acks():
     assert pfu.slot_of(page) is None
     pfu.ack(identifier, 0x0001)
     assert pfu.counters["STALE_ACKS"] == 3
-    assert pfu.counters["RELEASES"] == 1
+    assert pfu.counters["RELEASES"] == 0
+
+
+def test_ack_before_the_invalidation_leaves_is_stale():
+    pfu = new_pfu()
+    pfu.set_ready(invalidate=False)
+    page = home_page(0x31)
+    pfu.resolve(resolution_word(page))
+    pfu.ack(1 << 5 | pfu.slot_of(page), CLIENT_BITS)
+    assert pfu.counters["STALE_ACKS"] == 1
+    pfu.set_ready(invalidate=True)
+    pfu.ack(1 << 5 | pfu.slot_of(page), CLIENT_BITS)
+    assert pfu.slot_of(page) is None
 
 
 def r3_setup(unmap):
@@ -239,6 +252,21 @@ def test_parked_miss_without_entry_allocates_without_fault_record():
     assert pfu.entry(*result.entry)[0] == INVALID
     assert replays(pfu) == [{"page": page, "sharers": 0x10, "group": 0, "kind": RELEASED}]
     assert pfu.slots[index] is None
+
+
+def test_release_of_an_entry_that_holds_another_page_frees_nothing():
+    pfu = new_pfu()
+    page = home_page(0x52, tag=1)
+    other = home_page(0x52, tag=2)
+    entry = pfu.miss(0, miss_word(page, 3)).entry
+    resolve_all(pfu, page, entry=entry)
+    for _ in range(3):
+        pfu.miss(0, miss_word(home_page(0x90 + _), 0))
+    assert pfu.miss(1, miss_word(other, 11)).entry == entry
+    resolve_all(pfu, page, entry=entry)
+    assert pfu.entry(*entry)[:2] == (PENDING, other >> 10)
+    assert [record["sharers"] for record in replays(pfu)] == [0x08]
+    assert pfu.counters["RELEASES"] == 1
 
 
 def test_r14_parked_miss_in_a_full_set_is_retried():
