@@ -314,3 +314,100 @@ Test
 ----
 
 Full scan uses 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after the first global placement. Chain 7 holds the ``pclk`` domain and chains 0 to 6 hold the ``clk`` domain, balanced within 10%. The reset synchronizers stay off the chains. In RTL ``scan_out`` is tied low. ``scan_en`` is the test enable of every clock gate. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high, and every port is held to 45% of the shift period.
+
+Floorplan
+---------
+
+The outline follows from the size estimate. The base revision is estimated at 46,000 cells of about 0.13 um2 each, or about 6,000 um2 of standard cells with taps and without fill. Utilization is that area over the core area left free by the macros, and it is held at 50%, so the cells need about 12,000 um2. The macros add 11,352 um2.
+
+========================= ======= ============== ===========
+macro                     count   size (um)      area (um2)
+========================= ======= ============== ===========
+``fakeram7_256x34``       4       8.93 x 42.0    1,500
+``fakeram_256x64``        4       16.72 x 42.0   2,809
+``fakeram_256x128``       4       16.72 x 84.0   5,618
+``fakeram7_256x32``       2       8.36 x 42.0    702
+``fakeram7_128x64``       2       16.72 x 21.6   722
+total                     16                     11,352
+========================= ======= ============== ===========
+
+The core is therefore about 23,400 um2. At 1.6:1 with the long side running west to east, that is about 194 x 121 um, or 448 rows of 0.27 um. With 8% more logic the range revision reaches about 54% in the same outline. The outline is fixed from the measured base netlist at RTL freeze.
+
+The macros are arranged along the data flow, from west to east.
+
+================== ========================================= ============================================================
+group              macros                                    placement
+================== ========================================= ============================================================
+ingress            none                                      column along the west edge with the port registers and the arbiter
+residency          four ``fakeram_256x128``                  side by side against the south edge, in two mirrored pairs whose pins face a shared channel, with the bit select and read-modify-write register in the channels
+table, north row   tag and sharer macros of ways 0 and 1     against the north edge, each tag macro facing its twin across a channel and each sharer macro likewise
+table, south row   tag and sharer macros of ways 2 and 3     against the south edge, arranged as the north row
+waiter queue       two ``fakeram7_256x32``                   closing the north row, facing each other across a channel
+fault queue        two ``fakeram7_128x64``                   stacked, closing the south row, with pins facing the egress column
+egress             none                                      column along the east edge with the output registers
+================== ========================================= ============================================================
+
+Every macro has its pins on one vertical edge in M4, so macros are oriented N or mirrored about the Y axis (MY) only. The decision logic and the tracker sit in the 37 um band between the table rows, where all eight table channels open, so every way has the same distance to the way select. The 37 um strip north of the residency macros carries the traffic from the ingress column to the table. The residency macros span 66.9 um and each table row 68.0 um, which leaves about 59 um of the width for the two port columns, the channels and the halos. Halos and channel widths are set at the first placement from the congestion estimate and the density of the bins around the macros.
+
+====== =============================================== ====== =========
+edge   interfaces                                      pins   layers
+====== =============================================== ====== =========
+west   ``miss0_`` to ``miss3_``, ``relay_``,           485    M4, M6
+       ``resolution_``, ``ack_``
+east   ``fault_``, ``forward_``, ``replay_``,          313    M4, M6
+       ``invalidate_``
+north  APB, clocks, resets, scan and test              103    M5, M7
+====== =============================================== ====== =========
+
+Each interface is contiguous and in bit order, and ``clk`` sits near the middle of the north edge. The 485 west pins over 121 um need a pin every 0.5 um on each of the two layers, about ten M4 or eight M6 tracks. Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+VDD and VSS run as rails on M1 and M2 along every row. Straps on M5 (vertical) and M6 (horizontal) tie the rails together, and M5 straps cross every macro to reach its M4 power rails. M7 straps carry the grid up to a mesh on M8 and M9, which carries power only. The chip's bumps are 50 um apart for each rail, so two or three rows of three or four bumps of each rail fall over the 194 x 121 um outline. Each bump sits under a 16 um pad and feeds the grid at points along every M9 strap of its net under the pad, not at a single point.
+
+The static drop limit is 3% on each rail, or 21 mV of the nominal 0.70 V. The analysis takes 2 mW for each 256-word macro and 1 mW for each 128-word macro, and the power of the cells from the activity of the workload run.
+
+=========================================== ======= ============== ===============
+part of the core                            power   area (um2)     density
+=========================================== ======= ============== ===============
+table rows with the waiter and fault queues 22 mW   about 9,700    about 2 W/mm2
+residency macros                            8 mW    5,618          about 1.4 W/mm2
+all macros over the whole core              30 mW   about 23,400   about 1.3 W/mm2
+=========================================== ======= ============== ===============
+
+The table part is taken as the east 80 um of the core over its full height. Because its density is the highest, the M8 and M9 straps are widest over the table rows.
+
+Clock tree
+----------
+
+``clk`` enters near the middle of the north edge. Its tree is built on M5 to M7, with a non-default rule of double width and double spacing on the trunk. The clock pins of the macros are balanced with the flops that capture their read data, because the macro read path has the shortest budget of any internal path (see Timing budgets). The port registers stand in the ingress and egress columns, 194 um apart, and their clock arrivals are held within 30 ps of each other, since every port budget is counted from the mean arrival. The tree passes through the integrated clock gates of the register banks.
+
+``pclk`` enters on the north edge beside the APB pins and has its own small tree for the APB slave and its synchronizers. It is not balanced with ``clk``, because the two clocks are asynchronous.
+
+Timing budgets
+--------------
+
+Setup is signed off at SS with a period of 1,000 ps, 30 ps of uncertainty and a 5% derate on every path, so a register-to-register path (clock to output, logic, wire and setup) has about 970 / 1.05 = 924 ps. The macros' Liberty views are typical only, so their clock-to-output of about 218 ps is derated by 10% to 240 ps, or 252 ps with the 5% derate. That leaves about 684 ps for the wire and logic between a macro's outputs and the capturing register, which is why read data is captured beside the macros and compared there. Paths into the macros see a setup of 55 ps (50 ps derated by 10%) and keep about 871 ps. The macro figures rest on typical-only views and are estimates.
+
+A port budget is the part of the period that the outside uses. What remains inside is the period less the budget and the uncertainty, and then the 5% derate.
+
+============================================== ========= ========= ============ ======================================================
+interface                                      outside   inside    after derate what sits there
+============================================== ========= ========= ============ ======================================================
+``miss0_`` to ``miss3_``, ``ack_`` (in)        400 ps    570 ps    543 ps       pin to skid buffer register, no logic
+``relay_``, ``resolution_`` (in)               450 ps    520 ps    495 ps       pin to skid buffer register, no logic
+west readies (out)                             as above  as above  as above     ready register and its reset mask
+``fault_``, ``forward_`` (out)                 400 ps    570 ps    543 ps       output register to pin
+``fault_credit``, ``forward_ready`` (in)       400 ps    570 ps    543 ps       credit count, output register load and bypass select
+``replay_`` (out), ``replay_ready`` (in)       450 ps    520 ps    495 ps       as for ``forward_``
+``invalidate_`` (out), ``invalidate_ready``    550 ps    420 ps    400 ps       output register to pin, and its load enable
+APB (in and out)                               4,500 ps  5,470 ps  5,210 ps     APB slave in the ``pclk`` domain
+============================================== ========= ========= ============ ======================================================
+
+The skew at the port registers comes out of the inside figures, so up to 30 ps of each is spent on the clock. Every port is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF. Hold is signed off at SS and FF with 8 ps of uncertainty and a minimum external delay of zero, so the input wire and buffer must cover the hold time of each port register. In the ``shift`` mode every port uses 4,500 ps of the 10 ns period.
+
+Sizing
+------
+
+``TRACKER_DEPTH`` is the sizing parameter. It is planned at 16, and any value from 8 to 24 is accepted. The cells are counted at the first synthesis of the full design, and the depth is then set within that range to come nearest 46,000 cells for ``base``. The chosen depth, the cell count and the reason are recorded in the runs table, and ``REVISION`` reports the depth. One resolution every four cycles is sustained while the invalidation round trip stays within four cycles per slot, that is 32 cycles at depth 8, 64 at 16 and 96 at 24. The 5-bit slot number and the 5-bit busy count hold every accepted depth. The locked ceiling of 92,000 cells bounds the synthesized netlist at any depth.
