@@ -22,7 +22,7 @@ A valid/ready interface transfers at every edge at which valid and ready are bot
      - ``ready`` is high while the port's skid buffer has room, the sweep has ended, ``CONTROL.enable`` is set and the core is out of reset. It is a register output, masked by the synchronized core reset.
    * - ``resolution_``
      - valid/ready, PFU receives
-     - ``ready`` is high under the same conditions while a tracker slot is free and no slot holds the offered page.
+     - ``ready`` is high under the same conditions. A resolution that finds no free slot, or a slot holding its page, waits at the head of the skid buffer, and ``ready`` is low while it waits, so at most one more resolution is held behind it.
    * - ``ack_``
      - valid/ready, PFU receives
      - ``ready`` is high under the same conditions, and is never lowered for any other reason.
@@ -81,7 +81,7 @@ Every miss accepted on any of the five ports increments ``MISSES``. Its outcome 
 
 A replay that answers one miss (kind resident or retry) carries the miss's page, ``group`` equal to client bits 5:3 and a single ``sharers`` bit for client bits 2:0. A miss that is answered at once or forwarded is never included in a later released replay. The request field of a miss is returned only in a forwarded miss and in a fault record. A client that misses twice on one page while its entry is pending has one sharer bit, so it receives one released replay.
 
-Forwarded misses leave in the order in which their port accepted them. The order between ports is free. A local port whose oldest miss waits for room in the forward queue accepts nothing more until that miss has entered the queue, and the other ports go on.
+Forwarded misses leave in the order in which their port accepted them. The order between ports is free. A local port whose oldest miss waits for room in the forward queue holds its later misses behind it, and its ready falls when its skid buffer is full. The other ports go on.
 
 Ways are tried from one rotating start for the whole table, which is way 0 after a core reset and advances by one at every allocation, parked allocations included. A new page takes the first invalid way from the start in increasing way order, modulo four.
 
@@ -120,7 +120,7 @@ When the 16 bits are set the slot queues its release. The release has these outc
    * - size bit set (``base``)
      - resolved as the named page alone, and ``RANGE_UNSUPPORTED`` is incremented. The invalidation carries the size bit as received.
 
-A released replay is one record for each group of eight clients that has a bit set, with kind released. The order of the records of one release is free, and the records of two releases do not interleave. After its release has written the table the slot is free, and its page no longer stalls lookups.
+A released replay is one record for each group of eight clients that has a bit set, with kind released. The order of the records of one release is free. Records of two releases do not interleave, but resident and retry answers may fall between the records of one release. After its release has written the table the slot is free, and its page no longer stalls lookups.
 
 A lookup that parks on an entry which the slot did not record (an entry allocated before the slot was installed, whose fault record has already left) merges into it. That entry is freed only by a resolution that names it.
 
