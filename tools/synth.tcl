@@ -14,7 +14,7 @@ foreach macro $::env(SYNTH_MACROS) {
 # DFFHQx4 has no scan twin, so every flop maps to DFFHQN, which the layout swaps for SDFH.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
-# Registers keep their names and stay even where constant or equal from reset, so the
+# registers keep their names and stay even where constant or equal from reset, so the
 # netlist pairs register by register with the RTL.
 set_register_policy keep
 set_keep_registers
@@ -24,7 +24,7 @@ set_thread_count $::env(SYNTH_THREADS)
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
 link_design
 
-# Instantiated clock gates stay, those that are always enabled too.
+# instantiated clock gates stay, those that are always enabled too.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
