@@ -11,7 +11,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM views are typical only, so they take twice the variation of the cells.
+# the SRAM views are typical only, so they take twice the variation of the cells.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
@@ -43,19 +43,19 @@ port_budget $core 550 {invalidate_ready} {invalidate_valid invalidate_data*}
 port_budget $apb [expr {0.45 * $apb_period}] {psel penable pwrite paddr* pwdata*} {prdata* pready pslverr}
 
 # test
-# Chains 0 to 6 and both enables belong to the core clock, and chain 7 to the APB clock,
+# chains 0 to 6 and both enables belong to the core clock, and chain 7 to the APB clock,
 # so each scan pin is timed against the clock of the flops it reaches.
 port_budget $core [expr {0.45 * $core_period}] {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
 port_budget $apb [expr {0.45 * $apb_period}] {scan_in[7]} {scan_out[7]}
 
 # resets
-# Both resets are asynchronous and enter through their own synchronizers, so only
+# both resets are asynchronous and enter through their own synchronizers, so only
 # a bound of one core period is kept on them, and hold is not checked.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # apb handshake
-# Request and acknowledge pass two-flop synchronizers, and address, write data and read data
+# request and acknowledge pass two-flop synchronizers, and address, write data and read data
 # are held steady around them. The crossing keeps a bound of one core period in each
 # direction, and hold is not checked across it.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]

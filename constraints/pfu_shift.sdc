@@ -6,7 +6,7 @@ create_clock -name pclk -period $shift_period [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift mode is defined by both test pins high, which selects the scan inputs of
+# shift mode is defined by both test pins high, which selects the scan inputs of
 # every flop and the raw resets in place of the synchronized ones.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
@@ -15,7 +15,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM views are typical only, so they take twice the variation of the cells.
+# the SRAM views are typical only, so they take twice the variation of the cells.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
@@ -46,14 +46,14 @@ port_budget $core $port_delay {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_
 port_budget $apb $port_delay {scan_in[7]} {scan_out[7]}
 
 # resets
-# Both resets are asynchronous inputs, so they keep a bound of one shift period
+# both resets are asynchronous inputs, so they keep a bound of one shift period
 # and no hold check.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # apb handshake
-# The two clocks stay asynchronous in shift, and no chain crosses between them.
-# Functional crossings keep a bound of one shift period and no hold check.
+# the two clocks stay asynchronous in shift, and no chain crosses between them.
+# functional crossings keep a bound of one shift period and no hold check.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
