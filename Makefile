@@ -1,0 +1,97 @@
+include tools/tools.mk
+
+BUILD ?= build/flow
+RESULTS = $(BUILD)/results/asap7/pfu/base
+LOGS = $(BUILD)/logs/asap7/pfu/base
+REPORTS = $(BUILD)/reports/asap7/pfu/base
+STAMPS = $(BUILD)/stamps
+
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL ?= $(filter rtl/%,$(DESIGN_FILES))
+MACROS = fakeram7_256x34 fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(abspath $(BUILD)) $(FLOW_TOOL_ARGS)
+
+.PHONY: all synth floorplan place ci-flow early eqcheck check-floorplan test-check-floorplan cts route gds clean FORCE
+all: place
+
+# stages are redone when the content of their inputs changes: each stamp holds the
+# checksums of a stage's inputs and is rewritten only when they differ.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_inputs) > $@.new
+	@echo "$($*_settings)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+synth_inputs = $(RTL) tools/synth.tcl constraints/pfu_func.sdc
+synth_settings = $(RTL)
+$(STAMPS)/synth.sum: $(synth_inputs)
+
+synth: $(RESULTS)/1_2_yosys.v
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth $(RESULTS)
+	$(call synthesize,$(BUILD)/synth,$(RTL),constraints/pfu_func.sdc)
+	cp constraints/pfu_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(BUILD)/synth/pfu.v $@
+
+# floorplan: outline, macros, pins, taps, grid and scan flops
+floorplan_inputs = $(RESULTS)/1_2_yosys.v flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
+                   flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(STAMPS)/floorplan.sum: $(floorplan_inputs)
+
+floorplan: $(RESULTS)/2_floorplan.def
+$(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.sum
+	$(FLOW) do-1_synth do-floorplan
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=2_floorplan
+
+# placement: first placement and scan stitching, global placement, repair, detailed placement
+place_inputs = $(RESULTS)/2_floorplan.def flow/scan_stitch.tcl
+$(STAMPS)/place.sum: $(place_inputs)
+
+place: $(RESULTS)/3_place.def
+$(RESULTS)/3_place.def: $(STAMPS)/place.sum
+	$(FLOW) do-place
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=3_place
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl
+
+# the CI flow stops after global placement and fails on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply.
+$(STAMPS)/global.sum: $(place_inputs)
+global_inputs = $(place_inputs)
+
+$(RESULTS)/3_3_place_gp.def: $(STAMPS)/global.sum
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=3_3_place_gp
+
+ci-flow: $(RESULTS)/3_3_place_gp.def
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	! grep -E "not found|does nothing" $(LOGS)/ci_checks.log
+
+early: $(RESULTS)/3_place.def
+	signoff run signoff/pfu.toml --early $(RESULTS)/3_place.def --out build/signoff_early
+
+check-floorplan: $(RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk
+
+# the bad case has a macro turned S, pins on the wrong edge and layer, and no chains, so
+# the check must fail on each of these.
+test-check-floorplan:
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk > $(BUILD)/floorplan_bad.txt
+	grep -q "FAIL  macro orientation" $(BUILD)/floorplan_bad.txt
+	grep -q "FAIL  pin sides" $(BUILD)/floorplan_bad.txt
+	grep -q "FAIL  scan chains" $(BUILD)/floorplan_bad.txt
+	@echo "the bad floorplan fails as it must"
+
+# equivalence of the last netlist of the CI flow with the RTL, scan held off
+eqcheck: $(RESULTS)/3_3_place_gp.def
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl STAGE=3_3_place_gp
+	$(call prove_equal,$(BUILD)/equivalence,$(RTL),$(RESULTS)/3_3_place_gp_functional.v,$(BUILD)/synth/stages)
+
+cts route gds:
+	@echo "$@: not built yet"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)
