@@ -7,6 +7,10 @@ create_clock -name pclk -period $apb_period [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# test_mode is tied low in functional operation. It only selects the raw resets in place
+# of the synchronized ones for scan, so no functional path runs through it.
+set_case_analysis 0 [get_ports test_mode]
+
 # variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -43,9 +47,9 @@ port_budget $core 550 {invalidate_ready} {invalidate_valid invalidate_data*}
 port_budget $apb [expr {0.45 * $apb_period}] {psel penable pwrite paddr* pwdata*} {prdata* pready pslverr}
 
 # test
-# chains 0 to 6 and both enables belong to the core clock, and chain 7 to the APB clock,
+# chains 0 to 6 and the scan enable belong to the core clock, and chain 7 to the APB clock,
 # so each scan pin is timed against the clock of the flops it reaches.
-port_budget $core [expr {0.45 * $core_period}] {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+port_budget $core [expr {0.45 * $core_period}] {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
 port_budget $apb [expr {0.45 * $apb_period}] {scan_in[7]} {scan_out[7]}
 
 # resets
