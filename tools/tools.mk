@@ -17,13 +17,17 @@ FLOW_TOOL_ARGS = OPENROAD_EXE=/usr/local/bin/laypnr
 picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(1)
 
 # equivalence: eqcheck against gatesyn's reference of the RTL, with the scan outputs
-# taken off both sides and scan_en held low
+# taken off both sides, scan_en held low and both resets named. Where the reference
+# findings name an unknown or undriven value, an x of the RTL may take any value: with
+# golden_x free such a search ran past 15 minutes without an answer.
 # $(call prove_equal,folder,rtl files,netlist without scan outputs,synthesis stages)
 prove_equal = rm -rf $(1) && mkdir -p $(1)/in && \
               gatesyn ref --top pfu $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
                 --findings $(1)/findings.txt -o $(1)/in/ref.v $(2) && \
               cp $(3) $(1)/in/net.v && cp -r $(4) $(1)/in/stages && \
-              sed -e 's|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(SLOW_LIBERTY))|' tools/eqcheck_job.yaml > $(1)/job.yaml && \
+              golden_x=$$(grep -qE '^(x|undriven) ' $(1)/findings.txt && echo dont_care || echo free) && \
+              sed -e 's|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(SLOW_LIBERTY))|' -e "s|@GOLDEN_X@|$$golden_x|" \
+                tools/eqcheck_job.yaml > $(1)/job.yaml && \
               cd $$(realpath $(1)) && eqcheck --config job.yaml
 comma = ,
 
