@@ -13,7 +13,7 @@ MACROS = fakeram7_256x34 fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(abspath $(BUILD)) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place ci-flow early eqcheck check-floorplan test-check-floorplan cts route gds clean FORCE
+.PHONY: all synth floorplan place ci-flow picture early eqcheck check-floorplan test-check-floorplan cts route gds clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes: each stamp holds the
@@ -68,6 +68,15 @@ $(RESULTS)/3_3_place_gp.def: $(STAMPS)/global.sum
 ci-flow: $(RESULTS)/3_3_place_gp.def
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 	! grep -E "not found|does nothing" $(LOGS)/ci_checks.log
+
+# layout picture for the documents, made from the placed DEF by flow/picture.tcl
+picture_inputs = $(RESULTS)/3_place.def flow/picture.tcl
+$(STAMPS)/picture.sum: $(picture_inputs)
+
+picture: doc/images/pfu_placed.png
+doc/images/pfu_placed.png: $(STAMPS)/picture.sum
+	mkdir -p $(@D)
+	PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl)
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/pfu.toml --early $(RESULTS)/3_place.def --out build/signoff_early

@@ -58,11 +58,12 @@ set east [interface {
 set east_pitch [expr {($die_height - 2 * $margin) / [llength $east]}]
 line_up $east east {M4 M6} [expr {$die_height - $margin}] [expr {-$east_pitch}]
 
-# north edge: test and core reset west of the core clock, APB clock, reset and bus east of it
+# north edge: the APB bus west of the core clock, above the cells north of the residency
+# macros, and the test pins and core reset east of it, above the north table row
 set north_pitch 0.768
 set middle [expr {$die_width / 2}]
-set test [interface {scan_en test_mode scan_in* scan_out* rst_n}]
-line_up $test north {M5 M7} [expr {$middle - [llength $test] * $north_pitch}] $north_pitch
+set apb [interface {psel penable pwrite paddr* pwdata* prdata* pready pslverr presetn pclk}]
+line_up $apb north {M5 M7} [expr {$middle - [llength $apb] * $north_pitch}] $north_pitch
 line_up clk north {M5 M7} $middle $north_pitch
-set apb [interface {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}]
-line_up $apb north {M5 M7} [expr {$middle + $north_pitch}] $north_pitch
+set test [interface {rst_n scan_en test_mode scan_in* scan_out*}]
+line_up $test north {M5 M7} [expr {$middle + $north_pitch}] $north_pitch
