@@ -1,5 +1,4 @@
--- two translation clients of one die miss on one home page P
-
+-- sizes
 const
   CLIENTS: 2;
   SLOTS: 1;
