@@ -69,14 +69,16 @@ ci-flow: $(RESULTS)/3_3_place_gp.def
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 	! grep -E "not found|does nothing" $(LOGS)/ci_checks.log
 
-# layout picture for the documents, made from the placed DEF by flow/picture.tcl
-picture_inputs = $(RESULTS)/3_place.def flow/picture.tcl
+# layout picture for the documents, made from the placed DEF by flow/picture.tcl and
+# reduced to a palette, which keeps it under 300 KB
+picture_inputs = $(RESULTS)/3_place.def flow/picture.tcl scripts/png_palette.py
 $(STAMPS)/picture.sum: $(picture_inputs)
 
 picture: doc/images/pfu_placed.png
 doc/images/pfu_placed.png: $(STAMPS)/picture.sum
 	mkdir -p $(@D)
-	PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl)
+	PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(BUILD)/pfu_placed.png $(call picture,flow/picture.tcl)
+	python3 scripts/png_palette.py $(BUILD)/pfu_placed.png $@
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/pfu.toml --early $(RESULTS)/3_place.def --out build/signoff_early
