@@ -63,6 +63,10 @@ foreach {group count} [list tags 4 sharers 4 residency 4 waiters 2 faults 2] {
 set channel [expr {round(6.0 * $dbu)}]
 set residency_channel [expr {round(8.0 * $dbu)}]
 
+# a gap between the residency and table macros carries the traffic between the strip
+# north of the residency and the band between the table rows
+set crossing [expr {round(5.0 * $dbu)}]
+
 # row widths, west to east
 set residency_span [expr {4 * $residency_width + 2 * $residency_channel}]
 set north_span [expr {2 * $tag_width + 2 * $sharer_width + 2 * $waiter_width + 3 * $channel}]
@@ -71,7 +75,7 @@ set table_span [expr {max($north_span, $south_span)}]
 
 # the ingress column takes the larger share of what is left, since it holds the skid
 # buffers of five ports against the egress column's output registers.
-set columns [expr {($core_right - $core_left) - $residency_span - $table_span}]
+set columns [expr {($core_right - $core_left) - $residency_span - $crossing - $table_span}]
 set ingress [expr {int(0.55 * $columns)}]
 set egress [expr {$columns - $ingress}]
 set least_column [expr {round(8.0 * $dbu)}]
@@ -96,7 +100,7 @@ foreach {west east} $residency {
     set x [put $west $x $core_bottom MY]
     set x [put $east [expr {$x + $residency_channel}] $core_bottom R0]
 }
-set table_left $x
+set table_left [expr {$x + $crossing}]
 
 # table: ways 0 and 1 against the north edge, ways 2 and 3 against the south edge
 set north [expr {$core_top - $tag_height}]
