@@ -237,7 +237,9 @@ class Pfu:
         return len(self.fault_queue) < FAULT_QUEUE_DEPTH
 
     def waiter_room(self):
-        return WAITER_QUEUE_DEPTH - len(self.waiter_queue)
+        # a release in progress keeps eight records reserved until it hands them over
+        releasing = sum(slot is not None and slot.state == "releasing" for slot in self.slots)
+        return WAITER_QUEUE_DEPTH - len(self.waiter_queue) - RELEASE_RECORDS * releasing
 
     def credit(self, count=1):
         if self.fault_active:
@@ -448,6 +450,7 @@ class Pfu:
     def release_read(self, index):
         slot = self.slots[index]
         assert slot.state == "queued"
+        assert self.waiter_room() >= RELEASE_RECORDS
         slot.state = "releasing"
         slot.holds_page = False
         if slot.entry_valid and self.is_home(slot.page):
@@ -460,6 +463,7 @@ class Pfu:
     def release_write(self, index):
         slot = self.slots[index]
         assert slot.state == "releasing"
+        slot.state = "writing"
         if slot.holds_page:
             entry_set, way = slot.entry
             self.tags[entry_set][way] = (INVALID, 0)

@@ -415,6 +415,25 @@ def test_release_waits_for_eight_records_of_waiter_room():
     assert pfu.resident(page)
 
 
+def test_admission_reserves_the_records_of_a_release_in_progress():
+    pfu = new_pfu()
+    pfu.hold_releases = True
+    pfu.set_ready(replay=False)
+    for client in range(247):
+        pfu.miss(RELAY_PORT, miss_word(other_page(client), client & 63))
+    page = home_page(0x45, window=WINDOW)
+    index = resolve_all(pfu, page)
+    pfu.release_read(index)
+    assert pfu.miss(0, miss_word(home_page(0x46), 1)).outcome is Outcome.FAULT
+    assert pfu.miss(0, miss_word(other_page(3), 1)).outcome is Outcome.FORWARD
+    assert pfu.miss(RELAY_PORT, miss_word(other_page(4), 2)).outcome is Outcome.MISROUTED
+    assert pfu.miss(RELAY_PORT, miss_word(other_page(5), 2)).outcome is Outcome.STALL
+    pfu.release_write(index)
+    assert len(pfu.waiter_queue) == 248
+    pfu.set_ready(replay=True)
+    assert len(pfu.replays_sent) == 248
+
+
 def test_apb_errors_and_counter_writes():
     pfu = new_pfu()
     assert not pfu.apb_write(0x000, 5)
