@@ -39,24 +39,33 @@ After the move the worst path is 105 ps late::
 It is the tracker's page compare feeding the residency release bank select, 25
 cells deep, whose last gate drives a long wire west to the residency channel.
 In the first placement the same endpoint met with 2 ps, so this path moves with
-the placement and needs its depth cut in the RTL or repair after placement.
-The flow does not yet repair setup before the clock tree, and every other
-endpoint meets.
+the placement. The flow does not yet repair setup before the clock tree.
 
-==============================  ==============  ==============
-Figure                          APB east        APB west
-==============================  ==============  ==============
-Setup WNS (ps)                  +2.2            -104.6
-Setup TNS (ps)                  0.0             -143.8
-Hold WNS, ideal clocks (ps)     +7.3            +20.7
-Edges over adjusted capacity    775             164
-Placed wire length (mm)         301.8           293.4
-Cells (without taps)            25,399          25,287
-Standard-cell area (um2)        4,032           4,038
-Bins beside macros over 80%     0 of 142        0 of 142
-Fullest bin beside a macro      64.7%           65.9%
-Mean density beside macros      30.5%           29.8%
-==============================  ==============  ==============
+Crossing gap
+------------
+
+The residency and table macros stood back to back, so all wires between the
+strip north of the residency and the band between the table rows passed one
+corner at x 98.6 um. A gap of 5 um between the two blocks, taken from the
+ingress and egress columns (now 10.8 and 8.8 um wide), gives them a way through.
+The placed wire length fell by another 4.2%, and the tracker path above now
+meets. The edges over the adjusted capacity stay near the same count (183),
+still around the mouth of the band at x 80 to 120 um, y 40 to 100 um.
+
+==============================  ==========  ==========  ===========
+Figure                          APB east    APB west    Gap of 5 um
+==============================  ==========  ==========  ===========
+Setup WNS (ps)                  +2.2        -104.6      +36.6
+Setup TNS (ps)                  0.0         -143.8      0.0
+Hold WNS, ideal clocks (ps)     +7.3        +20.7       +28.9
+Edges over adjusted capacity    775         164         183
+Placed wire length (mm)         301.8       293.4       281.1
+Cells (without taps)            25,399      25,287      25,061
+Standard-cell area (um2)        4,032       4,038       4,020
+Bins beside macros over 80%     0 of 142    0 of 142    0 of 126
+Fullest bin beside a macro      64.7%       65.9%       64.5%
+Mean density beside macros      30.5%       29.8%       33.0%
+==============================  ==========  ==========  ===========
 
 Checks
 ------
@@ -72,10 +81,11 @@ any value. The early sign-off run on the placed DEF passes its lock, placement
 Not met or not checked
 ----------------------
 
-* Utilization, as the architecture defines it, is 33.5% against the 50% that
+* Utilization, as the architecture defines it, is 33.3% against the 50% that
   sets the outline, because the netlist is half the estimate. The floorplan
   check fails on it until the outline is set from the frozen netlist.
-* The path above misses setup by 105 ps before any repair.
+* Setup at placement swung by 140 ps on one path between placements that
+  differ only in pins or a gap, so the slack of +36.6 ps is not yet a margin.
 * The reference of the RTL for the equivalence proof reports the APB clock
   gate's test enable as undriven (the ``scan_en`` port of ``u_apb`` is not
   connected in the top level), which is why an unknown of the RTL is left free.
