@@ -17,8 +17,8 @@ proc on_sites {x} {
     return [expr {$::core_left + int(ceil(double($x - $::core_left) / $::site_width)) * $::site_width}]
 }
 
-# macro pins lie on M4 tracks when the origin is a whole number of M4 pitches above the
-# first track less the pin offset inside the LEF, which is one track offset for every fakeram.
+# in every fakeram the pin centres sit one track offset above a multiple of the M4 pitch,
+# as the tracks do, so an origin on a multiple of the pitch puts the pins on track.
 proc on_tracks {y} {
     return [expr {int(floor(double($y) / $::m4_pitch)) * $::m4_pitch}]
 }
