@@ -3,10 +3,10 @@ MODEL_TIME_LIMIT ?= 300
 MODEL_CFLAGS = -O2 -mcx16
 MODELS = pfu_messages pfu_pipeline pfu_pipeline_pressure
 
-.PHONY: model model-test rumur
+.PHONY: model model-test model-tools
 .SECONDARY: $(foreach name,$(MODELS),$(MODEL_BUILD)/$(name).m $(MODEL_BUILD)/$(name).c)
 
-rumur:
+model-tools:
 	@command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	@command -v rumur > /dev/null
 
@@ -21,7 +21,7 @@ $(MODEL_BUILD)/%.m: murphi/%.m
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | rumur
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 	rumur --deadlock-detection stuck --output $@ $<
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
