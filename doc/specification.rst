@@ -108,7 +108,7 @@ bits      field           meaning
 Acknowledgement
 ~~~~~~~~~~~~~~~
 
-``ack_id[6:5]`` is the epoch and ``ack_id[4:0]`` the slot that the invalidation carried. ``ack_clients[15:0]`` has a bit for each of the die's translation clients that acknowledges with this beat. One invalidation may be answered by any number of beats, and a client may acknowledge more than once.
+``ack_id[6:5]`` is the epoch and ``ack_id[4:0]`` the slot that the invalidation carried. ``ack_clients[15:0]`` has a bit for each of the die's translation clients that acknowledges with this beat. One invalidation may be answered by any number of beats, and a client's bit may appear in more than one of them. Every beat that answers an invalidation reaches the PFU before the beat that sets its last bit, so no beat of a completed invalidation is counted in a later use of its slot. The PFU cannot tell two uses of one slot apart, so this rule binds the hub.
 
 Fault record
 ~~~~~~~~~~~~
@@ -181,7 +181,7 @@ Every other miss takes a lookup. The arbiter takes one lookup every two cycles, 
 Admission
 ~~~~~~~~~
 
-A lookup is admitted only while the fault queue and the waiter queue both have room for one more record for it and for every older lookup that has not yet decided, so a decision never finds its output full. Forward-queue room is never a condition of a lookup, because a lookup never forwards, so two dies whose forward queues are both blocked still look up each other's relayed misses.
+A lookup is admitted only while the fault queue and the waiter queue both have room for one more record for it, for every older lookup whose record has not yet entered its queue, and, in the waiter queue, for eight records of every release that has started and not yet handed over its records, including one that starts on the same edge. A decision therefore never finds its output full. Forward-queue room is never a condition of a lookup, because a lookup never forwards, so two dies whose forward queues are both blocked still look up each other's relayed misses.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
@@ -226,9 +226,9 @@ A lookup carries a match bit for each slot. The bits are computed at arbitration
 Release
 ~~~~~~~
 
-When all 16 acknowledgement bits are set, the slot queues a release. A release uses odd edges only. On one it reads the entry's tag and sharer word and the residency word. On a later one it writes the tag to invalid if the tag still holds the page, and writes the residency word with the page's bit set for a map or cleared for an unmap (home pages in the window only). The lookup write of an odd edge touches one way, and never the residency map. The release scheduler therefore starts, on each odd edge, the oldest queued release whose way the lookup write of that edge does not touch, and it never starts a release on the edge at which a lookup of the release's own page decides. A release write waits while the lookup write of its edge allocates into the same way. A release that has waited four odd edges makes the arbiter skip one lookup slot, which frees an odd edge four cycles later. Back-to-back read-modify-writes of one residency word are forwarded. A release whose slot has no valid entry only writes the residency word.
+When all 16 acknowledgement bits are set, the slot queues a release. A release uses odd edges only. On one it reads the entry's tag and sharer word and the residency word. On a later one it writes the tag to invalid if the tag still holds the page, and writes the residency word with the page's bit set for a map or cleared for an unmap (home pages in the window only). The lookup write of an odd edge touches one way, and never the residency map. The release scheduler therefore starts, on each odd edge, the oldest queued release whose way the lookup write of that edge does not touch, and it never starts a release on the odd edge at which a lookup of the release's own page writes the table. A release write waits while the lookup write of its edge allocates into the same way. A release that has waited four odd edges makes the arbiter skip one lookup slot, which frees an odd edge four cycles later. Back-to-back read-modify-writes of one residency word are forwarded. A release whose slot has no valid entry only writes the residency word.
 
-The release hands its sharer word, with any clients added while it was in progress, and the page to the waiter queue. A release starts only while the waiter queue has room for eight records on top of those reserved by admission. When the release has written the table, its slot is free.
+The release hands its sharer word, with any clients added while it was in progress, and the page to the waiter queue. A release starts only while the waiter queue has room for eight records on top of those reserved by admission and by releases in progress. A started release keeps its eight records reserved until it hands them over. When the release has written the table, its slot is free.
 
 Waiter queue and replay
 ~~~~~~~~~~~~~~~~~~~~~~~
