@@ -106,3 +106,16 @@ cts route gds:
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration, on the design placed by the CI flow
+.PHONY: ci early-ci check-floorplan-ci
+ci:
+	scripts/ci.sh
+
+early-ci: $(RESULTS)/3_3_place_gp.def
+	signoff run signoff/pfu.toml --early $(RESULTS)/3_3_place_gp.def --out build/signoff_early_ci
+
+check-floorplan-ci: $(RESULTS)/3_3_place_gp.def
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --config flow/config.mk
+
+include mk/model.mk
