@@ -65,7 +65,8 @@ module pfu_apb (
     end
   end
 
-  // request held for the core
+  // request held for the core. a request cut by the apb reset may still reach the core, and the
+  // reset value is a read of REVISION, which changes nothing.
   logic request_clock;
 
   pfu_clock_gate u_request_gate (

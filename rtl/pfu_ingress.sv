@@ -169,7 +169,7 @@ module pfu_ingress (
   end
   assign lookup_request[RELAY] = head_valid[RELAY];
 
-  // round robin: ports above the last grant first, then from port 0
+  // round robin from the port after the last grant
   always_comb begin
     logic [PORTS-1:0] upper;
     upper = lookup_request & lookup_mask;

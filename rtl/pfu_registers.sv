@@ -61,8 +61,8 @@ module pfu_registers #(
     .q     (req_seen)
   );
 
-  // after a reset the core answers a request that is still up with an error, since it may predate the reset.
-  // the synchronizer restarts from zero, so req low counts only once two edges have refilled it
+  // a request still up after a reset may predate it, so it is answered with an error and not executed.
+  // the synchronizer restarts from zero, so req low counts only once two edges have refilled it.
   logic [1:0] settle;
   logic armed;
   logic pending;

@@ -8,7 +8,7 @@ module pfu_reset_sync (
   logic stage1;
   logic stage2;
 
-  // the only asynchronous flops of the domain: assert at once, release on the clock
+  // asynchronous assert, clocked release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= 1'b0;
