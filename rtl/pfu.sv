@@ -107,6 +107,7 @@ module pfu #(
   pfu_apb u_apb (
     .pclk       (pclk),
     .preset     (apb_reset),
+    .scan_en    (scan_en),
     .psel       (psel),
     .penable    (penable),
     .pwrite     (pwrite),
