@@ -8,7 +8,7 @@ BENCH_PERIOD_NS ?= 1
 BENCH_JOBS ?= 8
 
 # run names, with the plusargs that select them (a colon stands for a space)
-BENCH_RUNS ?= workload merge release backpressure tracker core_reset apb_reset registers reenable sharers random:+seed=1
+BENCH_RUNS ?= workload merge release backpressure tracker core_reset apb_reset registers reenable sharers random:+seed=1 random:+seed=2
 
 bench_plusargs = +test=$(subst :, ,$(1)) +period_ns=$(BENCH_PERIOD_NS)
 bench_log = $(firstword $(subst :, ,$(1)))
@@ -22,6 +22,7 @@ $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_SOURCES)
 	  || (tail -40 $(BENCH_DIR)/verilator/build.log; exit 1)
 
 # every run, then a summary; the target fails when any run misses BENCH PASS as its last line
+# (the lines that Verilator adds after $finish start with a dash and are skipped)
 bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
@@ -30,7 +31,7 @@ bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/verilator/V$(BENCH_TOP) $$args > $(BENCH_DIR)/verilator/$$name.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(tail -n 1 $(BENCH_DIR)/verilator/$$name.log)" = "BENCH PASS" ]; then result=pass; \
+	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/verilator/$$name.log | tail -n 1)" = "BENCH PASS" ]; then result=pass; \
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
 	  printf '%-14s %-5s %6.1f s  %s\n' $$name $$result $$seconds "$$(grep -m1 -E 'BENCH FAIL' $(BENCH_DIR)/verilator/$$name.log)"; \
 	done; \
