@@ -10,7 +10,7 @@ bench-sim: $(BENCH_SOURCES)
 	  args="+test=$$(echo $$run | tr ':' ' ') +period_ns=$(BENCH_PERIOD_NS)"; \
 	  poppy sim $(BENCH_SOURCES) --top $(BENCH_TOP) --seed $(BENCH_SIM_SEED) --cache $(BENCH_DIR)/sim/cache \
 	    $$args > $(BENCH_DIR)/sim/$$name.log 2>&1; \
-	  if [ "$$(tail -n 1 $(BENCH_DIR)/sim/$$name.log)" = "BENCH PASS" ]; then result=pass; \
+	  if grep -q '^BENCH PASS' $(BENCH_DIR)/sim/$$name.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/sim/$$name.log; then result=pass; \
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
 	  printf '%-14s %-5s %s\n' $$name $$result "$$(grep -m1 -E 'BENCH FAIL' $(BENCH_DIR)/sim/$$name.log)"; \
 	done; \
