@@ -13,7 +13,8 @@ MACROS = fakeram7_256x34 fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(abspath $(BUILD)) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place ci-flow picture early eqcheck check-floorplan test-check-floorplan cts route gds clean FORCE
+.PHONY: all synth floorplan place ci-flow picture early eqcheck check-floorplan test-check-floorplan cts route gds \
+        power-sources layout-picture slack signoff clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes: each stamp holds the
@@ -100,9 +101,61 @@ eqcheck: $(RESULTS)/3_3_place_gp.def
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl STAGE=3_3_place_gp
 	$(call prove_equal,$(BUILD)/equivalence,$(RTL),$(RESULTS)/3_3_place_gp_functional.v,$(BUILD)/synth/stages)
 
-cts route gds:
-	@echo "$@: not built yet"
-	@exit 1
+# clock tree: the tree without the macros, the macros on its leaves, the trunk rule and
+# the repair against the propagated clocks
+cts_inputs = $(RESULTS)/3_place.def flow/cts_prepare.tcl flow/cts_finish.tcl constraints/pfu_func.sdc
+$(STAMPS)/cts.sum: $(cts_inputs)
+
+cts: $(RESULTS)/4_cts.def
+$(RESULTS)/4_cts.def: $(STAMPS)/cts.sum
+	$(FLOW) do-cts
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=4_cts
+
+# routing: global route and its repair, detailed route, filler cells
+route_inputs = $(RESULTS)/4_cts.def
+$(STAMPS)/route.sum: $(route_inputs)
+
+route: $(RESULTS)/5_route.def
+$(RESULTS)/5_route.def: $(STAMPS)/route.sum
+	$(FLOW) do-5_1_grt
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=5_1_grt
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=5_route
+
+# final database, DEF and netlist, then the GDS merge
+gds_inputs = $(RESULTS)/5_route.def flow/final_layers.tcl
+$(STAMPS)/gds.sum: $(gds_inputs)
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+
+# supply feed points at the bumps, written into the sign-off settings from the final DEF
+power-sources: $(RESULTS)/6_final.gds
+	python3 scripts/power_sources.py --def $(RESULTS)/6_final.def --toml signoff/pfu.toml
+
+# layout picture of the routed block
+layout-picture_inputs = $(RESULTS)/6_final.gds flow/picture.tcl scripts/png_palette.py
+$(STAMPS)/layout-picture.sum: $(layout-picture_inputs)
+
+layout-picture: doc/images/pfu_layout.png
+doc/images/pfu_layout.png: $(STAMPS)/layout-picture.sum
+	mkdir -p $(@D)
+	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/pfu_layout.png $(call picture,flow/picture.tcl)
+	python3 scripts/png_palette.py $(BUILD)/pfu_layout.png $@
+
+# timing and electrical checks of sign-off on the routed layout, for use between layouts
+slack: $(RESULTS)/6_final.gds
+	signoff run signoff/pfu.toml --only slack,electrical --out build/signoff_slack
+
+# the whole sign-off from a clean build. Only one runs on a machine at a time, since it
+# takes most of the memory.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds
+	$(MAKE) check-floorplan
+	signoff run signoff/pfu.toml
 
 clean:
 	rm -rf $(BUILD)

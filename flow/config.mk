@@ -16,10 +16,25 @@ export ADDITIONAL_LEFS = $(foreach macro,$(PFU_MACROS),$(PLATFORM_DIR)/lef/$(mac
 export ADDITIONAL_LIBS = $(foreach macro,$(PFU_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 PFU_MACROS = fakeram7_256x34 fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_128x64
 
+# repair at both corners; the macros have one typical view, which serves both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # floorplan
-export PFU_CORE_AREA = 23400
+# the scan netlist at TRACKER_DEPTH 24 has 4,449 um2 of cells, and the taps of this
+# outline add 154 um2. At 50% of the core left by 11,352 um2 of macros that is a core
+# of 20,540 um2. The channels are narrower than at the first placement, since the
+# residency and table macros stand side by side in a core 112 um high.
+export PFU_CORE_AREA = 20540
 export PFU_ASPECT = 1.6
 export PFU_UTILIZATION = 50
+export PFU_RESIDENCY_CHANNEL = 6.0
+export PFU_SHARER_CHANNEL = 5.0
+export PFU_TAG_CHANNEL = 5.0
+export PFU_WAITER_CHANNEL = 5.0
+export PFU_CROSSING_GAP = 5.0
+export PFU_LEAST_COLUMN = 6.0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)pins.tcl
@@ -35,8 +50,24 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
+# clock tree
+# the tree is built without the builder's own rule, and the finishing script gives the
+# trunk a double rule. The repair after the tree runs there too, once the constraints
+# are read again.
+export PRE_CTS_TCL = $(FLOW_DIR)cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export PFU_FUNC_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
+
+# final report
+# M8 and M9 have no resistance in the platform, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_layers.tcl
 
 export NUM_CORES = 8

@@ -57,20 +57,25 @@ foreach {group count} [list tags 4 sharers 4 residency 4 waiters 2 faults 2] {
     }
 }
 
-# facing macros share one pin channel. The table and queue channels carry only the read
-# capture and write data wires, while the residency channels also hold the bit select and
-# read-modify-write registers, so they are wider.
-set channel [expr {round(6.0 * $dbu)}]
-set residency_channel [expr {round(8.0 * $dbu)}]
+# facing macros share one pin channel, sized by the pins that open into it. A residency
+# pair has 534 signal pins over 84 um and also holds the bit select and read-modify-write
+# register, a sharer pair 278 over 42 um, and a tag or waiter pair about 150.
+proc microns {name} {
+    return [expr {round($::env($name) * $::dbu)}]
+}
+set residency_channel [microns PFU_RESIDENCY_CHANNEL]
+set sharer_channel [microns PFU_SHARER_CHANNEL]
+set tag_channel [microns PFU_TAG_CHANNEL]
+set waiter_channel [microns PFU_WAITER_CHANNEL]
 
 # a gap between the residency and table macros carries the traffic between the strip
 # north of the residency and the band between the table rows
-set crossing [expr {round(5.0 * $dbu)}]
+set crossing [microns PFU_CROSSING_GAP]
 
 # row widths, west to east
 set residency_span [expr {4 * $residency_width + 2 * $residency_channel}]
-set north_span [expr {2 * $tag_width + 2 * $sharer_width + 2 * $waiter_width + 3 * $channel}]
-set south_span [expr {2 * $tag_width + 2 * $sharer_width + 2 * $channel + $fault_width}]
+set north_span [expr {2 * $tag_width + 2 * $sharer_width + 2 * $waiter_width + $tag_channel + $sharer_channel + $waiter_channel}]
+set south_span [expr {2 * $tag_width + 2 * $sharer_width + $tag_channel + $sharer_channel + $fault_width}]
 set table_span [expr {max($north_span, $south_span)}]
 
 # the ingress column takes the larger share of what is left, since it holds the skid
@@ -78,11 +83,11 @@ set table_span [expr {max($north_span, $south_span)}]
 set columns [expr {($core_right - $core_left) - $residency_span - $crossing - $table_span}]
 set ingress [expr {int(0.55 * $columns)}]
 set egress [expr {$columns - $ingress}]
-set least_column [expr {round(8.0 * $dbu)}]
+set least_column [microns PFU_LEAST_COLUMN]
 if {$ingress < $least_column || $egress < $least_column} {
     utl::error FLW 902 "core too narrow: [expr {double($columns) / $dbu}] um left for the ingress and egress columns"
 }
-if {$core_top - $core_bottom < $residency_height + 2 * $channel || $core_top - $core_bottom < 2 * $tag_height + 2 * $channel} {
+if {$core_top - $core_bottom < $residency_height + 2 * $sharer_channel || $core_top - $core_bottom < 2 * $tag_height + 2 * $sharer_channel} {
     utl::error FLW 903 "core too low for the residency macros and the band between the table rows"
 }
 
@@ -94,10 +99,16 @@ proc put {inst x y orientation} {
     return [[$inst getBBox] xMax]
 }
 
+# macros back to back keep a sliver apart, since the sub-site gap that rounding leaves
+# between their M4 obstructions is under the M4 spacing, and the stacked fault halves
+# keep a micron apart for the pins near their facing corners
+set back [expr {round(0.1 * $dbu)}]
+set stack [expr {round(1.0 * $dbu)}]
+
 # residency: two mirrored pairs against the south edge, pins facing within each pair
 set x [expr {$core_left + $ingress}]
 foreach {west east} $residency {
-    set x [put $west $x $core_bottom MY]
+    set x [put $west [expr {$x + $back}] $core_bottom MY]
     set x [put $east [expr {$x + $residency_channel}] $core_bottom R0]
 }
 set table_left [expr {$x + $crossing}]
@@ -105,20 +116,20 @@ set table_left [expr {$x + $crossing}]
 # table: ways 0 and 1 against the north edge, ways 2 and 3 against the south edge
 set north [expr {$core_top - $tag_height}]
 set x [put [lindex $tags 0] $table_left $north MY]
-put [lindex $tags 1] [expr {$x + $channel}] $north R0
+put [lindex $tags 1] [expr {$x + $tag_channel}] $north R0
 set x [put [lindex $tags 2] $table_left $core_bottom MY]
-set sharer_left [put [lindex $tags 3] [expr {$x + $channel}] $core_bottom R0]
+set sharer_left [put [lindex $tags 3] [expr {$x + $tag_channel}] $core_bottom R0]
 
-set x [put [lindex $sharers 0] $sharer_left $north MY]
-put [lindex $sharers 1] [expr {$x + $channel}] $north R0
-set x [put [lindex $sharers 2] $sharer_left $core_bottom MY]
-set queue_left [put [lindex $sharers 3] [expr {$x + $channel}] $core_bottom R0]
+set x [put [lindex $sharers 0] [expr {$sharer_left + $back}] $north MY]
+put [lindex $sharers 1] [expr {$x + $sharer_channel}] $north R0
+set x [put [lindex $sharers 2] [expr {$sharer_left + $back}] $core_bottom MY]
+set queue_left [put [lindex $sharers 3] [expr {$x + $sharer_channel}] $core_bottom R0]
 
 # queues close the rows: the waiter pair faces itself, the fault halves face the egress column
-set x [put [lindex $waiters 0] $queue_left $north MY]
-put [lindex $waiters 1] [expr {$x + $channel}] $north R0
-put [lindex $faults 0] $queue_left $core_bottom MY
-put [lindex $faults 1] $queue_left [expr {$core_bottom + $fault_height}] MY
+set x [put [lindex $waiters 0] [expr {$queue_left + $back}] $north MY]
+put [lindex $waiters 1] [expr {$x + $waiter_channel}] $north R0
+put [lindex $faults 0] [expr {$queue_left + $back}] $core_bottom MY
+put [lindex $faults 1] [expr {$queue_left + $back}] [expr {$core_bottom + $fault_height + $stack}] MY
 
 # channel keep-outs
 # soft blockages keep global placement out of the table and queue pin channels, whose

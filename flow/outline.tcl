@@ -1,4 +1,4 @@
-# core from the planned area at 1.6:1, long side west to east
+# core from the measured area at about 1.6:1, long side west to east
 foreach library [[ord::get_db] getLibs] {
     set found [$library findSite $::env(PLACE_SITE)]
     if {$found ne "NULL"} { set site $found }
@@ -12,10 +12,11 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set height_step [expr {8 * $row_height}]
 set width_step [expr {8 * $site_width}]
 
-set width [expr {sqrt($::env(PFU_CORE_AREA) * $::env(PFU_ASPECT))}]
-set height [expr {$width / $::env(PFU_ASPECT)}]
-set width [expr {round($width / $width_step) * $width_step}]
+# the height is rounded first and the width then keeps the area, since a step of
+# 2.16 um in height moves the area ten times more than a step of 0.432 um in width.
+set height [expr {sqrt($::env(PFU_CORE_AREA) / $::env(PFU_ASPECT))}]
 set height [expr {round($height / $height_step) * $height_step}]
+set width [expr {round($::env(PFU_CORE_AREA) / $height / $width_step) * $width_step}]
 
 set margin $height_step
 set die_width [expr {$width + 2 * $margin}]
