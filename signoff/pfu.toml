@@ -83,3 +83,117 @@ reason = "loaded into the core holding register before the acknowledge rises, an
 scheme = "synchroniser"
 from = ["u_core_reset.stage2"]
 reason = "synchronized core reset, seen by the APB side so that it answers core register accesses with an error"
+
+# supply feed points, written by scripts/power_sources.py from the final DEF
+[power]
+# VDD: 12 bumps, 65 points
+sources.VDD = [
+  ["M9", 10.360, 4.320],
+  ["M9", 10.360, 8.320],
+  ["M9", 10.360, 12.320],
+  ["M9", 10.360, 16.320],
+  ["M9", 10.360, 50.320],
+  ["M9", 10.360, 54.320],
+  ["M9", 10.360, 58.320],
+  ["M9", 10.360, 62.320],
+  ["M9", 10.360, 66.320],
+  ["M9", 10.360, 100.320],
+  ["M9", 10.360, 104.320],
+  ["M9", 10.360, 108.320],
+  ["M9", 10.360, 112.320],
+  ["M9", 53.560, 4.320],
+  ["M9", 53.560, 8.320],
+  ["M9", 53.560, 12.320],
+  ["M9", 53.560, 16.320],
+  ["M9", 53.560, 50.320],
+  ["M9", 53.560, 54.320],
+  ["M9", 53.560, 58.320],
+  ["M9", 53.560, 62.320],
+  ["M9", 53.560, 66.320],
+  ["M9", 53.560, 100.320],
+  ["M9", 53.560, 104.320],
+  ["M9", 53.560, 108.320],
+  ["M9", 53.560, 112.320],
+  ["M9", 107.960, 4.320],
+  ["M9", 107.960, 8.320],
+  ["M9", 107.960, 12.320],
+  ["M9", 107.960, 16.320],
+  ["M9", 96.760, 4.320],
+  ["M9", 96.760, 8.320],
+  ["M9", 96.760, 12.320],
+  ["M9", 96.760, 16.320],
+  ["M9", 107.960, 50.320],
+  ["M9", 107.960, 54.320],
+  ["M9", 107.960, 58.320],
+  ["M9", 107.960, 62.320],
+  ["M9", 107.960, 66.320],
+  ["M9", 96.760, 50.320],
+  ["M9", 96.760, 54.320],
+  ["M9", 96.760, 58.320],
+  ["M9", 96.760, 62.320],
+  ["M9", 96.760, 66.320],
+  ["M9", 107.960, 100.320],
+  ["M9", 107.960, 104.320],
+  ["M9", 107.960, 108.320],
+  ["M9", 107.960, 112.320],
+  ["M9", 96.760, 100.320],
+  ["M9", 96.760, 104.320],
+  ["M9", 96.760, 108.320],
+  ["M9", 96.760, 112.320],
+  ["M9", 151.160, 4.320],
+  ["M9", 151.160, 8.320],
+  ["M9", 151.160, 12.320],
+  ["M9", 151.160, 16.320],
+  ["M9", 151.160, 50.320],
+  ["M9", 151.160, 54.320],
+  ["M9", 151.160, 58.320],
+  ["M9", 151.160, 62.320],
+  ["M9", 151.160, 66.320],
+  ["M9", 151.160, 100.320],
+  ["M9", 151.160, 104.320],
+  ["M9", 151.160, 108.320],
+  ["M9", 151.160, 112.320],
+]
+# VSS: 8 bumps, 40 points
+sources.VSS = [
+  ["M9", 28.760, 25.320],
+  ["M9", 28.760, 29.320],
+  ["M9", 28.760, 33.320],
+  ["M9", 28.760, 37.320],
+  ["M9", 28.760, 41.320],
+  ["M9", 28.760, 75.320],
+  ["M9", 28.760, 79.320],
+  ["M9", 28.760, 83.320],
+  ["M9", 28.760, 87.320],
+  ["M9", 28.760, 91.320],
+  ["M9", 71.960, 25.320],
+  ["M9", 71.960, 29.320],
+  ["M9", 71.960, 33.320],
+  ["M9", 71.960, 37.320],
+  ["M9", 71.960, 41.320],
+  ["M9", 71.960, 75.320],
+  ["M9", 71.960, 79.320],
+  ["M9", 71.960, 83.320],
+  ["M9", 71.960, 87.320],
+  ["M9", 71.960, 91.320],
+  ["M9", 125.960, 25.320],
+  ["M9", 125.960, 29.320],
+  ["M9", 125.960, 33.320],
+  ["M9", 125.960, 37.320],
+  ["M9", 125.960, 41.320],
+  ["M9", 125.960, 75.320],
+  ["M9", 125.960, 79.320],
+  ["M9", 125.960, 83.320],
+  ["M9", 125.960, 87.320],
+  ["M9", 125.960, 91.320],
+  ["M9", 179.960, 25.320],
+  ["M9", 179.960, 29.320],
+  ["M9", 179.960, 33.320],
+  ["M9", 179.960, 37.320],
+  ["M9", 179.960, 41.320],
+  ["M9", 179.960, 75.320],
+  ["M9", 179.960, 79.320],
+  ["M9", 179.960, 83.320],
+  ["M9", 179.960, 87.320],
+  ["M9", 179.960, 91.320],
+]
