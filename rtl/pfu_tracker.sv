@@ -427,14 +427,15 @@ module pfu_tracker #(
   end
 
   // release scheduler, odd edges only
+  localparam int CLASSES = 5;
+  localparam int NO_ENTRY = 4;
+
   logic [1:0]       pending_bank;
   logic [7:0]       pending_word;
   logic             pending_tag;
   logic [1:0]       pending_way;
   logic             pending_residency;
   logic             pending;
-  logic [DEPTH-1:0] eligible;
-  logic [DEPTH-1:0] oldest;
   logic [9:0]       waiter_need;
   logic             room;
   logic             start;
@@ -445,61 +446,190 @@ module pfu_tracker #(
   assign waiter_need = 10'(lookups_reserved) + 10'd1 + 10'd8 * (10'(releases_reserved) + 10'd1);
   assign room = 10'(waiter_free) >= waiter_need;
 
+  // the release that writes on the coming odd edge; the read stage counts as a tag write
+  // before its compare is known, to keep the capture off the candidate path
   assign pending = read_busy | write_busy;
-  assign pending_tag = write_busy ? write_tag : read_hit;
+  assign pending_tag = write_busy ? write_tag : read_table;
   assign pending_way = write_busy ? write_way : read_way;
   assign pending_residency = write_busy ? write_residency : read_residency;
   assign pending_bank = write_busy ? write_page[18:17] : read_release_page[18:17];
   assign pending_word = write_busy ? write_page[16:9] : read_release_page[16:9];
 
-  for (genvar s = 0; s < DEPTH; s++) begin : g_eligible
-    logic lookup_way;
+  // candidates: the oldest queued release of each way, and of those without an entry,
+  // chosen a cycle ahead so that only the lookup write of the edge is left to compare
+  logic [DEPTH-1:0] class_member [CLASSES];
+  logic [DEPTH-1:0] class_oldest [CLASSES];
+  logic [DEPTH-1:0] prepared;
+
+  for (genvar s = 0; s < DEPTH; s++) begin : g_prepare
     logic release_way;
     logic residency_clash;
 
-    // the lookup write and the other release's write own their macros on this edge
-    assign lookup_way = slot_entry[s] & writing & (decision_way == slot_way[s]);
     assign release_way = slot_entry[s] & pending & pending_tag & (pending_way == slot_way[s]);
     assign residency_clash = slot_residency[s] & pending & pending_residency & (pending_bank == slot_page[s][18:17]) & (pending_word != slot_page[s][16:9]);
-    assign eligible[s] = queued[s] & ~(decision_valid & decision_match[s]) & ~lookup_way & ~release_way & ~residency_clash;
-    assign oldest[s] = eligible[s] & ~|(eligible & slot_older[s]);
+    assign prepared[s] = queued[s] & ~release_way & ~residency_clash;
   end
 
-  assign start = edge_odd & engine_free & room & (|eligible);
+  for (genvar c = 0; c < CLASSES; c++) begin : g_class
+    for (genvar s = 0; s < DEPTH; s++) begin : g_member
+      if (c == NO_ENTRY) begin : g_none
+        assign class_member[c][s] = prepared[s] & ~slot_entry[s];
+      end else begin : g_way
+        assign class_member[c][s] = prepared[s] & slot_entry[s] & (slot_way[s] == 2'(c));
+      end
+      assign class_oldest[c][s] = class_member[c][s] & ~|(class_member[c] & slot_older[s]);
+    end
+  end
+
+  logic [CLASSES-1:0]   candidate;
+  logic [DEPTH-1:0]     candidate_slots [CLASSES];
+  logic [INDEX-1:0]     candidate_index [CLASSES];
+  logic [7:0]           candidate_set [CLASSES];
+  logic [9:0]           candidate_residency_address [CLASSES];
+  logic [CLASSES-1:0]   candidate_residency;
+  logic [CLASSES-1:0]   candidate_forward;
+  logic [CLASSES-1:0]   candidate_older [CLASSES];
+
+  logic [DEPTH-1:0] forward_slot;
+
+  for (genvar s = 0; s < DEPTH; s++) begin : g_forward
+    assign forward_slot[s] = pending & pending_residency & slot_residency[s] & (pending_bank == slot_page[s][18:17]) & (pending_word == slot_page[s][16:9]);
+  end
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_candidate
+    logic [INDEX-1:0] index;
+    logic [DEPTH-1:0] older_row;
+    logic [7:0]       set;
+    logic [9:0]       address;
+    logic             residency;
+
+    always_comb begin
+      index = '0;
+      older_row = '0;
+      set = '0;
+      address = '0;
+      residency = 1'b0;
+      for (int s = 0; s < DEPTH; s++) begin
+        if (class_oldest[c][s])
+          index = index | INDEX'(s);
+        older_row = older_row | (class_oldest[c][s] ? slot_older[s] : '0);
+        set = set | (class_oldest[c][s] ? slot_set[s] : '0);
+        address = address | (class_oldest[c][s] ? slot_page[s][18:9] : '0);
+        residency = residency | (class_oldest[c][s] & slot_residency[s]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        candidate[c] <= 1'b0;
+        candidate_slots[c] <= '0;
+        candidate_index[c] <= '0;
+        candidate_set[c] <= '0;
+        candidate_residency_address[c] <= '0;
+        candidate_residency[c] <= 1'b0;
+        candidate_forward[c] <= 1'b0;
+        candidate_older[c] <= '0;
+      end else begin
+        candidate[c] <= |class_oldest[c];
+        candidate_slots[c] <= class_oldest[c];
+        candidate_index[c] <= index;
+        candidate_set[c] <= set;
+        candidate_residency_address[c] <= address;
+        candidate_residency[c] <= residency;
+        candidate_forward[c] <= |(class_oldest[c] & forward_slot);
+        for (int d = 0; d < CLASSES; d++)
+          candidate_older[c][d] <= |(class_oldest[d] & older_row);
+      end
+    end
+  end
+
+  // final choice against the lookup write of the edge
+  logic [CLASSES-1:0] allowed;
+  logic [CLASSES-1:0] chosen;
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_allowed
+    logic own_page;
+    logic own_way;
+
+    assign own_page = decision_valid & (|(decision_match & candidate_slots[c]));
+    if (c == NO_ENTRY) begin : g_none
+      assign own_way = 1'b0;
+    end else begin : g_way
+      assign own_way = writing & (decision_way == 2'(c));
+    end
+    assign allowed[c] = candidate[c] & ~own_page & ~own_way;
+    assign chosen[c] = allowed[c] & ~|(allowed & candidate_older[c]);
+  end
+
+  assign start = edge_odd & engine_free & room & (|allowed);
+
+  logic       start_table;
+  logic [1:0] start_way;
+  logic [7:0] start_set;
+  logic [9:0] start_address;
+  logic       start_residency;
 
   always_comb begin
     start_slot = '0;
-    for (int s = 0; s < DEPTH; s++) begin
-      if (oldest[s])
-        start_slot = INDEX'(s);
+    start_table = 1'b0;
+    start_way = '0;
+    start_set = '0;
+    start_address = '0;
+    start_residency = 1'b0;
+    start_forward = 1'b0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (chosen[c]) begin
+        start_slot = candidate_index[c];
+        start_table = c != NO_ENTRY;
+        start_way = 2'(c);
+        start_set = candidate_set[c];
+        start_address = candidate_residency_address[c];
+        start_residency = candidate_residency[c];
+        start_forward = candidate_forward[c];
+      end
     end
   end
 
-  assign start_forward = pending & pending_residency & (pending_bank == slot_page[start_slot][18:17]) & (pending_word == slot_page[start_slot][16:9]);
-
-  assign release_read_table = start & slot_entry[start_slot];
-  assign release_read_way = slot_way[start_slot];
-  assign release_read_set = slot_set[start_slot];
-  assign release_read_residency = start & slot_residency[start_slot] & ~start_forward;
-  assign release_read_bank = slot_page[start_slot][18:17];
-  assign release_read_word = slot_page[start_slot][16:9];
+  assign release_read_table = start & start_table;
+  assign release_read_way = start_way;
+  assign release_read_set = start_set;
+  assign release_read_residency = start & start_residency & ~start_forward;
+  assign release_read_bank = start_address[9:8];
+  assign release_read_word = start_address[7:0];
   assign release_tag = read_release_page[39:10];
 
-  // starved releases take one lookup slot
-  logic       stalled;
-  logic [1:0] stall_count;
+  // a release that the lookup write has held back on four odd edges stops lookup issue until
+  // the queue of releases is empty, each skipped slot freeing the odd edge four cycles later
+  logic [DEPTH-1:0] held_back;
+  logic [DEPTH-1:0] starving;
+  logic             release_first;
+  logic [2:0]       write_waited;
 
-  assign stalled = (pending & ~release_write & ~handoff) | (room & engine_free & (|queued) & ~start);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stall_count <= '0;
-      skip_request <= 1'b0;
-    end else if (edge_odd) begin
-      stall_count <= stalled ? stall_count + 2'd1 : 2'd0;
-      skip_request <= stalled & (stall_count == 2'd3);
+  always_comb begin
+    held_back = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (candidate[c] && !allowed[c])
+        held_back = held_back | candidate_slots[c];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      release_first <= 1'b0;
+    else if (|starving)
+      release_first <= 1'b1;
+    else if (~|queued)
+      release_first <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !write_busy)
+      write_waited <= '0;
+    else if (edge_odd && !write_go && write_waited != 3'd4)
+      write_waited <= write_waited + 3'd1;
+  end
+
+  assign skip_request = release_first | (write_waited == 3'd4);
 
   // read stage of the engine
   logic read_clock;
@@ -666,6 +796,17 @@ module pfu_tracker #(
         endcase
       end
     end
+
+    logic [2:0] waited;
+
+    always_ff @(posedge clk) begin
+      if (reset || !queued[s])
+        waited <= '0;
+      else if (edge_odd && engine_free && room && held_back[s] && waited != 3'd4)
+        waited <= waited + 3'd1;
+    end
+
+    assign starving[s] = queued[s] & (waited == 3'd4);
 
     // age against the other queued releases
     always_ff @(posedge clk) begin
