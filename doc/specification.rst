@@ -226,7 +226,7 @@ A lookup carries a match bit for each slot. The bits are computed at arbitration
 Release
 ~~~~~~~
 
-When all 16 acknowledgement bits are set, the slot queues a release. A release uses odd edges only. On one it reads the entry's tag and sharer word and the residency word. On a later one it writes the tag to invalid if the tag still holds the page, and writes the residency word with the page's bit set for a map or cleared for an unmap (home pages in the window only). The lookup write of an odd edge touches one way, and never the residency map. The release scheduler therefore starts, on each odd edge, the oldest queued release whose way the lookup write of that edge does not touch, and it never starts a release on the odd edge at which a lookup of the release's own page writes the table. A release write waits while the lookup write of its edge allocates into the same way. A release that has waited four odd edges makes the arbiter skip one lookup slot, which frees an odd edge four cycles later. Back-to-back read-modify-writes of one residency word are forwarded. A release whose slot has no valid entry only writes the residency word.
+When all 16 acknowledgement bits are set, the slot queues a release. A release uses odd edges only. On one it reads the entry's tag and sharer word and the residency word. On a later one it writes the tag to invalid if the tag still holds the page, and writes the residency word with the page's bit set for a map or cleared for an unmap (home pages in the window only). The lookup write of an odd edge touches one way, and never the residency map. The release scheduler therefore starts, on each odd edge, the oldest queued release whose way the lookup write of that edge does not touch, and it never starts a release on the odd edge at which a lookup of the release's own page writes the table. A release write waits while the lookup write of its edge allocates into the same way. A release that has waited four odd edges makes the arbiter skip one lookup slot, which frees an odd edge four cycles later. At most one lookup slot is skipped for each release that starts, and no slot is skipped again until a lookup has been taken, so neither lookups nor releases can starve the other. Back-to-back read-modify-writes of one residency word are forwarded. A release whose slot has no valid entry only writes the residency word.
 
 The release hands its sharer word, with any clients added while it was in progress, and the page to the waiter queue. A release starts only while the waiter queue has room for eight records on top of those reserved by admission and by releases in progress. A started release keeps its eight records reserved until it hands them over. When the release has written the table, its slot is free.
 
@@ -252,7 +252,7 @@ Latency and throughput
 
 Latency is counted from the edge at which a miss is sampled at the west pins to the edge after which its record is first presented at the east pins, on an idle block with credits available and all east readies high. A new page's fault record is presented after 5 cycles, or 6 when the miss is accepted on an odd edge, against the specification's bound of 7. A forwarded miss is presented after 2 or 3 cycles.
 
-The PFU sustains one lookup every two cycles and one page resolution every four cycles together, while the round trip from an invalidation leaving to its last acknowledgement beat stays within 64 cycles, with up to four beats a resolution. Tracker depth 16 covers that round trip: 16 slots at one resolution every four cycles last 64 cycles.
+The PFU sustains one lookup every two cycles and one page resolution every four cycles together, while the round trip from an invalidation leaving to its last acknowledgement beat stays within 64 cycles, with up to four beats a resolution, and while the pending entries are spread over the four ways, as the rotating allocation start leaves them. Traffic that keeps every pending entry in one way and writes a new sharer bit into that way with every lookup needs 1.25 accesses a cycle of that way's sharer macro, more than its single port gives. The skip rule then shares the port, and at the worst one lookup and one release are made every four cycles. Tracker depth 16 covers that round trip: 16 slots at one resolution every four cycles last 64 cycles.
 
 Range resolution (``range`` only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
