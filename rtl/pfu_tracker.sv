@@ -598,11 +598,14 @@ module pfu_tracker #(
   assign release_read_word = start_address[7:0];
   assign release_tag = read_release_page[39:10];
 
-  // a release that the lookup write has held back on four odd edges stops lookup issue until
-  // the queue of releases is empty, each skipped slot freeing the odd edge four cycles later
+  // a release that the lookup write has held back on four odd edges makes the arbiter skip
+  // every other lookup slot until the queue of releases is empty. A skipped slot frees the
+  // odd edge four cycles later for a release read, and the release write shares the next
+  // one with a lookup, so one way alone still takes a release and a lookup every four cycles.
   logic [DEPTH-1:0] held_back;
   logic [DEPTH-1:0] starving;
   logic             release_first;
+  logic             skip_turn;
   logic [2:0]       write_waited;
 
   always_comb begin
@@ -629,7 +632,14 @@ module pfu_tracker #(
       write_waited <= write_waited + 3'd1;
   end
 
-  assign skip_request = release_first | (write_waited == 3'd4);
+  always_ff @(posedge clk) begin
+    if (reset)
+      skip_turn <= 1'b1;
+    else if (edge_odd)
+      skip_turn <= ~release_first | ~skip_turn;
+  end
+
+  assign skip_request = (release_first & skip_turn) | (write_waited == 3'd4);
 
   // read stage of the engine
   logic read_clock;
