@@ -55,7 +55,8 @@ module pfu_table (
     end
   end
 
-  // compare key follows the read being captured: lookups read on even edges, releases on odd
+  // the compare key follows the read being captured, as lookups read on even edges and
+  // releases on odd ones
   logic [29:0] compare_tag;
 
   assign compare_tag = edge_odd ? lookup_tag : release_tag;

@@ -116,8 +116,8 @@ module pfu_tracker #(
       busy_slots = busy_slots + 5'(busy[s]);
   end
 
-  // resolution input register: the offered resolution is compared with the slots a cycle
-  // before ready rises, so that the transfer edge is also the edge that installs the slot
+  // resolution input register. the offered resolution is compared with the slots a cycle
+  // before ready rises, and the transfer edge then installs the slot.
   logic        offered;
   logic        offer_ready;
   logic [52:0] offer;
@@ -178,8 +178,8 @@ module pfu_tracker #(
     end
   end
 
-  // installed slot against lookups in flight: the issued lookup moves on even edges, the
-  // read stage on odd edges
+  // a slot installed on an even edge marks the issued lookup, and one installed on an odd
+  // edge marks the read stage, since those are the lookups that move past the compare
   logic offer_issue_hit;
   logic offer_read_hit;
 
@@ -327,7 +327,7 @@ module pfu_tracker #(
 
   assign ack_complete = ack_good & (&ack_merged);
 
-  // release engine: a release reads on one odd edge and writes on the next one it may use
+  // release engine
   logic             read_busy;
   logic [INDEX-1:0] read_slot;
   logic [39:0]      read_release_page;
@@ -446,8 +446,8 @@ module pfu_tracker #(
   assign waiter_need = 10'(lookups_reserved) + 10'd1 + 10'd8 * (10'(releases_reserved) + 10'd1);
   assign room = 10'(waiter_free) >= waiter_need;
 
-  // the release that writes on the coming odd edge; the read stage counts as a tag write
-  // before its compare is known, to keep the capture off the candidate path
+  // the release that writes on the coming odd edge. its read stage counts as a tag write
+  // before the compare is known, which keeps the capture off the candidate path.
   assign pending = read_busy | write_busy;
   assign pending_tag = write_busy ? write_tag : read_table;
   assign pending_way = write_busy ? write_way : read_way;
@@ -455,8 +455,8 @@ module pfu_tracker #(
   assign pending_bank = write_busy ? write_page[18:17] : read_release_page[18:17];
   assign pending_word = write_busy ? write_page[16:9] : read_release_page[16:9];
 
-  // candidates: the oldest queued release of each way, and of those without an entry,
-  // chosen a cycle ahead so that only the lookup write of the edge is left to compare
+  // the oldest queued release of each way, and of those without an entry, is registered a
+  // cycle ahead, which leaves only the lookup write of the edge to compare
   logic [DEPTH-1:0] class_member [CLASSES];
   logic [DEPTH-1:0] class_oldest [CLASSES];
   logic [DEPTH-1:0] prepared;
