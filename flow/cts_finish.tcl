@@ -107,6 +107,11 @@ foreach net $trunks {
 }
 utl::info FLW 933 "[llength $trunks] trunk nets on the double rule"
 
+# port buffers
+# the port buffering after global placement leaves a few inputs bare, forward_ready and
+# the first scan inputs among them, so every input without one gets it here
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # repair with the tree
 # the port delays count from the mean arrival at the registers, which exists only now, so
 # the constraints are read again before the repair.
