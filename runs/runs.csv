@@ -3,3 +3,9 @@ synth_first,synthesis,11,,,,,3254,22252,3e6bc43
 place_apb_east,placement,2.2,0.0,7.3,775,,4032,25399,3e6bc43
 place_apb_west,placement,-104.6,-143.8,20.7,164,,4038,25287,606016e
 place_crossing_gap,placement,36.6,0.0,28.9,183,,4020,25061,34afb22
+place_half_core_a,placement,-28.8,-289.5,26.5,162,,4921,31968,9ea1a1c
+place_half_core_b,placement,-38.2,-126.4,28.4,134,,4922,31972,9ea1a1c
+cts_macros_on_leaves,global route,-51.8,-1151.1,15.0,166,,,,
+cts_macro_buffers,global route,-6.2,-44.6,15.0,113,7,5548,38700,9ea1a1c
+route_first,route,15.2,0.0,9.4,208,0,5551,39195,9ea1a1c
+route_port_buffers,route,23.6,0.0,10.0,203,0,5553,38929,e972b43
