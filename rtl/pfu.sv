@@ -1,5 +1,5 @@
 module pfu #(
-  parameter int TRACKER_DEPTH = 16
+  parameter int TRACKER_DEPTH = 24
 ) (
   // clocks and resets
   input  logic         clk,
