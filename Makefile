@@ -172,3 +172,4 @@ check-floorplan-ci: $(RESULTS)/3_3_place_gp.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --config flow/config.mk
 
 include mk/model.mk
+include mk/checks.mk
