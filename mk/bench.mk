@@ -10,9 +10,6 @@ BENCH_JOBS ?= 8
 # run names, with the plusargs that select them (a colon stands for a space)
 BENCH_RUNS ?= workload merge release backpressure tracker core_reset apb_reset registers reenable sharers random:+seed=1 random:+seed=2
 
-bench_plusargs = +test=$(subst :, ,$(1)) +period_ns=$(BENCH_PERIOD_NS)
-bench_log = $(firstword $(subst :, ,$(1)))
-
 .PHONY: bench-verilator bench-sim
 
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_SOURCES)
@@ -26,7 +23,7 @@ $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_SOURCES)
 bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  name=$${run%%:*}; \
+	  name=$$(echo $$run | sed 's/:+/_/; s/=/_/'); \
 	  args="+test=$$(echo $$run | tr ':' ' ') +period_ns=$(BENCH_PERIOD_NS)"; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/verilator/V$(BENCH_TOP) $$args > $(BENCH_DIR)/verilator/$$name.log 2>&1; \
