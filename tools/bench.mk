@@ -6,7 +6,7 @@ bench-sim: $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)/sim
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  name=$${run%%:*}; \
+	  name=$$(echo $$run | sed 's/:+/_/; s/=/_/'); \
 	  args="+test=$$(echo $$run | tr ':' ' ') +period_ns=$(BENCH_PERIOD_NS)"; \
 	  poppy sim $(BENCH_SOURCES) --top $(BENCH_TOP) --seed $(BENCH_SIM_SEED) --cache $(BENCH_DIR)/sim/cache \
 	    $$args > $(BENCH_DIR)/sim/$$name.log 2>&1; \
