@@ -117,11 +117,13 @@ module pfu_tracker #(
   end
 
   // resolution input register. the offered resolution is compared with the slots a cycle
-  // before ready rises, and the transfer edge then installs the slot.
+  // before ready rises, and the edge after the transfer installs it, so that the port's
+  // valid only reaches a few flops.
   logic        offered;
   logic        offer_ready;
   logic [52:0] offer;
   logic        transfer;
+  logic        installing;
   logic        offer_clock;
 
   logic [39:0] offer_page;
@@ -152,7 +154,7 @@ module pfu_tracker #(
 
   assign offer_blocked = |offer_same;
   assign slot_available = ~&busy;
-  assign install = transfer ? ~busy & (busy + 1'b1) : '0;
+  assign install = installing ? ~busy & (busy + 1'b1) : '0;
 
   pfu_clock_gate u_offer_gate (
     .clk         (clk),
@@ -172,7 +174,9 @@ module pfu_tracker #(
     if (reset) begin
       offered <= 1'b0;
       offer_ready <= 1'b0;
+      installing <= 1'b0;
     end else begin
+      installing <= transfer;
       offered <= resolution_valid & ~transfer;
       offer_ready <= offered & ~transfer & ~offer_blocked & slot_available;
     end
@@ -231,11 +235,11 @@ module pfu_tracker #(
       order_tail <= '0;
       order_count <= '0;
     end else begin
-      if (transfer)
+      if (installing)
         order_tail <= order_tail == INDEX'(DEPTH - 1) ? '0 : order_tail + 1'b1;
       if (order_pop)
         order_head <= order_head == INDEX'(DEPTH - 1) ? '0 : order_head + 1'b1;
-      order_count <= order_count + (INDEX + 1)'(transfer) - (INDEX + 1)'(order_pop);
+      order_count <= order_count + (INDEX + 1)'(installing) - (INDEX + 1)'(order_pop);
     end
   end
 
@@ -243,7 +247,7 @@ module pfu_tracker #(
     always_ff @(posedge clk) begin
       if (reset)
         order[i] <= '0;
-      else if (transfer && order_tail == INDEX'(i))
+      else if (installing && order_tail == INDEX'(i))
         order[i] <= install_index;
     end
   end
@@ -598,15 +602,34 @@ module pfu_tracker #(
   assign release_read_word = start_address[7:0];
   assign release_tag = read_release_page[39:10];
 
-  // a release that the lookup write has held back on four odd edges makes the arbiter skip
-  // every other lookup slot until the queue of releases is empty. A skipped slot frees the
-  // odd edge four cycles later for a release read, and the release write shares the next
-  // one with a lookup, so one way alone still takes a release and a lookup every four cycles.
-  logic [DEPTH-1:0] held_back;
-  logic [DEPTH-1:0] starving;
-  logic             release_first;
-  logic             skip_turn;
-  logic [2:0]       write_waited;
+  // a release that the lookup write has held back on four odd edges in a row makes the
+  // arbiter skip every other lookup slot until no release of its way is queued. a skipped
+  // slot frees the odd edge four cycles later for a release read, and the release write
+  // shares the next one with a lookup, so one way alone still takes a release and a lookup
+  // every four cycles.
+  logic [DEPTH-1:0]   held_back;
+  logic [DEPTH-1:0]   starving;
+  logic [CLASSES-1:0] class_queued;
+  logic [CLASSES-1:0] starving_class;
+  logic [CLASSES-1:0] favoured;
+  logic               release_first;
+  logic               skip_turn;
+  logic [2:0]         write_waited;
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_class_queued
+    logic [DEPTH-1:0] in_class;
+
+    for (genvar s = 0; s < DEPTH; s++) begin : g_slot
+      if (c == NO_ENTRY) begin : g_none
+        assign in_class[s] = ~slot_entry[s];
+      end else begin : g_way
+        assign in_class[s] = slot_entry[s] & (slot_way[s] == 2'(c));
+      end
+    end
+
+    assign class_queued[c] = |(queued & in_class);
+    assign starving_class[c] = |(starving & in_class);
+  end
 
   always_comb begin
     held_back = '0;
@@ -617,13 +640,18 @@ module pfu_tracker #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
-      release_first <= 1'b0;
-    else if (|starving)
-      release_first <= 1'b1;
-    else if (~|queued)
-      release_first <= 1'b0;
+    if (reset) begin
+      favoured <= '0;
+    end else if (~|(favoured & class_queued)) begin
+      favoured <= '0;
+      for (int c = CLASSES - 1; c >= 0; c--) begin
+        if (starving_class[c])
+          favoured <= CLASSES'(1) << c;
+      end
+    end
   end
+
+  assign release_first = |(favoured & class_queued);
 
   always_ff @(posedge clk) begin
     if (reset || !write_busy)
@@ -812,7 +840,9 @@ module pfu_tracker #(
     always_ff @(posedge clk) begin
       if (reset || !queued[s])
         waited <= '0;
-      else if (edge_odd && engine_free && room && held_back[s] && waited != 3'd4)
+      else if (edge_odd && !(engine_free && room && held_back[s]))
+        waited <= '0;
+      else if (edge_odd && waited != 3'd4)
         waited <= waited + 3'd1;
     end
 
