@@ -57,7 +57,7 @@ define scan_shift
 	cat $(2)/trace.txt
 	$(call check_verilate,scan_tb,$(2),$(abspath $(CHECKS)/cells/cells.v tb/cells/ICGx1_ASAP7_75t_L.v \
 	  $(wildcard tb/macros/*.v) $(1) $(2)/scan_tb.sv))
-	$(2)/obj/Vscan_tb +cycles=$$(python3 -c 'import json; print(json.load(open("$(2)/chains.json"))["cycles"])') \
+	timeout 300 $(2)/obj/Vscan_tb +cycles=$$(python3 -c 'import json; print(json.load(open("$(2)/chains.json"))["cycles"])') \
 	  $(check_verilate_run) > $(2)/shift.log 2>&1
 	{ cat $(2)/trace.txt; python3 scripts/scan_chains.py --netlist $(1) --chains $(2)/chains.json --log $(2)/shift.log; } \
 	  > $(3); status=$$?; tail -n 12 $(3); exit $$status
