@@ -1,0 +1,117 @@
+Own checks
+==========
+
+These checks cover what sign-off does not measure. ``make own-checks`` runs
+them all on the routed layout and fails when any of them fails, and
+``make own-checks-bad`` runs each failing case, which must fail for the fault
+that it carries. Reports are written under ``build/checks``. Latency and
+throughput are judged by sign-off's goals from the testbench figures, so no
+check here repeats them.
+
+Results
+-------
+
+The results are those of the layout of run ``route_port_buffers`` (commit
+``e972b43``), 38,929 cells, with sign-off's parasitics of that layout.
+
+================  ============================  =============================  ==========================================
+Check             Reads                         Limit                          Result
+================  ============================  =============================  ==========================================
+Scan shift        netlist written from the      each scan output repeats its   pass: 8 chains, 6,173 flops (869 and 870
+                  final DEF, cells from the     input after the chain length,  on chains 0 to 6, 84 on chain 7), no bit
+                  slow Liberty                  inverted once for each         wrong
+                                                inversion; chains 0 to 6 on
+                                                ``clk``, chain 7 on ``pclk``
+Reset             RTL, four states              no control output unknown      pass: 80 samples, none unknown
+SLVT share        routed netlist                at most 25% of cells           pass: 14.5% (5,631 of 38,929)
+Utilization       final DEF                     50%                            fail: 60.5% (5,553 of 9,173 um2)
+Clock arrivals    final DEF with parasitics,    port registers within 30 ps    fail: 31.9 ps at SS (24.1 at TT, 21.4 at
+                  one corner a session          of each other                  FF)
+================  ============================  =============================  ==========================================
+
+Scan shift
+----------
+
+The chains are traced from each ``scan_in`` through buffers, inverters and
+scan flops to its ``scan_out``. Every SDFH flop inverts, since it has only
+QN, and so do the inverters on the chains, so each chain's parity is
+counted from the netlist. Both clocks run at 10 ns with
+``scan_en`` and ``test_mode`` high, and random bits are shifted for the
+longest chain and 256 cycles more. The clock gates come from the bench's
+model, since Liberty gives them no function. Every scan flop of the netlist
+must lie on exactly one chain.
+
+Reset
+-----
+
+Both resets are held for four APB cycles with every input low, and
+released. From the third APB cycle, when both synchronizers have passed the
+reset on, until 60 core cycles after the release, every valid and ready,
+``fault_active``, ``pready``, ``pslverr`` and ``scan_out`` must be known. A
+data output may be unknown while its valid is low, and fails when it is
+unknown under a high valid; ``prdata`` counts as valid during an APB read
+only. The failing case is a copy of the RTL under ``build/checks``, made at
+run time by a patch that removes the reset of ``fault_valid``.
+
+Utilization
+-----------
+
+Utilization follows the specification's Floorplan section: standard cells
+with taps and without fill or decaps, over the core less the macros. The
+core is the extent of the rows. The outline was sized at 50% from the scan
+netlist, whose cells and taps take 4,605 um2. After the clock tree and the
+repairs they take 5,553 um2, so the routed layout misses the limit.
+
+Clock arrivals
+--------------
+
+Arrivals are the late rising arrivals at the clock pins, with the clocks
+propagated, read in one session for each corner from sign-off's extraction
+of the same layout. Where no extraction newer than the DEF exists, the
+layout is extracted in the session with the kit's rules, and every loaded
+net must carry parasitics. The port registers are the flops that a data
+port reaches or drives in the functional mode; clocks, resets, scan and
+test pins are left out, and the macros are listed on their own. The skew is
+the spread from the earliest to the latest arrival, as the specification's
+Clock tree section holds the port registers within 30 ps of each other.
+
+======  =====  ====================  =====  ==========  =========  =========
+Corner  Clock  Pins                  Count  Least (ps)  Most (ps)  Skew (ps)
+======  =====  ====================  =====  ==========  =========  =========
+SS      clk    registers             6,091  245.6       278.1      32.5
+SS      clk    port registers        3,054  245.6       277.5      31.9
+SS      clk    macro clock pins      16     186.6       289.0      102.4
+SS      pclk   registers             86     117.7       121.2      3.5
+SS      pclk   port registers        81     117.7       121.2      3.5
+TT      clk    registers             6,091  179.8       206.6      26.9
+TT      clk    port registers        3,054  180.4       204.5      24.1
+TT      clk    macro clock pins      16     137.6       213.4      75.9
+TT      pclk   registers             86     82.6        86.0       3.4
+TT      pclk   port registers        81     82.6        86.0       3.4
+FF      clk    registers             6,091  141.9       166.6      24.7
+FF      clk    port registers        3,054  142.6       164.0      21.4
+FF      clk    macro clock pins      16     109.6       170.5      60.9
+FF      pclk   registers             86     62.8        66.8       4.0
+FF      pclk   port registers        81     62.8        66.8       4.0
+======  =====  ====================  =====  ==========  =========  =========
+
+At SS the earliest port register is ``u_tracker.offer[24]`` and the latest
+``u_tracker.g_slot[20].way[0]``. The macro clock pins are reported without a
+limit.
+
+Failing cases
+-------------
+
+===================  ================================================  ==============================================
+Check                Case in ``tests/cases``                           Seen to fail
+===================  ================================================  ==============================================
+Scan shift           ``scan_chain_cut.json``: the scan input of flop   the trace stops at flop 400, 470 flops lie on
+                     400 of chain 3 tied low                           no chain, and 348 of 725 bits of chain 3 are
+                                                                       wrong
+Reset                ``reset_fault_valid_removed.patch``               ``fault_valid`` unknown in 22 samples
+SLVT share           ``slvt_over.v``, two of four cells SLVT           50.0%
+Utilization          ``utilization_over.def``                          62.5%
+Clock arrivals       ``clock_port_register_late.tcl``: 60 ps on the    76.5 ps at SS, with that register the latest
+                     clock wire of a register that ``miss0_valid``
+                     reaches
+===================  ================================================  ==============================================
