@@ -229,6 +229,15 @@ module pfu_tracker #(
   assign sent = invalidate_valid & invalidate_ready;
   assign order_pop = (order_count != '0) & (~invalidate_valid | invalidate_ready);
 
+  // both counts are ready before invalidate_ready arrives, which then only selects
+  logic [INDEX:0]   count_kept;
+  logic [INDEX:0]   count_popped;
+  logic [INDEX-1:0] head_next;
+
+  assign count_kept = order_count + (INDEX + 1)'(installing);
+  assign count_popped = count_kept - 1'b1;
+  assign head_next = order_head == INDEX'(DEPTH - 1) ? '0 : order_head + 1'b1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       order_head <= '0;
@@ -238,8 +247,8 @@ module pfu_tracker #(
       if (installing)
         order_tail <= order_tail == INDEX'(DEPTH - 1) ? '0 : order_tail + 1'b1;
       if (order_pop)
-        order_head <= order_head == INDEX'(DEPTH - 1) ? '0 : order_head + 1'b1;
-      order_count <= order_count + (INDEX + 1)'(installing) - (INDEX + 1)'(order_pop);
+        order_head <= head_next;
+      order_count <= order_pop ? count_popped : count_kept;
     end
   end
 
@@ -450,14 +459,32 @@ module pfu_tracker #(
   assign waiter_need = 10'(lookups_reserved) + 10'd1 + 10'd8 * (10'(releases_reserved) + 10'd1);
   assign room = 10'(waiter_free) >= waiter_need;
 
-  // the release that writes on the coming odd edge. its read stage counts as a tag write
-  // before the compare is known, which keeps the capture off the candidate path.
-  assign pending = read_busy | write_busy;
-  assign pending_tag = write_busy ? write_tag : read_table;
-  assign pending_way = write_busy ? write_way : read_way;
-  assign pending_residency = write_busy ? write_residency : read_residency;
-  assign pending_bank = write_busy ? write_page[18:17] : read_release_page[18:17];
-  assign pending_word = write_busy ? write_page[16:9] : read_release_page[16:9];
+  // the release that writes on the coming odd edge, kept in its own register for the
+  // candidate compare. a release just started counts as a tag write before its compare is
+  // known, which keeps the capture off the candidate path.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= 1'b0;
+      pending_tag <= 1'b0;
+      pending_way <= '0;
+      pending_residency <= 1'b0;
+      pending_bank <= '0;
+      pending_word <= '0;
+    end else if (edge_odd) begin
+      if (start) begin
+        pending <= 1'b1;
+        pending_tag <= start_table;
+        pending_way <= start_way;
+        pending_residency <= start_residency;
+        pending_bank <= start_address[9:8];
+        pending_word <= start_address[7:0];
+      end else if (read_park) begin
+        pending_tag <= read_hit;
+      end else if (release_write) begin
+        pending <= 1'b0;
+      end
+    end
+  end
 
   // the oldest queued release of each way, and of those without an entry, is registered a
   // cycle ahead, which leaves only the lookup write of the edge to compare
@@ -602,11 +629,14 @@ module pfu_tracker #(
   assign release_read_word = start_address[7:0];
   assign release_tag = read_release_page[39:10];
 
-  // a release that the lookup write has held back on four odd edges in a row makes the
+  // a release that the lookup write has held back on eight odd edges in a row makes the
   // arbiter skip every other lookup slot until no release of its way is queued. a skipped
   // slot frees the odd edge four cycles later for a release read, and the release write
   // shares the next one with a lookup, so one way alone still takes a release and a lookup
-  // every four cycles.
+  // every four cycles. four edges in a row are common enough under random misses to cost
+  // lookup slots, which is why the count is eight.
+  localparam logic [3:0] STARVED = 4'd8;
+
   logic [DEPTH-1:0]   held_back;
   logic [DEPTH-1:0]   starving;
   logic [CLASSES-1:0] class_queued;
@@ -835,18 +865,18 @@ module pfu_tracker #(
       end
     end
 
-    logic [2:0] waited;
+    logic [3:0] waited;
 
     always_ff @(posedge clk) begin
       if (reset || !queued[s])
         waited <= '0;
       else if (edge_odd && !(engine_free && room && held_back[s]))
         waited <= '0;
-      else if (edge_odd && waited != 3'd4)
-        waited <= waited + 3'd1;
+      else if (edge_odd && waited != STARVED)
+        waited <= waited + 4'd1;
     end
 
-    assign starving[s] = queued[s] & (waited == 3'd4);
+    assign starving[s] = queued[s] & (waited == STARVED);
 
     // age against the other queued releases
     always_ff @(posedge clk) begin
