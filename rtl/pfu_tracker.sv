@@ -454,6 +454,11 @@ module pfu_tracker #(
   logic             start;
   logic [INDEX-1:0] start_slot;
   logic             start_forward;
+  logic             start_table;
+  logic [1:0]       start_way;
+  logic [7:0]       start_set;
+  logic [9:0]       start_address;
+  logic             start_residency;
 
   assign releases_reserved = 2'(read_busy) + 2'(write_busy) + 2'(handoff);
   assign waiter_need = 10'(lookups_reserved) + 10'd1 + 10'd8 * (10'(releases_reserved) + 10'd1);
@@ -593,12 +598,6 @@ module pfu_tracker #(
   end
 
   assign start = edge_odd & engine_free & room & (|allowed);
-
-  logic       start_table;
-  logic [1:0] start_way;
-  logic [7:0] start_set;
-  logic [9:0] start_address;
-  logic       start_residency;
 
   always_comb begin
     start_slot = '0;
