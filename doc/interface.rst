@@ -22,7 +22,7 @@ A valid/ready interface transfers at every edge at which valid and ready are bot
      - ``ready`` is high while the port's skid buffer has room, the sweep has ended, ``CONTROL.enable`` is set and the core is out of reset. It is a register output, masked by the synchronized core reset.
    * - ``resolution_``
      - valid/ready, PFU receives
-     - ``ready`` is high under the same conditions. A resolution that finds no free slot, or a slot holding its page, waits at the head of the skid buffer, and ``ready`` is low while it waits, so at most one more resolution is held behind it.
+     - ``ready`` is high under the same conditions. ``ready`` rises only when the offered resolution can be installed, so a resolution that finds no free slot, or a slot holding its page, is not taken, and nothing is held behind it.
    * - ``ack_``
      - valid/ready, PFU receives
      - ``ready`` is high under the same conditions, and is never lowered for any other reason.

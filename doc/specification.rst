@@ -181,7 +181,7 @@ Every other miss takes a lookup. The arbiter takes one lookup every two cycles, 
 Admission
 ~~~~~~~~~
 
-A lookup is admitted only while the fault queue and the waiter queue both have room for one more record for it, for every older lookup whose record has not yet entered its queue, and, in the waiter queue, for eight records of every release that has started and not yet handed over its records, including one that starts on the same edge. A decision therefore never finds its output full. Forward-queue room is never a condition of a lookup, because a lookup never forwards, so two dies whose forward queues are both blocked still look up each other's relayed misses.
+A lookup is admitted only while the fault queue and the waiter queue both have room for one more record for it, for every older lookup in flight (each reserves one record in each queue, whatever its outcome), and, in the waiter queue, for eight records of every release that has started and not yet handed over its records, including one that starts on the same edge. A decision therefore never finds its output full. Forward-queue room is never a condition of a lookup, because a lookup never forwards, so two dies whose forward queues are both blocked still look up each other's relayed misses.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
@@ -217,16 +217,16 @@ Nothing pending is ever evicted.
 Tracker
 ~~~~~~~
 
-A resolution is accepted into a free slot. The slot holds the page, the size bit, the unmap bit, the entry number and its valid bit, a 16-bit acknowledgement vector and its state. A resolution for a page that a slot already holds waits in the resolution input register, with ``resolution_ready`` low, until that slot is free, so two resolutions of one page complete in order. A resolution that finds every slot busy waits there too.
+A resolution is accepted into a free slot. The slot holds the page, the size bit, the unmap bit, the entry number and its valid bit, a 16-bit acknowledgement vector and its state. The resolution input register samples the offered resolution and compares it with the slots, so ``resolution_ready`` is a register output that rises only when the resolution can be installed. A resolution for a page that a slot already holds is not taken until that slot is free, so two resolutions of one page complete in order. A resolution that finds every slot busy is not taken either, and nothing is held behind it. The slot is installed on the edge after the transfer, which allows one resolution every three cycles at the port. A slot's entry counts as valid only when ``entry_valid`` is set, the named set equals ``page[9:2]`` and the page is home here, and its residency write applies only when the page is home and in the window.
 
 For each new slot the tracker sends one invalidation east, in the order the slots were filled. Each acknowledgement beat whose epoch equals ``EPOCH.epoch`` and whose slot is waiting for acknowledgements ORs its client mask into the slot's vector. Other beats are dropped and counted in ``STALE_ACKS``. ``ack_ready`` is high whenever the west ports are enabled.
 
-A lookup carries a match bit for each slot. The bits are computed at arbitration, and a slot installed later compares itself with every lookup between arbitration and decision and sets their bits. The slot keeps matching its page until its release has written the table. When it does, it clears its match bit in every lookup in flight, so a lookup that decides afterwards sees the free entry and the new residency bit through the bypass instead of parking.
+A lookup carries a match bit for each slot. The bits are computed from the arbitration register and registered at the read edge, and a slot installed on the read or capture edge compares itself with every lookup between arbitration and decision and sets their bits. A slot installed on a lookup's decision edge counts as installed after that lookup, whose outcome stands. The slot keeps matching its page until its release has written the table. When it does, it clears its match bit in every lookup in flight, so a lookup that decides afterwards sees the free entry and the new residency bit through the bypass instead of parking.
 
 Release
 ~~~~~~~
 
-When all 16 acknowledgement bits are set, the slot queues a release. A release uses odd edges only. On one it reads the entry's tag and sharer word and the residency word. On a later one it writes the tag to invalid if the tag still holds the page, and writes the residency word with the page's bit set for a map or cleared for an unmap (home pages in the window only). The lookup write of an odd edge touches one way, and never the residency map. The release scheduler therefore starts, on each odd edge, the oldest queued release whose way the lookup write of that edge does not touch, and it never starts a release on the odd edge at which a lookup of the release's own page writes the table. A release write waits while the lookup write of its edge allocates into the same way. A release that has waited four odd edges makes the arbiter skip one lookup slot, which frees an odd edge four cycles later. At most one lookup slot is skipped for each release that starts, and no slot is skipped again until a lookup has been taken, so neither lookups nor releases can starve the other. Back-to-back read-modify-writes of one residency word are forwarded. A release whose slot has no valid entry only writes the residency word.
+When all 16 acknowledgement bits are set, the slot queues a release. A release uses odd edges only. On one it reads the entry's tag and sharer word and the residency word. On a later one it writes the tag to invalid if the tag still holds the page, and writes the residency word with the page's bit set for a map or cleared for an unmap (home pages in the window only). The lookup write of an odd edge touches one way, and never the residency map. The release scheduler therefore starts, on each odd edge, the oldest queued release whose way the lookup write of that edge does not touch, and it never starts a release on the odd edge at which a lookup of the release's own page writes the table. A release write waits while the lookup write of its edge allocates into the same way. Releases are taken oldest first by the order in which their acknowledgements completed, and a new release may read on the edge at which another writes when they touch different tag macros and different residency words. A queued release that the lookup write has held back on eight odd edges in a row makes the arbiter skip every other lookup slot until no release of its way is queued. A skipped slot frees the odd edge four cycles later for a release read, and the release write shares the next odd edge with a lookup, so neither lookups nor releases can starve the other. Eight edges rather than fewer keep spread traffic from ever skipping a slot, since a release is held back on an odd edge about one time in four. A release write that has waited four odd edges makes the arbiter skip every slot until it writes. Back-to-back read-modify-writes of one residency word are forwarded. A release whose slot has no valid entry only writes the residency word.
 
 The release hands its sharer word, with any clients added while it was in progress, and the page to the waiter queue. A release starts only while the waiter queue has room for eight records on top of those reserved by admission and by releases in progress. A started release keeps its eight records reserved until it hands them over. When the release has written the table, its slot is free.
 
@@ -290,6 +290,8 @@ address   name                access fields
 0x130     INVALIDATIONS       RW     invalidations sent
 0x134     PARKED              RW     misses parked
 ========= =================== ====== ========================================================
+
+Each miss is counted once. ``PARKED`` counts misses parked by the first rule of the decision, including those added to a release in progress. A parked miss that finds no free way counts only in ``RETRIES``, and a relayed miss that is not home counts only in ``RELAY_MISROUTED``. ``RELEASES`` counts releases that freed an entry. Clearing ``CONTROL.enable`` closes the west ports and stops the credits, while lookups, invalidations and releases already under way go on.
 
 Every register resets to zero with the core. Counters are 32 bits and wrap. A write loads the written value. A counter increment in the same core cycle as a write of that counter is lost, so software that clears a counter under traffic reads either the written value or a later count. The configuration registers may be written at any time, but the hash and window take effect for lookups arbitrated after the write, and software changes ``DIE``, ``WINDOW`` and ``EPOCH`` only while ``CONTROL.enable`` is clear.
 
