@@ -155,7 +155,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
 	$(MAKE) check-floorplan
-	signoff run signoff/pfu.toml
+	signoff run signoff/pfu.toml; status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -7,6 +7,8 @@ from netlist import Netlist, NetlistError
 
 SLVT_LIMIT_PCT = 25.0
 UTILIZATION_PCT = 50.0
+# the outline is cut to whole rows and tracks, so the base netlist may land this far off
+UTILIZATION_TOLERANCE_PCT = 2.0
 NON_CELLS = re.compile(r"^(FILLER|DECAP)")
 
 
@@ -137,9 +139,10 @@ def main():
         for fault in faults:
             print(f"FAIL  utilization: {fault}")
         failed |= bool(faults)
-        verdict = "PASS" if figures["pct"] <= UTILIZATION_PCT and not faults else "FAIL"
+        within = abs(figures["pct"] - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+        verdict = "PASS" if within and not faults else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict}  utilization {figures['pct']:.1f}%, limit {UTILIZATION_PCT:.0f}%")
+        print(f"{verdict}  utilization {figures['pct']:.1f}%, target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}%")
     return 1 if failed else 0
 
 
