@@ -85,7 +85,7 @@ early: $(RESULTS)/3_place.def
 	signoff run signoff/pfu.toml --early $(RESULTS)/3_place.def --out build/signoff_early
 
 check-floorplan: $(RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist-def $(RESULTS)/2_floorplan.def --config flow/config.mk
 
 # the bad case has a macro turned S, pins on the wrong edge and layer, and no chains, so
 # the check must fail on each of these.
@@ -154,8 +154,11 @@ slack: $(RESULTS)/6_final.gds
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
-	$(MAKE) check-floorplan
-	signoff run signoff/pfu.toml; status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	status=0; \
+	$(MAKE) check-floorplan || status=1; \
+	signoff run signoff/pfu.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -169,7 +172,7 @@ early-ci: $(RESULTS)/3_3_place_gp.def
 	signoff run signoff/pfu.toml --early $(RESULTS)/3_3_place_gp.def --out build/signoff_early_ci
 
 check-floorplan-ci: $(RESULTS)/3_3_place_gp.def
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --netlist-def $(RESULTS)/2_floorplan.def --config flow/config.mk
 
 include mk/model.mk
 include mk/checks.mk

@@ -22,11 +22,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# the scan netlist at TRACKER_DEPTH 24 has 4,449 um2 of cells, and the taps of this
-# outline add 154 um2. At 50% of the core left by 11,352 um2 of macros that is a core
-# of 20,540 um2. The channels are narrower than at the first placement, since the
-# residency and table macros stand side by side in a core 112 um high.
-export PFU_CORE_AREA = 20540
+# the scan netlist of the frozen RTL has 5,208 um2 of cells, and the taps add about
+# 0.75% of the core. At 50% of the core left by 11,352 um2 of macros that is a core
+# of 22,100 um2. The channels are narrower than at the first placement, since the
+# residency and table macros stand side by side in a core under 120 um high.
+export PFU_CORE_AREA = 22100
 export PFU_ASPECT = 1.6
 export PFU_UTILIZATION = 50
 export PFU_RESIDENCY_CHANNEL = 6.0

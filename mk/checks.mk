@@ -85,10 +85,10 @@ check-reset:
 	$(call reset_run,rtl,$(CHECKS)/reset.txt,$(CHECKS)/reset)
 
 # threshold share and utilization
-# The utilization target holds the base netlist as global placement leaves it (scan flops,
-# taps and port buffers, before repair and the clock tree), since that netlist fixes the outline.
+# The utilization target holds the base netlist as the floorplan takes it (scan flops and
+# taps, before buffering, repair and the clock tree), since that netlist fixes the outline.
 check-cells: $(CHECKS)/pfu_final.v
-	python3 scripts/cell_checks.py --netlist $(CHECKS)/pfu_final.v --def $(RESULTS)/3_3_place_gp.def --lef $(CHECK_LEFS) \
+	python3 scripts/cell_checks.py --netlist $(CHECKS)/pfu_final.v --def $(RESULTS)/2_floorplan.def --lef $(CHECK_LEFS) \
 	  > $(CHECKS)/cells.txt; status=$$?; cat $(CHECKS)/cells.txt; exit $$status
 
 # clock arrivals, one session a corner

@@ -70,13 +70,11 @@ def utilization(def_path, lef_paths):
     core = (right - left) * (top - bottom) / units ** 2
 
     cells = macros = 0.0
-    unknown, unplaced = set(), 0
+    unknown = set()
     for name, master, placed in components:
         if master not in sizes:
             unknown.add(master)
             continue
-        if not placed:
-            unplaced += 1
         width, height = sizes[master]
         if classes.get(master, "").startswith("BLOCK"):
             macros += width * height
@@ -85,8 +83,6 @@ def utilization(def_path, lef_paths):
     faults = []
     if unknown:
         faults.append(f"no LEF size for {len(unknown)} masters, first {sorted(unknown)[0]}")
-    if unplaced:
-        faults.append(f"{unplaced} components not placed")
     free = core - macros
     percent = 100.0 * cells / free if free > 0 else float("inf")
     return {"core_um2": core, "macro_um2": macros, "cell_um2": cells, "free_um2": free, "pct": percent}, faults

@@ -126,7 +126,7 @@ def bit(port):
     return int(match[1]) if match else -1
 
 
-def check(layout, settings, sizes):
+def check(layout, settings, sizes, base=None):
     results = []
     macros = {name: (master, place) for name, (master, place) in layout.components.items()
               if master.startswith("fakeram")}
@@ -138,13 +138,15 @@ def check(layout, settings, sizes):
             width, height = height, width
         return (x, y, x + width, y + height)
 
-    # utilization: cells with taps, without fill, over the core less the macros
-    if layout.rows:
-        core = (min(r[1] for r in layout.rows), min(r[2] for r in layout.rows),
-                max(r[1] + r[3] for r in layout.rows), max(r[2] + sizes[r[0]][1] for r in layout.rows))
+    # utilization: cells with taps, without fill, over the core less the macros, of the
+    # base netlist when its floorplan is given, since that netlist fixes the outline
+    base = base or layout
+    if base.rows:
+        core = (min(r[1] for r in base.rows), min(r[2] for r in base.rows),
+                max(r[1] + r[3] for r in base.rows), max(r[2] + sizes[r[0]][1] for r in base.rows))
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         macro_area = sum(sizes[master][0] * sizes[master][1] for master, _ in macros.values())
-        cell_area = sum(sizes[master][0] * sizes[master][1] for master, _ in layout.components.values()
+        cell_area = sum(sizes[master][0] * sizes[master][1] for master, _ in base.components.values()
                         if master in sizes and not master.startswith(("fakeram", "FILLER", "DECAP")))
         utilization = 100 * cell_area / (core_area - macro_area)
         target = float(settings.get("PFU_UTILIZATION", 50))
@@ -319,11 +321,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--netlist-def", dest="base", help="floorplan of the base netlist, for the utilization")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
     layout = Layout(arguments.layout)
-    results = check(layout, read_settings(arguments.config), read_sizes(arguments.lef))
+    base = Layout(arguments.base) if arguments.base else None
+    results = check(layout, read_settings(arguments.config), read_sizes(arguments.lef), base)
     failed = [result for result in results if not result[1]]
     for name, passed, detail in results:
         print(f"{'PASS' if passed else 'FAIL'}  {name:18}  {detail}")
