@@ -73,6 +73,7 @@ define reset_run
 	mkdir -p $(3)
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed 's|^rtl/|$(1)/|' > $(3)/files.f
 	echo tb/cells/ICGx1_ASAP7_75t_L.v >> $(3)/files.f
+	echo tb/cells/AO22x1_ASAP7_75t_L.v >> $(3)/files.f
 	echo scripts/reset_tb.sv >> $(3)/files.f
 	$(call check_four_state,$(3)/files.f,reset_tb,$(3)); status=$$?; \
 	{ grep -h '^RESET CHECKS' $(3)/sim.log; grep -o 'RESET FAIL [a-z_0-9]*' $(3)/sim.log | sort | uniq -c; } > $(2); \

@@ -7,6 +7,9 @@ module pfu_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic reset_pin;
+  logic reset_synced;
+  logic test_mode_low;
 
   // asynchronous assert, clocked release
   always_ff @(posedge clk or negedge rst_n) begin
@@ -19,7 +22,18 @@ module pfu_reset_sync (
     end
   end
 
-  // scan bypass
-  assign reset = test_mode ? ~rst_n : ~stage2;
+  assign reset_pin = ~rst_n;
+  assign reset_synced = ~stage2;
+  assign test_mode_low = ~test_mode;
+
+  // The scan bypass is one kept cell. Left to synthesis, it was folded into the logic
+  // behind it with a redundant term through which the raw reset reached every register.
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_pin),
+    .B1 (test_mode_low),
+    .B2 (reset_synced),
+    .Y  (reset)
+  );
 
 endmodule

@@ -197,3 +197,9 @@ sources.VSS = [
   ["M9", 179.960, 87.320],
   ["M9", 179.960, 91.320],
 ]
+
+# bits 53 to 127 of the resolution word
+[[allow]]
+what = "unread_input"
+names = ["resolution_data[53]", "resolution_data[54]", "resolution_data[55]", "resolution_data[56]", "resolution_data[57]", "resolution_data[58]", "resolution_data[59]", "resolution_data[60]", "resolution_data[61]", "resolution_data[62]", "resolution_data[63]", "resolution_data[64]", "resolution_data[65]", "resolution_data[66]", "resolution_data[67]", "resolution_data[68]", "resolution_data[69]", "resolution_data[70]", "resolution_data[71]", "resolution_data[72]", "resolution_data[73]", "resolution_data[74]", "resolution_data[75]", "resolution_data[76]", "resolution_data[77]", "resolution_data[78]", "resolution_data[79]", "resolution_data[80]", "resolution_data[81]", "resolution_data[82]", "resolution_data[83]", "resolution_data[84]", "resolution_data[85]", "resolution_data[86]", "resolution_data[87]", "resolution_data[88]", "resolution_data[89]", "resolution_data[90]", "resolution_data[91]", "resolution_data[92]", "resolution_data[93]", "resolution_data[94]", "resolution_data[95]", "resolution_data[96]", "resolution_data[97]", "resolution_data[98]", "resolution_data[99]", "resolution_data[100]", "resolution_data[101]", "resolution_data[102]", "resolution_data[103]", "resolution_data[104]", "resolution_data[105]", "resolution_data[106]", "resolution_data[107]", "resolution_data[108]", "resolution_data[109]", "resolution_data[110]", "resolution_data[111]", "resolution_data[112]", "resolution_data[113]", "resolution_data[114]", "resolution_data[115]", "resolution_data[116]", "resolution_data[117]", "resolution_data[118]", "resolution_data[119]", "resolution_data[120]", "resolution_data[121]", "resolution_data[122]", "resolution_data[123]", "resolution_data[124]", "resolution_data[125]", "resolution_data[126]", "resolution_data[127]"]
+reason = "reserved bits of the resolution word, which the specification's field layout says are ignored"
