@@ -24,8 +24,10 @@ set_thread_count $::env(SYNTH_THREADS)
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
 link_design
 
-# instantiated clock gates stay, those that are always enabled too.
+# instantiated clock gates stay, those that are always enabled too, and so does the
+# reset bypass cell of each reset synchronizer.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch [get_cells -hierarchical *u_bypass]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 synthesize -stages $out/stages
