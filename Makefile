@@ -154,9 +154,10 @@ slack: $(RESULTS)/6_final.gds
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
+	$(MAKE) power-sources
 	status=0; \
 	$(MAKE) check-floorplan || status=1; \
-	signoff run signoff/pfu.toml || status=1; \
+	signoff run signoff/pfu.toml --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -21,7 +21,7 @@ step() {
 }
 
 step model-tests python3 -m pytest -q model
-step signoff-function signoff run signoff/pfu.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}" --out build/signoff_ci
+step signoff-function signoff run signoff/pfu.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff_ci
 step flow-to-global-place make ci-flow
 step equivalence make eqcheck
 step early-signoff make early-ci
