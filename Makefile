@@ -178,3 +178,4 @@ check-floorplan-ci: $(RESULTS)/3_3_place_gp.def
 include mk/model.mk
 include mk/checks.mk
 include mk/bench.mk
+include mk/views.mk
