@@ -85,16 +85,26 @@ The block has one supply, ``VDD`` and ``VSS``. Its grid has rails on M1 and M2, 
 Views
 -----
 
-The flow currently reaches placement, so none of the hand-off views exists yet. Each is built by ``make`` for each revision once the flow reaches its stage.
+``make views`` writes the hand-off views of the routed ``base`` revision into ``build/views``, from the flow's own results or from those of another build given as ``VIEWS_FROM``. They are build outputs and are not kept in the repository. The state below is that of ``make views`` at commit 6cef483, on the routed layout of the current RTL, which took about a minute on four threads.
 
-============================= ======================================================= ===============
-view                          content                                                 state
-============================= ======================================================= ===============
-GDS                           merged layout of the block with the macros              not built yet
-LEF                           abstract with pins, blockages and power pins            not built yet
-Liberty                       timing views at the slow and fast corners               not built yet
-netlist                       routed Verilog netlist                                  not built yet
-SPEF                          extracted parasitics                                    not built yet
-SDC, ``func``                 clocks, port budgets, drivers and loads                 not built yet
-SDC, ``shift``                scan shift at 10 ns on every clock                      not built yet
-============================= ======================================================= ===============
+=================== ======================== ============ ======================================================
+view                file under build/views   size         state
+=================== ======================== ============ ======================================================
+GDS                 ``pfu.gds``              71.1 MB      built by ``make views`` (6cef483), the flow's merged layout with the macros
+LEF                 ``pfu.lef``              144 kB       built by ``make views`` (6cef483), every port checked
+Liberty, SS         ``pfu_SS.lib``           2.2 MB       built by ``make views`` (6cef483), every port checked
+Liberty, TT         ``pfu_TT.lib``           2.2 MB       built by ``make views`` (6cef483), every port checked
+Liberty, FF         ``pfu_FF.lib``           2.2 MB       built by ``make views`` (6cef483), every port checked
+SPEF, SS, TT, FF    ``pfu_<corner>.spef``    71.2 MB each built by ``make views`` (6cef483), one file a corner
+netlist             ``pfu.v``                5.5 MB       built by ``make views`` (6cef483), the routed Verilog netlist
+SDC, ``func``       ``pfu_func.sdc``         3.2 kB       built by ``make views`` (6cef483), clocks, port budgets, drivers and loads
+SDC, ``shift``      ``pfu_shift.sdc``        2.9 kB       built by ``make views`` (6cef483), scan shift at 10 ns on every clock
+=================== ======================== ============ ======================================================
+
+The LEF abstract has the 901 signal pins on M4 to M7, ``VDD`` and ``VSS`` on the M9 straps, and an obstruction over the whole outline on every layer from M1 to M9.
+
+Each Liberty view is written in a session with only its corner's cell libraries loaded, after the routed layout has been extracted in that session, and with clocks propagated and their source latency set to zero, so the chip's tree adds its own. The session reads the ``func`` constraints without their ``set_driving_cell`` line, because the model would otherwise count the driver of the clock port into every arc. The chip must therefore time the block's inputs with its own drivers. The views model the ``func`` mode only. No Liberty view of the ``shift`` mode is built, so scan shift must be timed at the chip on the netlist and SPEF with ``pfu_shift.sdc``. The router leaves exceptions with ``-through`` or ``-to`` out of the models. In the ``func`` constraints these are the bounds between ``clk`` and ``pclk``, so a port path that crosses between the two clocks can read tighter in the model than in the block. The SRAM macros have a typical view only, so their paths are estimates at the SS and FF corners.
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics, extracted once in each corner's session, and differ only in rounding (29 values). Both SDC files source the sign-off command's helper for the mean clock arrival, so they can only be read where that helper is installed.
+
+``make views`` ends with a check that reads the LEF and each Liberty view back with the timer and fails unless every port of the block is a pin of each. ``make check-views-bad`` removes ``fault_active`` from a copy of the LEF and ``pslverr`` from a copy of the SS view, and passes only when the check fails on both, which it does. A single bit of a bus is not caught this way, because the Liberty reader takes every bit from the bus's declared width.
