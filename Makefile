@@ -172,8 +172,14 @@ ci:
 early-ci: $(RESULTS)/3_3_place_gp.def
 	signoff run signoff/pfu.toml --early $(RESULTS)/3_3_place_gp.def --out build/signoff_early_ci
 
-check-floorplan-ci: $(RESULTS)/3_3_place_gp.def
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --netlist-def $(RESULTS)/2_floorplan.def --config flow/config.mk
+# halos and keep-outs hold only once the cells are legal, so the floorplan check reads
+# the CI placement after its repair and legalization, which go on from global placement
+$(RESULTS)/3_5_place_dp.def: $(RESULTS)/3_3_place_gp.def
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=3_5_place_dp
+
+check-floorplan-ci: $(RESULTS)/3_5_place_dp.def
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_5_place_dp.def --netlist-def $(RESULTS)/2_floorplan.def --config flow/config.mk
 
 include mk/model.mk
 include mk/checks.mk
