@@ -3,7 +3,7 @@ Design review
 
 The plan of the PFU was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the hazards of the lookup pipeline, the tracker and the resets. Each row below is one finding with the case that fails, its severity, the fix or the reason why nothing was changed, and the test or run that covers it. Rows R1 to R29 are the findings on the architecture, and rows S1 to S6 those of a second review of the corrected plan.
 
-A run named in the table is a run of the top-level testbench, selected with ``+test=NAME``. The pipeline model is the cycle-by-cycle model of the lookup pipeline that is checked before the RTL. The testbench is being written, so no test has a result yet and every status reads "not run yet". Results are entered here as the runs are made. The rows for ``range`` are covered only once that revision is built.
+A run named in the table is a run of the top-level testbench, selected with ``+test=NAME``. The pipeline model is the cycle-by-cycle model of the lookup pipeline that is checked before the RTL. A status names the run and the commit that gave it. Rows whose run has not been made yet say so. The rows for ``range`` are covered only once that revision is built.
 
 .. list-table::
    :header-rows: 1
@@ -20,67 +20,67 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - With releases taking lookup slots, one lookup every two cycles and one resolution every four need 0.75 table operations a cycle against the 0.5 available, so lookups fall to one every four cycles.
      - Fixed. A fault record carries its entry number and the resolution returns it. Releases use odd edges only, beside the lookup writes, and the scheduler passes over the way that the lookup writes.
      - workload run (``lookup_interval_cycles`` and ``resolution_interval_cycles`` from the mixed phase), pipeline model
-     - not run yet
+     - pass: 2.000 and 4.000 cycles (workload run on ``e43a786``), pipeline model passes
    * - R2
      - serious
      - Two new pages of one set arrive back to back with every way invalid. The second reads before the first writes, picks the same way and overwrites the first entry, so the first page's resolution replays nobody and a second fault record follows.
      - Fixed. The decision compares the set index with the operations in flight and takes their written way, tag, state and sharers.
      - merge run, pipeline model
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``), pipeline model passes
    * - R3
      - serious
      - A miss of a page decides just before the page's release writes the table and merges into a word that the release has already read, so its client is never replayed. A parked miss just after the release allocates an entry that no slot or fault record covers, and every later miss of the page waits.
      - Fixed. The slot keeps matching until its release has written the table. A lookup that decides during the release joins the released set, and a later one sees the free entry and the new residency bit through the bypass.
      - release run, pipeline model
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``), pipeline model passes
    * - R4
      - serious
      - A tracker compare made only at arbitration misses a slot installed on the next three edges, so a miss of the page allocates and sends a fault record during its shootdown.
      - Fixed. A newly installed slot compares itself with every lookup between arbitration and decision and sets their match bits.
      - release run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R5
      - serious
      - With no credits the 129th new page finds the fault queue full at its decision and its record is lost. With ``replay_ready`` low the waiter queue fills and a drop, retry or release has nowhere to go.
      - Fixed. A lookup is admitted only while its queues have room for it and for every older undecided lookup (narrowed by S1).
      - backpressure run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R6
      - serious
      - Acknowledgements and credits had no flow control. After a core reset alone, acknowledgements of a lost shootdown complete a new resolution in the same slot early, and credits returned for old records double the count.
      - Fixed. ``ack_ready`` was added, the id carries a software-written epoch, stale beats are dropped and counted, the credit count restarts at zero, and ``fault_active`` tells the egress station when to return its credits.
      - core_reset and tracker runs
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R7
      - serious
      - With a toggle handshake across the APB crossing, a reset of one side alone leaves request and acknowledge out of phase, so the last write is repeated or a spurious access runs.
      - Fixed. The crossing is a four-phase handshake whose idle state is the reset state of both sides, and the ``pclk`` side answers with ``pslverr`` while the core is in reset.
      - apb_reset and core_reset runs
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R8
      - serious
      - A core reset alone returns the die number to zero while the ports reopen after the sweep, so the reset PFU takes die 0's pages as its own and the driver receives two fault records for one page.
      - Fixed. The west ports stay not ready until software sets the enable bit after writing the die number, the window and the epoch.
      - core_reset run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R9
      - serious
      - A map of a page is in one slot and an unmap of it in a later one. When the later acknowledgements finish first, the residency bit is cleared and then set, and misses of the page are answered resident for ever.
      - Fixed. A resolution of a page that a slot holds waits in the input register until that slot is free.
      - release run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R10
      - serious
      - One replay record a cycle for each sharer holds resolutions below one every four cycles once a page has more than four sharers.
      - Fixed. One record for each group of eight sharers on one die, at most eight a release, each sent as one 64-bit replay.
      - sharers and workload runs
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R11
      - serious
      - A 2 MB range of eight home pages needs eight release operations, 16 cycles or more, and two back-to-back read-modify-writes of one residency word lose the first bit.
      - Fixed. A range probes each home page in a lookup slot and writes its residency bits as one word, read-modify-writes of one word are forwarded, and the rate of one resolution every four cycles is stated for page resolutions. Indexing sets by 2 MB group was not taken, because a burst of misses in one 2 MB region would fill one set after four pages.
      - release run (two releases of one residency word), and the range part in the range revision
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``) for the page case; range part not built yet
    * - R12
      - serious (estimate)
      - One feed point for each bump, 50 um apart, gives about 3.4% static drop under the table's 2 W/mm2, above the 3% limit.
@@ -92,25 +92,25 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - A miss accepted one edge off the lookup slot waits a cycle for arbitration, so its record appears after six cycles rather than five, and a figure taken under load includes queueing.
      - Fixed. The specification defines how latency is counted, and the figure comes from uncontended misses on an idle block.
      - workload run, latency phase
-     - not run yet
+     - pass: 6 and 2 cycles (workload run on ``e43a786``)
    * - R14
      - minor
      - A miss of a tracked page whose set has no free way cannot park.
      - Fixed. It is answered with a retry replay.
      - merge run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R15
      - none
      - The locked size of 92,000 cells is twice the estimate of 46,000.
      - Not changed. The locked figure is a ceiling on the synthesized netlist, because synthesis settings alone move the count by half. The measured count is reported against 46,000.
      - cell count at every synthesis, in the runs table
-     - not run yet
+     - 32,596 cells at the frozen RTL against the estimate of 46,000 (runs table)
    * - R16
      - none
      - Setting ``TRACKER_DEPTH`` to reach a cell count looks like logic added to reach a size.
      - Not changed. The requirements name tracker depth as the size parameter with 8 to 24 accepted, and every slot is a working outstanding shootdown. The chosen value and its reason are recorded with the cell count.
      - first synthesis record
-     - not run yet
+     - recorded: depth 24 (tracker depth record in runs/)
    * - R17
      - none
      - The port driver and load are figures of the plan, not of the requirements.
@@ -128,91 +128,91 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - A miss arbitrated at the edge at which its slot is freed carries a match bit, parks after the release, and allocates an entry with no slot or fault record.
      - Fixed. A release clears its slot's match bit in every lookup in flight when it writes the table.
      - release run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R20
      - medium
      - A release that never wins against lookups at full rate never runs, and range probes in lookup slots can starve misses.
      - Fixed. Releases use odd edges with a scheduler that starts the oldest release that fits, and range probes take at most one lookup slot in two.
      - workload run (mixed phase), and the range part in the range revision
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``) for the page case; range part not built yet
    * - R21
      - medium
      - Resident and retry answers leave the decision while the waiter queue is expanding a large release, and both drive the replay port.
      - Fixed. Resident and retry answers enter the waiter queue as records, so the replay port has one producer.
      - sharers run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R22
      - medium
      - A page outside the window aliases the residency bit of a mapped page, so it is answered resident and never reaches the driver.
      - Fixed. The residency check and write apply only to home pages inside the window.
      - tracker run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R23
      - medium
      - The resolution rate also depends on the tracker depth against the invalidation round trip, the acknowledgement beats and the waiters per resolution, and none of these was stated.
      - Fixed. Depth 16 holds the rate for a round trip of up to 64 cycles, and the specification states the round trip and the beats that the workload uses.
      - workload run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R24
      - low
      - With one credit back, a record read from the fault queue and a new record through the empty bypass both reach the output register, so one is lost or two go out on one credit.
      - Fixed. A read in flight counts as occupancy and reserves its credit when it is issued.
      - backpressure run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R25
      - low
      - A counter read while it carries across a half-word boundary returns a torn value.
      - Fixed. Read data is loaded into a holding register in the core before the acknowledge.
      - registers run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R26
      - medium
      - A gated bank gets no clock edge while its enable is low in reset, so a tracker slot keeps a random state, and a ready still high at the first reset edge takes a transfer that the reset then clears.
      - Fixed. Every clock-gate enable includes the synchronized reset, and every west ready is masked by it.
      - four-state simulation after reset, core_reset run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``), four-state reset check passes
    * - R27
      - medium
      - The sharer macros are not swept, so an allocation that merged into the old word would replay clients with no miss outstanding, or carry X in four-state simulation.
      - Fixed. An allocation writes the whole sharer word.
      - sharers run, four-state simulation
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``), four-state reset check passes
    * - R28
      - medium
      - A ``base`` die that receives a 2 MB resolution shoots down one page and leaves 31 stale, with nothing on the pins to tell the revisions apart.
      - Fixed. ``base`` resolves only the named page and counts the range request, the invalidation carries the size field in both revisions, and a revision register tells software which revision is present.
      - tracker run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - R29
      - medium
      - A relayed miss whose hash names another die is forwarded east again and circulates between dies.
      - Fixed. A relayed miss that is not home here is counted and answered with a retry.
      - tracker run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - S1
      - serious
      - Admission that waits for room in the forward queue deadlocks two dies whose forward outputs feed each other. Each die stops looking up the other's relayed misses while its own forward queue is full, so neither queue drains.
      - Fixed. Admission depends on room in the fault queue and the waiter queue only, and the arbiter passes over a port whose oldest miss waits to be forwarded.
      - backpressure run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - S2
      - medium
      - When lookups keep writing the way that a queued release needs, the release never starts and resolutions stall.
-     - Fixed. Allocation starts from a rotating way, the release scheduler follows the specification's rules, and a release that has waited four odd edges makes the arbiter skip one lookup slot.
+     - Fixed in part. Allocation starts from a rotating way, so pending entries spread over the ways, and a release held back on eight odd edges in a row makes the arbiter skip every other lookup slot. When every pending entry sits in one way and every lookup writes a new sharer bit there, that way's single-port sharer macro cannot serve both rates, and one lookup and one release every four cycles is the bound that the specification states.
      - workload run (mixed phase), release run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``); the one-way bound is stated in the specification
    * - S3
      - serious
      - When the block is enabled again, the egress station returns a credit for each free buffer on top of the credits still counted, so credits are duplicated and records can overrun the station.
      - Fixed. The credit count is cleared, and ``fault_credit`` ignored, while ``fault_active`` is low.
      - reenable run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - S4
      - serious
      - A core reset too short for the ``pclk`` side to see leaves an old APB request high, and the reset core executes that write.
      - Fixed. After a reset the core takes no request until it has seen the request low, and answers a stale request with an error.
      - core_reset run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)
    * - S5
      - serious
      - In ``range``, the pages of a range leave the masked compare when their probes are arbitrated, before the range's residency bits are written, so a client that misses again in that window is neither parked nor answered resident and faults again.
@@ -224,4 +224,4 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - A 32-bit waiter record cannot hold a page outside the residency window, so a replay for such a page names the wrong page.
      - Fixed. Records are 64 bits, stored across both waiter macros at one address.
      - tracker run
-     - not run yet
+     - pass (bench runs on the frozen RTL ``e43a786``)

@@ -1,7 +1,7 @@
 Strakonice PFU integration notes
 ================================
 
-The PFU is one flat hard block, ``pfu``, of about 194 x 121 um with 16 SRAM macros inside. On each compute die it is placed with its west edge facing the translation hub, its east edge facing the fabric egress station and the invalidation ring stop, and its north edge towards the APB, clock, reset and scan sources. Both revisions (``base`` and ``range``) have identical pins, outline and macro positions, so the chip does not change when the range revision is delivered. The outline is fixed from the measured base netlist at RTL freeze, and the figures here follow the specification's section Floorplan until then.
+The PFU is one flat hard block, ``pfu``, of 193.968 x 120.960 um with 16 SRAM macros inside. On each compute die it is placed with its west edge facing the translation hub, its east edge facing the fabric egress station and the invalidation ring stop, and its north edge towards the APB, clock, reset and scan sources. Both revisions (``base`` and ``range``) have identical pins, outline and macro positions, so the chip does not change when the range revision is delivered. The outline was fixed from the measured base netlist at RTL freeze, as the specification's section Floorplan derives it.
 
 Pins
 ----

@@ -333,7 +333,7 @@ macro                     count   size (um)      area (um2)
 total                     16                     11,352
 ========================= ======= ============== ===========
 
-The core is therefore about 23,400 um2. At 1.6:1 with the long side running west to east, that is about 194 x 121 um, or 448 rows of 0.27 um. With 8% more logic the range revision reaches about 54% in the same outline. The outline is fixed from the measured base netlist at RTL freeze.
+The core is therefore about 23,400 um2. At 1.6:1 with the long side running west to east, that is about 194 x 121 um, or 448 rows of 0.27 um. With 8% more logic the range revision reaches about 54% in the same outline. The outline was fixed from the measured base netlist at RTL freeze. The frozen RTL synthesizes to about 32,600 cells, and its scan netlist takes 5,208 um2 of cells. With taps (about 0.75% of the core) at 50% of the free core, the core is 22,100 um2, rounded to whole rows and tracks as 189.648 x 116.640 um (22,121 um2, aspect 1.63). A margin of 2.16 um on each side gives a die of 193.968 x 120.960 um. The macros keep the arrangement below with channels of 5 to 6 um.
 
 The macros are arranged along the data flow, from west to east.
 
