@@ -86,116 +86,126 @@ reason = "synchronized core reset, seen by the APB side so that it answers core 
 
 # supply feed points, written by scripts/power_sources.py from the final DEF
 [power]
-# VDD: 12 bumps, 65 points
+# VDD: 12 bumps, 75 points
 sources.VDD = [
-  ["M9", 10.360, 4.320],
-  ["M9", 10.360, 8.320],
-  ["M9", 10.360, 12.320],
-  ["M9", 10.360, 16.320],
-  ["M9", 10.360, 50.320],
-  ["M9", 10.360, 54.320],
-  ["M9", 10.360, 58.320],
-  ["M9", 10.360, 62.320],
-  ["M9", 10.360, 66.320],
-  ["M9", 10.360, 100.320],
-  ["M9", 10.360, 104.320],
-  ["M9", 10.360, 108.320],
-  ["M9", 10.360, 112.320],
-  ["M9", 53.560, 4.320],
-  ["M9", 53.560, 8.320],
-  ["M9", 53.560, 12.320],
-  ["M9", 53.560, 16.320],
-  ["M9", 53.560, 50.320],
-  ["M9", 53.560, 54.320],
-  ["M9", 53.560, 58.320],
-  ["M9", 53.560, 62.320],
-  ["M9", 53.560, 66.320],
-  ["M9", 53.560, 100.320],
-  ["M9", 53.560, 104.320],
-  ["M9", 53.560, 108.320],
-  ["M9", 53.560, 112.320],
-  ["M9", 107.960, 4.320],
-  ["M9", 107.960, 8.320],
-  ["M9", 107.960, 12.320],
-  ["M9", 107.960, 16.320],
-  ["M9", 96.760, 4.320],
-  ["M9", 96.760, 8.320],
-  ["M9", 96.760, 12.320],
-  ["M9", 96.760, 16.320],
-  ["M9", 107.960, 50.320],
-  ["M9", 107.960, 54.320],
-  ["M9", 107.960, 58.320],
-  ["M9", 107.960, 62.320],
-  ["M9", 107.960, 66.320],
-  ["M9", 96.760, 50.320],
-  ["M9", 96.760, 54.320],
-  ["M9", 96.760, 58.320],
-  ["M9", 96.760, 62.320],
-  ["M9", 96.760, 66.320],
-  ["M9", 107.960, 100.320],
-  ["M9", 107.960, 104.320],
-  ["M9", 107.960, 108.320],
-  ["M9", 107.960, 112.320],
-  ["M9", 96.760, 100.320],
-  ["M9", 96.760, 104.320],
-  ["M9", 96.760, 108.320],
-  ["M9", 96.760, 112.320],
-  ["M9", 151.160, 4.320],
-  ["M9", 151.160, 8.320],
-  ["M9", 151.160, 12.320],
-  ["M9", 151.160, 16.320],
-  ["M9", 151.160, 50.320],
-  ["M9", 151.160, 54.320],
-  ["M9", 151.160, 58.320],
-  ["M9", 151.160, 62.320],
-  ["M9", 151.160, 66.320],
-  ["M9", 151.160, 100.320],
-  ["M9", 151.160, 104.320],
-  ["M9", 151.160, 108.320],
-  ["M9", 151.160, 112.320],
+  ["M9", 10.360, 2.480],
+  ["M9", 10.360, 6.480],
+  ["M9", 10.360, 10.480],
+  ["M9", 10.360, 14.480],
+  ["M9", 10.360, 18.480],
+  ["M9", 10.360, 52.480],
+  ["M9", 10.360, 56.480],
+  ["M9", 10.360, 60.480],
+  ["M9", 10.360, 64.480],
+  ["M9", 10.360, 68.480],
+  ["M9", 10.360, 102.480],
+  ["M9", 10.360, 106.480],
+  ["M9", 10.360, 110.480],
+  ["M9", 10.360, 114.480],
+  ["M9", 10.360, 118.480],
+  ["M9", 53.560, 2.480],
+  ["M9", 53.560, 6.480],
+  ["M9", 53.560, 10.480],
+  ["M9", 53.560, 14.480],
+  ["M9", 53.560, 18.480],
+  ["M9", 53.560, 52.480],
+  ["M9", 53.560, 56.480],
+  ["M9", 53.560, 60.480],
+  ["M9", 53.560, 64.480],
+  ["M9", 53.560, 68.480],
+  ["M9", 53.560, 102.480],
+  ["M9", 53.560, 106.480],
+  ["M9", 53.560, 110.480],
+  ["M9", 53.560, 114.480],
+  ["M9", 53.560, 118.480],
+  ["M9", 107.960, 2.480],
+  ["M9", 107.960, 6.480],
+  ["M9", 107.960, 10.480],
+  ["M9", 107.960, 14.480],
+  ["M9", 107.960, 18.480],
+  ["M9", 96.760, 2.480],
+  ["M9", 96.760, 6.480],
+  ["M9", 96.760, 10.480],
+  ["M9", 96.760, 14.480],
+  ["M9", 96.760, 18.480],
+  ["M9", 107.960, 52.480],
+  ["M9", 107.960, 56.480],
+  ["M9", 107.960, 60.480],
+  ["M9", 107.960, 64.480],
+  ["M9", 107.960, 68.480],
+  ["M9", 96.760, 52.480],
+  ["M9", 96.760, 56.480],
+  ["M9", 96.760, 60.480],
+  ["M9", 96.760, 64.480],
+  ["M9", 96.760, 68.480],
+  ["M9", 107.960, 102.480],
+  ["M9", 107.960, 106.480],
+  ["M9", 107.960, 110.480],
+  ["M9", 107.960, 114.480],
+  ["M9", 107.960, 118.480],
+  ["M9", 96.760, 102.480],
+  ["M9", 96.760, 106.480],
+  ["M9", 96.760, 110.480],
+  ["M9", 96.760, 114.480],
+  ["M9", 96.760, 118.480],
+  ["M9", 151.160, 2.480],
+  ["M9", 151.160, 6.480],
+  ["M9", 151.160, 10.480],
+  ["M9", 151.160, 14.480],
+  ["M9", 151.160, 18.480],
+  ["M9", 151.160, 52.480],
+  ["M9", 151.160, 56.480],
+  ["M9", 151.160, 60.480],
+  ["M9", 151.160, 64.480],
+  ["M9", 151.160, 68.480],
+  ["M9", 151.160, 102.480],
+  ["M9", 151.160, 106.480],
+  ["M9", 151.160, 110.480],
+  ["M9", 151.160, 114.480],
+  ["M9", 151.160, 118.480],
 ]
 # VSS: 8 bumps, 40 points
 sources.VSS = [
-  ["M9", 28.760, 25.320],
-  ["M9", 28.760, 29.320],
-  ["M9", 28.760, 33.320],
-  ["M9", 28.760, 37.320],
-  ["M9", 28.760, 41.320],
-  ["M9", 28.760, 75.320],
-  ["M9", 28.760, 79.320],
-  ["M9", 28.760, 83.320],
-  ["M9", 28.760, 87.320],
-  ["M9", 28.760, 91.320],
-  ["M9", 71.960, 25.320],
-  ["M9", 71.960, 29.320],
-  ["M9", 71.960, 33.320],
-  ["M9", 71.960, 37.320],
-  ["M9", 71.960, 41.320],
-  ["M9", 71.960, 75.320],
-  ["M9", 71.960, 79.320],
-  ["M9", 71.960, 83.320],
-  ["M9", 71.960, 87.320],
-  ["M9", 71.960, 91.320],
-  ["M9", 125.960, 25.320],
-  ["M9", 125.960, 29.320],
-  ["M9", 125.960, 33.320],
-  ["M9", 125.960, 37.320],
-  ["M9", 125.960, 41.320],
-  ["M9", 125.960, 75.320],
-  ["M9", 125.960, 79.320],
-  ["M9", 125.960, 83.320],
-  ["M9", 125.960, 87.320],
-  ["M9", 125.960, 91.320],
-  ["M9", 179.960, 25.320],
-  ["M9", 179.960, 29.320],
-  ["M9", 179.960, 33.320],
-  ["M9", 179.960, 37.320],
-  ["M9", 179.960, 41.320],
-  ["M9", 179.960, 75.320],
-  ["M9", 179.960, 79.320],
-  ["M9", 179.960, 83.320],
-  ["M9", 179.960, 87.320],
-  ["M9", 179.960, 91.320],
+  ["M9", 28.760, 27.480],
+  ["M9", 28.760, 31.480],
+  ["M9", 28.760, 35.480],
+  ["M9", 28.760, 39.480],
+  ["M9", 28.760, 43.480],
+  ["M9", 28.760, 77.480],
+  ["M9", 28.760, 81.480],
+  ["M9", 28.760, 85.480],
+  ["M9", 28.760, 89.480],
+  ["M9", 28.760, 93.480],
+  ["M9", 71.960, 27.480],
+  ["M9", 71.960, 31.480],
+  ["M9", 71.960, 35.480],
+  ["M9", 71.960, 39.480],
+  ["M9", 71.960, 43.480],
+  ["M9", 71.960, 77.480],
+  ["M9", 71.960, 81.480],
+  ["M9", 71.960, 85.480],
+  ["M9", 71.960, 89.480],
+  ["M9", 71.960, 93.480],
+  ["M9", 125.960, 27.480],
+  ["M9", 125.960, 31.480],
+  ["M9", 125.960, 35.480],
+  ["M9", 125.960, 39.480],
+  ["M9", 125.960, 43.480],
+  ["M9", 125.960, 77.480],
+  ["M9", 125.960, 81.480],
+  ["M9", 125.960, 85.480],
+  ["M9", 125.960, 89.480],
+  ["M9", 125.960, 93.480],
+  ["M9", 179.960, 27.480],
+  ["M9", 179.960, 31.480],
+  ["M9", 179.960, 35.480],
+  ["M9", 179.960, 39.480],
+  ["M9", 179.960, 43.480],
+  ["M9", 179.960, 77.480],
+  ["M9", 179.960, 81.480],
+  ["M9", 179.960, 85.480],
+  ["M9", 179.960, 89.480],
+  ["M9", 179.960, 93.480],
 ]
 
 # bits 53 to 127 of the resolution word
