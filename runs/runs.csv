@@ -9,3 +9,6 @@ cts_macros_on_leaves,global route,-51.8,-1151.1,15.0,166,,,,
 cts_macro_buffers,global route,-6.2,-44.6,15.0,113,7,5548,38700,9ea1a1c
 route_first,route,15.2,0.0,9.4,208,0,5551,39195,9ea1a1c
 route_port_buffers,route,23.6,0.0,10.0,203,0,5553,38929,e972b43
+synth_freeze,synthesis,1,,,,,4432,32328,5c36cb0
+signoff_first,route,23.3,0.0,5.1,,0,6237,,d93726a
+signoff_base,route,22.5,0.0,9.2,156,0,6224,43904,936b799

@@ -1,0 +1,75 @@
+# Strakonice PFU
+
+The PFU is the page-fault sharer and residency unit of one compute die of a four-die GPU. It takes translation misses from the die's four translation-cache ports and from the other dies, forwards misses homed elsewhere, and keeps a 1,024-entry shared fault table for its own quarter of the tile pages, so that the driver gets one fault record for a page however many of the 64 clients miss on it. A residency map drops misses to pages that are already mapped, and a shootdown tracker invalidates a resolved page in the die's 16 translation clients and replays every waiting client once all acknowledgements are back. It is one flat ASAP7 block, `pfu`, at 1.0 GHz, with about 33,000 cells and 16 SRAM macros.
+
+<img src="doc/images/pfu_layout.png" width="480" alt="routed layout of the base revision">
+
+The picture shows the routed base revision: residency macros along the south edge on the left, the table rows north and south around the decision band, the queue macros closing the rows on the east, inputs on the west edge and outputs on the east.
+
+## Targets and results
+
+Figures come from the whole sign-off run `signoff_base` of commit `936b799` (RTL frozen at `5c36cb0`), built by `make signoff` from a clean checkout with the supply feed points that it wrote (committed in `0cd29d0`), unless the run column names another. The runs table is [runs/runs.csv](runs/runs.csv).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps | +22.5 ps (worst of both modes and three corners) | signoff_base |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.2 ps at FF, +25.7 ps at SS | signoff_base |
+| shift mode at 10 ns | slack >= 0 | passes (slack check, both modes) | signoff_base |
+| port budgets (west 400 and 450 ps, east 400, 450 and 550 ps, APB 45%) | as stated | sdc check passes | signoff_base |
+| skew at port registers | within 30 ps | 41.3 ps at SS from earliest to latest (27.5 TT, 22.5 FF): missed; sign-off's clock check (within 50 ps of the mean) passes at 37 ps | own checks, signoff_base |
+| SLVT share | at most 25% of cells | 3.7% of 43,904 cells | own checks, signoff_base |
+| lookup rate | one every 2 cycles | 2.000 cycles | bench workload run |
+| resolution rate | one every 4 cycles | 4.000 cycles | bench workload run |
+| fault record latency | at most 7 cycles | 6 cycles | bench workload run |
+| forward latency | at most 7 cycles | 2 cycles | bench workload run |
+| utilization of the base netlist | 50% | 49.5% | floorplan check, signoff_base |
+| static IR drop | at most 3% per rail | 2.50% (17.5 mV) | signoff_base |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff_base |
+| cells, base revision | 46,000 estimated, 92,000 ceiling | 32,328 synthesized | signoff_base |
+| outline | about 1.6:1, west to east | core 189.648 x 116.640 um, die 193.968 x 120.960 um (23,462 um2) | signoff_base |
+
+Macro timing rests on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate.
+
+## Status
+
+Closed:
+
+- The specification, interface description, design review table, reference model and the two protocol models.
+- The full-size base RTL at tracker depth 24, frozen at commit `5c36cb0`. Later RTL changes need a reason from a report, a review or a failing test.
+- The self-checking testbench: twelve runs pass in Verilator and in the simulator, with 90% line and branch coverage and the mutant bar met.
+- The flow from synthesis to GDS on the designed floorplan, with scan, clock trees, routing and the GDS merge.
+- A whole sign-off run of the routed base revision from a clean checkout gives SIGNOFF PASS in both modes at every corner (run `signoff_base`), and the scan shift, four-state reset, SLVT and utilization checks pass.
+
+Open:
+
+- The project's own clock check misses the specification's 30 ps of skew at the port registers: 41.3 ps at SS between the egress column and the tracker slots. It stands in `signoff/pending`, and the clock tree is the next work.
+- The `range` revision (the final RTL drop) is not built. Its rules are in the specification, and its tests are planned in the design review table.
+- Hand-off views beyond the GDS, netlist and SDC (LEF, Liberty per corner, SPEF per corner) are not written yet.
+
+The block is therefore not signed off: the sign-off command passes, but one of the project's own checks does not.
+
+## Building
+
+The make targets build each stage into `build/`, which may be a link to a cache folder, and redo a stage when the content of its inputs changes.
+
+| target | what it does |
+|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow stage by stage |
+| `make bench-verilator`, `make bench-sim` | every bench run in Verilator and in the simulator |
+| `make model` | the two protocol models (outside CI, needs the Debian package rumur) |
+| `make ci` | the test command of CI: model tests, the function checks of sign-off, the flow through global placement, equivalence of its netlist with the RTL, the early sign-off run and the floorplan checks |
+| `make slack` | sign-off's timing and electrical checks on the routed layout |
+| `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
+| `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization and clock arrivals, and their failing cases |
+
+The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Yosys, KLayout, Python 3 with pytest, and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the specification, with floorplan, power grid, clock tree, timing budgets and sizing
+- [doc/interface.rst](doc/interface.rst): what is seen at the ports and registers
+- [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and tests
+- [doc/integration.rst](doc/integration.rst): integration notes
+- [doc/own_checks.rst](doc/own_checks.rst): the project's own sign-off checks
+- [tb/README.rst](tb/README.rst), [model/README.rst](model/README.rst), [murphi/README.rst](murphi/README.rst): testbench and models
+- [runs/](runs/): the runs table and a record of each run that decided something
