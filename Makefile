@@ -13,7 +13,7 @@ MACROS = fakeram7_256x34 fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(abspath $(BUILD)) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place ci-flow picture early eqcheck check-floorplan test-check-floorplan cts route gds \
+.PHONY: all synth floorplan place ci-flow picture early eqcheck eqcheck-routed check-floorplan test-check-floorplan cts route gds \
         power-sources layout-picture slack signoff clean FORCE
 all: place
 
@@ -100,6 +100,11 @@ test-check-floorplan:
 eqcheck: $(RESULTS)/3_3_place_gp.def
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl STAGE=3_3_place_gp
 	$(call prove_equal,$(BUILD)/equivalence,$(RTL),$(RESULTS)/3_3_place_gp_functional.v,$(BUILD)/synth/stages)
+
+# equivalence of the routed netlist with the RTL, scan held off
+eqcheck-routed: $(RESULTS)/6_final.gds
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl STAGE=6_final
+	$(call prove_equal,$(BUILD)/equivalence_routed,$(RTL),$(RESULTS)/6_final_functional.v,$(BUILD)/synth/stages)
 
 # clock tree: the tree without the macros, the macros on its leaves, the trunk rule and
 # the repair against the propagated clocks

@@ -41,3 +41,12 @@ Own checks
           latest u_tracker.slot_state[18][1]$_SDFFE_PP0P_/CLK
 
 The own clock check holds the registers that a port reaches or drives to 30 ps from earliest to latest, the specification's target, and these spread 41.3 ps at SS (27.5 ps at TT and 22.5 ps at FF). The earliest sits in the egress column and the latest among the tracker slots in the decision band, since ``invalidate_ready`` reaches the slots' state. The miss is listed in ``signoff/pending``, and the block is not signed off until it passes.
+
+Equivalence
+-----------
+
+``make eqcheck-routed`` proved the routed netlist of this layout, without its taps and fill and with the scan outputs taken off, equal to the frozen RTL, with ``scan_en`` held at 0 and both starting from reset::
+
+    [eqcheck] No difference was found.
+
+Functional mode alone is compared. Scan shift is covered by the own scan check above.
