@@ -56,7 +56,9 @@ export GPL_TIMING_DRIVEN = 1
 # are read again.
 export PRE_CTS_TCL = $(FLOW_DIR)cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# the tree builder may otherwise spend up to a tenth of the period on skew for timing,
+# which spread the port registers over 41 ps at SS against the specification's 30 ps
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 20 -may_skew 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PFU_FUNC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
