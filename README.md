@@ -36,7 +36,7 @@ Closed:
 
 - The specification, interface description, design review table, reference model and the two protocol models.
 - The full-size base RTL at tracker depth 24, frozen at commit `5c36cb0`. Later RTL changes need a reason from a report, a review or a failing test.
-- The self-checking testbench: twelve runs pass in Verilator and in the simulator, with 90% line and branch coverage and the mutant bar met.
+- The self-checking testbench: twelve runs pass in Verilator and in the simulator, with 99.8% of lines and 99.7% of branches covered, and 26 of 30 mutants caught (19 of 20 in control logic).
 - The flow from synthesis to GDS on the designed floorplan, with scan, clock trees, routing and the GDS merge.
 - A whole sign-off run of the routed base revision from a clean checkout gives SIGNOFF PASS in both modes at every corner (run `signoff_base`), and the scan shift, four-state reset, SLVT and utilization checks pass.
 
@@ -44,7 +44,7 @@ Open:
 
 - The project's own clock check misses the specification's 30 ps of skew at the port registers: 41.3 ps at SS between the egress column and the tracker slots. It stands in `signoff/pending`, and the clock tree is the next work.
 - The `range` revision (the final RTL drop) is not built. Its rules are in the specification, and its tests are planned in the design review table.
-- Hand-off views beyond the GDS, netlist and SDC (LEF, Liberty per corner, SPEF per corner) are not written yet.
+- The hand-off views are built by `make views` for `base` (GDS, LEF, Liberty and SPEF at SS, TT and FF, the routed netlist and the SDC of each mode), with no Liberty view of the shift mode.
 
 The block is therefore not signed off: the sign-off command passes, but one of the project's own checks does not.
 
@@ -59,6 +59,8 @@ The make targets build each stage into `build/`, which may be a link to a cache 
 | `make model` | the two protocol models (outside CI, needs the Debian package rumur) |
 | `make ci` | the test command of CI: model tests, the function checks of sign-off, the flow through global placement, equivalence of its netlist with the RTL, the early sign-off run and the floorplan checks |
 | `make slack` | sign-off's timing and electrical checks on the routed layout |
+| `make eqcheck-routed` | equivalence of the routed netlist with the RTL, scan held off |
+| `make views` | the hand-off views of the routed block under `build/views/` |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
 | `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization and clock arrivals, and their failing cases |
 
