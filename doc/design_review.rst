@@ -86,7 +86,7 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - One feed point for each bump, 50 um apart, gives about 3.4% static drop under the table's 2 W/mm2, above the 3% limit.
      - Fixed. Each bump feeds the grid at points along the M9 straps under its pad, and the M8 and M9 straps are widest over the table rows.
      - sign-off IR drop run
-     - pass: 2.50% (17.5 mV) of static drop, sign-off run ``signoff_base`` of ``936b799``
+     - pass: 2.51% (17.6 mV) of static drop, sign-off run ``signoff_skew`` of ``736125e``
    * - R13
      - minor
      - A miss accepted one edge off the lookup slot waits a cycle for arbitration, so its record appears after six cycles rather than five, and a figure taken under load includes queueing.
@@ -116,7 +116,7 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - The port driver and load are figures of the plan, not of the requirements.
      - Not changed. They are the specification's port environment, fixed with the pins.
      - sign-off sdc check
-     - pass: sign-off ``sdc`` check, run ``signoff_base`` of ``936b799``
+     - pass: sign-off ``sdc`` check, run ``signoff_skew`` of ``736125e``
    * - R18
      - serious
      - In ``range``, a client replayed after the first probe of its range misses again, still matches the masked compare, parks, and allocates an entry that no probe will reach.

@@ -11,8 +11,8 @@ check here repeats them.
 Results
 -------
 
-The results are those of run ``signoff_base`` (``make signoff`` from a clean checkout of
-commit ``936b799``), 43,904 placed cells, with parasitics extracted by the check itself
+The results are those of run ``signoff_skew`` (``make signoff`` from a clean checkout of
+commit ``736125e``), 43,502 placed cells, with parasitics extracted by the check itself
 with the kit's rules.
 
 ================  ============================  =============================  ==========================================
@@ -24,17 +24,18 @@ Scan shift        netlist written from the      each scan output repeats its   p
                                                 inversion; chains 0 to 6 on
                                                 ``clk``, chain 7 on ``pclk``
 Reset             RTL, four states              no control output unknown      pass
-SLVT share        routed netlist                at most 25% of cells           pass: 3.7% of 43,904 cells
+SLVT share        routed netlist                at most 25% of cells           pass: 3.6% of 43,502 cells
 Utilization       floorplan DEF of the base     50%, within 2 for rows and     pass: 49.5%
                   netlist                       tracks
-Clock arrivals    final DEF with parasitics,    port registers within 30 ps    fail: 41.3 ps at SS (27.5 at TT, 22.5 at
+Clock arrivals    final DEF with parasitics,    port registers within 30 ps    pass: 22.2 ps at SS (18.3 at TT, 17.2 at
                   one corner a session          of each other                  FF)
 ================  ============================  =============================  ==========================================
 
-Insertion delay of ``clk`` at the registers is 236 to 300 ps at SS (mean 260), 175 to 216 ps
-at TT and 139 to 169 ps at FF, and its 16 macro clock pins lie within the same window at each
-corner (158 to 313 ps at SS). ``pclk`` reaches its 86 registers within 4 ps of each other at
-every corner. The skew miss is listed in ``signoff/pending``.
+Insertion delay of ``clk`` at the registers is 274 to 300 ps at SS (mean 286), 199 to 221 ps
+at TT and 157 to 177 ps at FF, and its 16 macro clock pins lie within 167 to 305 ps at SS.
+``pclk`` reaches its 86 registers within 3 ps of each other at every corner. The run before
+the clock tree got its skew bound (``signoff_base``) missed the port-register limit with
+41.3 ps at SS.
 
 Scan shift
 ----------

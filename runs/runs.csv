@@ -13,3 +13,4 @@ synth_freeze,synthesis,1,,,,,4432,32328,5c36cb0
 signoff_first,route,23.3,0.0,5.1,,0,6237,,d93726a
 signoff_base,route,22.5,0.0,9.2,156,0,6224,43904,936b799
 cts_skew_bound,route,20.1,0.0,,,0,,,736125e
+signoff_skew,route,25.3,0.0,9.8,147,0,6203,43502,736125e

@@ -8,25 +8,25 @@ The picture shows the routed base revision: residency macros along the south edg
 
 ## Targets and results
 
-Figures come from the whole sign-off run `signoff_base` of commit `936b799` (RTL frozen at `5c36cb0`), built by `make signoff` from a clean checkout with the supply feed points that it wrote (committed in `0cd29d0`), unless the run column names another. The runs table is [runs/runs.csv](runs/runs.csv).
+Figures come from the whole sign-off run `signoff_skew` of commit `736125e` (RTL frozen at `5c36cb0`), built by `make signoff` from a clean checkout, unless the run column names another. The supply feed points that `make signoff` writes from the final DEF are those committed in `0cd29d0`. The runs table is [runs/runs.csv](runs/runs.csv).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps | +22.5 ps (worst of both modes and three corners) | signoff_base |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.2 ps at FF, +25.7 ps at SS | signoff_base |
-| shift mode at 10 ns | slack >= 0 | passes (slack check, both modes) | signoff_base |
-| port budgets (west 400 and 450 ps, east 400, 450 and 550 ps, APB 45%) | as stated | sdc check passes | signoff_base |
-| skew at port registers | within 30 ps | 41.3 ps at SS from earliest to latest (27.5 TT, 22.5 FF): missed; sign-off's clock check (within 50 ps of the mean) passes at 37 ps | own checks, signoff_base |
-| SLVT share | at most 25% of cells | 3.7% of 43,904 cells | own checks, signoff_base |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps | +25.3 ps (worst of both modes and three corners) | signoff_skew |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps at FF, +23.3 ps at SS | signoff_skew |
+| shift mode at 10 ns | slack >= 0 | passes (slack check, both modes) | signoff_skew |
+| port budgets (west 400 and 450 ps, east 400, 450 and 550 ps, APB 45%) | as stated | sdc check passes | signoff_skew |
+| skew at port registers | within 30 ps | 22.2 ps at SS from earliest to latest (18.3 TT, 17.2 FF); sign-off's clock check puts them within 15 ps of the mean | own checks, signoff_skew |
+| SLVT share | at most 25% of cells | 3.6% of 43,502 cells | own checks, signoff_skew |
 | lookup rate | one every 2 cycles | 2.000 cycles | bench workload run |
 | resolution rate | one every 4 cycles | 4.000 cycles | bench workload run |
 | fault record latency | at most 7 cycles | 6 cycles | bench workload run |
 | forward latency | at most 7 cycles | 2 cycles | bench workload run |
-| utilization of the base netlist | 50% | 49.5% | floorplan check, signoff_base |
-| static IR drop | at most 3% per rail | 2.50% (17.5 mV) | signoff_base |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff_base |
-| cells, base revision | 46,000 estimated, 92,000 ceiling | 32,328 synthesized | signoff_base |
-| outline | about 1.6:1, west to east | core 189.648 x 116.640 um, die 193.968 x 120.960 um (23,462 um2) | signoff_base |
+| utilization of the base netlist | 50% | 49.5% | floorplan check, signoff_skew |
+| static IR drop | at most 3% per rail | 2.51% (17.6 mV) | signoff_skew |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff_skew |
+| cells, base revision | 46,000 estimated, 92,000 ceiling | 32,328 synthesized | signoff_skew |
+| outline | about 1.6:1, west to east | core 189.648 x 116.640 um, die 193.968 x 120.960 um (23,462 um2) | signoff_skew |
 
 Macro timing rests on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate.
 
@@ -38,15 +38,14 @@ Closed:
 - The full-size base RTL at tracker depth 24, frozen at commit `5c36cb0`. Later RTL changes need a reason from a report, a review or a failing test.
 - The self-checking testbench: twelve runs pass in Verilator and in the simulator, with 99.8% of lines and 99.7% of branches covered, and 26 of 30 mutants caught (19 of 20 in control logic).
 - The flow from synthesis to GDS on the designed floorplan, with scan, clock trees, routing and the GDS merge.
-- A whole sign-off run of the routed base revision from a clean checkout gives SIGNOFF PASS in both modes at every corner (run `signoff_base`), and the scan shift, four-state reset, SLVT and utilization checks pass.
+- Sign-off of the base revision: a whole sign-off run of the routed layout from a clean checkout gives SIGNOFF PASS in both modes at every corner, and every own check passes (scan shift, four-state reset, SLVT share, utilization, clock arrivals), in run `signoff_skew`. The routed netlist is proved equal to the RTL with scan held off.
 
 Open:
 
-- The project's own clock check misses the specification's 30 ps of skew at the port registers: 41.3 ps at SS between the egress column and the tracker slots. It stands in `signoff/pending`, and the clock tree is the next work.
 - The `range` revision (the final RTL drop) is not built. Its rules are in the specification, and its tests are planned in the design review table.
 - The hand-off views are built by `make views` for `base` (GDS, LEF, Liberty and SPEF at SS, TT and FF, the routed netlist and the SDC of each mode), with no Liberty view of the shift mode.
 
-The block is therefore not signed off: the sign-off command passes, but one of the project's own checks does not.
+The base revision is signed off, and nothing stands in the pending list. The `range` revision is the next work.
 
 ## Building
 
