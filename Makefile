@@ -13,7 +13,7 @@ MACROS = fakeram7_256x34 fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(abspath $(BUILD)) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place ci-flow picture early eqcheck eqcheck-routed check-floorplan test-check-floorplan cts route gds \
+.PHONY: all synth floorplan place ci-flow picture early equivalence equivalence-routed check-floorplan test-check-floorplan cts route gds \
         power-sources layout-picture slack signoff clean FORCE
 all: place
 
@@ -97,12 +97,12 @@ test-check-floorplan:
 	@echo "the bad floorplan fails as it must"
 
 # equivalence of the last netlist of the CI flow with the RTL, scan held off
-eqcheck: $(RESULTS)/3_3_place_gp.def
+equivalence: $(RESULTS)/3_3_place_gp.def
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl STAGE=3_3_place_gp
 	$(call prove_equal,$(BUILD)/equivalence,$(RTL),$(RESULTS)/3_3_place_gp_functional.v,$(BUILD)/synth/stages)
 
 # equivalence of the routed netlist with the RTL, scan held off
-eqcheck-routed: $(RESULTS)/6_final.gds
+equivalence-routed: $(RESULTS)/6_final.gds
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl STAGE=6_final
 	$(call prove_equal,$(BUILD)/equivalence_routed,$(RTL),$(RESULTS)/6_final_functional.v,$(BUILD)/synth/stages)
 

@@ -45,8 +45,6 @@ The own clock check holds the registers that a port reaches or drives to 30 ps f
 Equivalence
 -----------
 
-``make eqcheck-routed`` proved the routed netlist of this layout, without its taps and fill and with the scan outputs taken off, equal to the frozen RTL, with ``scan_en`` held at 0 and both starting from reset::
-
-    [eqcheck] No difference was found.
+``make equivalence-routed`` proved the routed netlist of this layout, without its taps and fill and with the scan outputs taken off, equal to the frozen RTL, with ``scan_en`` held at 0 and both starting from reset. The checker found no difference, and its verdict is kept with the tool files.
 
 Functional mode alone is compared. Scan shift is covered by the own scan check above.

@@ -23,7 +23,7 @@ step() {
 step model-tests python3 -m pytest -q model
 step signoff-function signoff run signoff/pfu.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff_ci
 step flow-to-global-place make ci-flow
-step equivalence make eqcheck
+step equivalence make equivalence
 step early-signoff make early-ci
 step floorplan-targets make check-floorplan-ci
 step floorplan-bad-case make test-check-floorplan

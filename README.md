@@ -54,7 +54,7 @@ The base revision is signed off, and nothing stands in the pending list. The `ra
 - When every pending entry sits in one way and every lookup writes a new sharer bit there, one lookup and one release every four cycles is the bound, because that way's sharer macro has one port. The specification states it.
 - The tracker indexes its 24-entry slot arrays with 5-bit slot numbers, so synthesis warns that a read past entry 23 is undefined. The numbers held there are always below the depth, which is argued from the RTL and not proved.
 - The waiter queue holds one answer that arrives while its macros read, which relies on answers arriving at most every other cycle. No assertion checks that rate.
-- The routed-netlist equivalence proof of `make eqcheck-routed` was run on the layout of run `signoff_base`. The layout of `signoff_skew` differs only in its clock tree and repair, and sign-off's own `equiv` and `rtl` checks passed on it.
+- The routed-netlist equivalence proof of `make equivalence-routed` was run on the layout of run `signoff_base`. The layout of `signoff_skew` differs only in its clock tree and repair, and sign-off's own `equiv` and `rtl` checks passed on it.
 - The macros have typical-only timing views, so every figure through a macro is an estimate, and the hand-off views include no Liberty view of the shift mode.
 
 ## Building
@@ -68,7 +68,7 @@ The make targets build each stage into `build/`, which may be a link to a cache 
 | `make model` | the two protocol models (outside CI, needs the Debian package rumur) |
 | `make ci` | the test command of CI: model tests, the function checks of sign-off, the flow through global placement, equivalence of its netlist with the RTL, the early sign-off run and the floorplan checks |
 | `make slack` | sign-off's timing and electrical checks on the routed layout |
-| `make eqcheck-routed` | equivalence of the routed netlist with the RTL, scan held off |
+| `make equivalence-routed` | equivalence of the routed netlist with the RTL, scan held off |
 | `make views` | the hand-off views of the routed block under `build/views/` |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
 | `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization and clock arrivals, and their failing cases |
