@@ -119,6 +119,12 @@ When the 16 bits are set the slot queues its release. The release has these outc
      - no entry is freed, and only clients added during the release are replayed
    * - size bit set (``base``)
      - resolved as the named page alone, and ``RANGE_UNSUPPORTED`` is incremented. The invalidation carries the size bit as received.
+   * - size bit set (``range``), range in the window
+     - the eight residency bits of this die's home pages of the range are set for a map and cleared for an unmap, whether or not the named page is home here
+   * - size bit set (``range``), range outside the window
+     - the residency map is unchanged
+   * - size bit set (``range``), for each home page of the range
+     - every entry that holds the page when its way's step reads it is freed and ``RELEASES`` is incremented for it. Every client of its sharer word, and every client added while the page was in progress, is replayed with kind released and the home page's number. A page with no entry and no added client produces no replay.
 
 A released replay is one record for each group of eight clients that has a bit set, with kind released. The order of the records of one release is free. Records of two releases do not interleave, but resident and retry answers may fall between the records of one release. After its release has written the table the slot is free, and its page no longer stalls lookups.
 
@@ -230,6 +236,52 @@ Resolutions
      -
    * - resolution offered while every slot is busy
      - it waits with ``resolution_ready`` low
+     -
+
+Range resolutions (``range``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In this table R is a range resolution, P one of its home pages with index ``k``, and the steps of P are steps ``4k`` to ``4k + 3`` of R's release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - case
+     - outcome
+     - order
+   * - R installed before a lookup of P is arbitrated, or between that arbitration and its decision
+     - the lookup parks. It merges into an entry that holds P, or allocates a parked entry (no fault record), or is answered retry when the set is full.
+     -
+   * - R installed after a lookup of P has decided
+     - the lookup's outcome stands. A pending entry that it opened or merged into is freed by P's steps.
+     -
+   * - a miss of P decides before P's first step starts
+     - it parks as above, and P's steps replay it
+     -
+   * - a miss of P decides while P is in progress
+     - it is added to P's released set and replayed by step ``4k + 3``. The table is not written.
+     -
+   * - a miss of P decides after step ``4k + 3`` has written
+     - it sees the freed entry and the range's residency bit. A mapped range in the window answers it resident, and otherwise it allocates and sends a fault record (or retry when the set is full).
+     -
+   * - a miss of a home page of R with a higher index than the page in progress
+     - it parks, and that page's own steps replay it
+     -
+   * - a relayed miss of a page of R that is not home here
+     - answered retry and counted in ``RELAY_MISROUTED``
+     -
+   * - entries of P in any way, pending or parked, including one allocated by a parked miss after R was installed
+     - freed by the step of their way, each counted in ``RELEASES``
+     -
+   * - R offered while a slot holds one of its pages, or a page resolution of P offered while a range slot covers P
+     - it waits with ``resolution_ready`` low until that slot is free, and blocks every resolution behind it. The final residency bits are those of the resolution taken second.
+     - invalidations and releases in port order
+   * - two ranges of one residency word, or a range and a page of one word, released back to back
+     - both writes take effect
+     -
+   * - R's residency write and lookups of other pages of the same word
+     - a lookup that read the word before the write sees its own bit unchanged, because only the range's eight bits change
      -
 
 Registers and counters

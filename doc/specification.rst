@@ -257,7 +257,34 @@ The PFU sustains one lookup every two cycles and one page resolution every four 
 Range resolution (``range`` only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In ``base`` a resolution with the size bit set resolves only its named page, is counted in ``RANGE_UNSUPPORTED``, and its invalidation carries the size bit as received. In ``range`` the tracker compares a range slot's page under a mask of the 2 MB range, probes each home page of the range in a lookup slot (at most one lookup slot in two), frees every entry found, and writes the range's residency bits as one word. The range's residency word is written before its first probe is arbitrated and is forwarded to lookups in flight, and a page leaves the compare when its probe is arbitrated. ``REVISION.revision`` tells software which revision it has.
+In ``base`` a resolution with the size bit set resolves only its named page, is counted in ``RANGE_UNSUPPORTED``, and its invalidation carries the size bit as received. The rest of this section describes ``range``, in which such a resolution covers the aligned 2 MB range of the 32 tile pages whose bits 39:5 equal the resolution's. Its bits 4:0 and its entry fields are ignored.
+
+Home pages of a range
+   Page bit 4 enters the home hash through the group ``page[5:4]``, so for each value ``k`` of ``page[4:2]`` exactly one value of ``page[1:0]`` makes the page home here. A range therefore has eight home pages on every die. Home page ``k`` lies in set ``{page[9:5], k}``, all eight share the tag ``page[39:10]``, and in the window they occupy bits ``8 x page[8:5] + k`` of one residency word. For example, with ``DIE.die`` 1 and ``WINDOW.base`` 0, the range of pages 0x20 to 0x3F has its home pages at 0x23, 0x26, 0x29, 0x2C, 0x32, 0x37, 0x38 and 0x3D (sets 8 to 15, bits 8 to 15 of residency word 0), and page 0x20 is home on die 2.
+
+Offer
+   A resolution is not taken while a slot covers any page that it covers. The offered page is compared with each busy slot on bits 39:5 when either of the two is a range, and on all 40 bits otherwise. A range offered over a page slot of one of its pages, or a page resolution offered over a range slot that covers it, therefore waits until that slot is free, so the two complete in port order.
+
+Slot
+   A range slot holds the page, the unmap bit and a 5-bit step count, and records no entry. Its residency write applies when the range is in the window (``page[39:19] == WINDOW.base``), whether or not the named page is home here.
+
+Compare
+   A range slot matches a lookup when the lookup's page has the slot's bits 39:5 and its index ``page[4:2]`` is not below the step count divided by four, that is, when the page's own release steps have not all been made. The match bits are computed from the arbitration register and registered at the read edge, and a range installed on the read or capture edge sets the bits of the lookups in flight under the same mask, exactly as for a page slot. No masked compare reaches the decision. A relayed miss of a page of the range that is not home here is answered retry as misrouted, before any match is looked at.
+
+Decision
+   A home page matched by a range slot is parked by the first rule of the decision. The slot records no way, so a parked miss that finds no entry allocates a parked entry without telling the slot, and the range's step for that set and way later finds it. A miss of the page whose steps are in progress is added to that page's released set instead, and the table is not written.
+
+Release steps
+   When its 16 acknowledgement bits are set, a range slot queues 32 release steps, one for each home page ``k`` in increasing order and, for each page, one for each way ``w`` from 0 to 3 (step ``4k + w``). A step is a release of entry ``({page[9:5], k}, w)``. It goes through the release scheduler as a page release does, in the class of way ``w``, oldest slot first, with the same rules on odd edges, the same starvation rule and the same reservation of eight waiter records. The step reads the way's tag and sharer word. When the tag holds page ``k`` (tag equal and state pending or parked), the step writes the tag to invalid, increments ``RELEASES`` and hands the sharer word to the waiter queue with page ``k``. Otherwise it writes nothing to the table. Step 0 also writes the residency word with the eight bits of the range set for a map or cleared for an unmap, so the word is written before any page leaves the compare, and a read-modify-write of the same word by the next release is forwarded as for pages. After step 31 has written, the slot is free.
+
+Pages in progress
+   Page ``k`` of a range is in progress from the start of step ``4k`` until step ``4k + 3`` has written. At most one range page is in progress in the whole tracker, so a step ``4k`` starts only while no other range page is in progress. Misses of the page that decide while it is in progress are added to one released set, which step ``4k + 3`` hands over with page ``k``, together with the sharers of its own way when its tag holds the page. When step ``4k + 3`` writes, page ``k`` leaves the compare, and the match bit of the range slot is cleared in every lookup in flight whose page index is ``k``. A lookup of the page that decides afterwards sees the freed entry and the range's residency bit, as after a page release. Pages of the range with a higher index still park, and their entries, including parked entries allocated after the range was installed, are freed by their own steps.
+
+Rate
+   The release engine starts at most one release or step on each odd edge. A page resolution takes one start and a range takes 32, so a stream of ranges alone is limited to one every 64 cycles by the engine. A step is held back on an odd edge at which the lookup write uses its way, about one odd edge in five when lookups run at full rate over four ways, and a stream of ranges alone is sustained at one every 96 cycles while lookups run at one every two cycles. In the mixed traffic of the throughput targets, with one lookup every two cycles and one resolution every four cycles, one resolution in 64 may be a range. Those 64 resolutions need 63 page starts and 32 steps, 95 starts in the 128 odd edges that they span, which leaves a quarter of the odd edges for steps held back by lookup writes and for the waiter queue's hand-over. A range costs no lookup slot except through the starvation rule of the release scheduler, so the lookup rate and the 7-cycle latency are those of ``base``.
+
+Counters and registers
+   ``REVISION.revision`` reads 1. ``RESOLUTIONS`` and ``INVALIDATIONS`` count a range once, ``RELEASES`` counts each entry that a step frees, ``PARKED`` counts misses parked on a range slot, added ones included, and ``RANGE_UNSUPPORTED`` is never incremented. ``STATUS`` counts a range slot as busy until its last step has written. A page resolution behaves exactly as in ``base``.
 
 Registers
 ---------
@@ -283,7 +310,7 @@ address   name                access fields
 0x114     RETRIES             RW     misses answered retry (full set, parked with no free way)
 0x118     RELAY_MISROUTED     RW     relayed misses not home here
 0x11C     RESOLUTIONS         RW     resolutions accepted
-0x120     RANGE_UNSUPPORTED   RW     range resolutions resolved as one page (``base``)
+0x120     RANGE_UNSUPPORTED   RW     range resolutions resolved as one page (``base``, zero in ``range``)
 0x124     RELEASES            RW     releases that wrote the table
 0x128     REPLAYS             RW     replay records sent
 0x12C     STALE_ACKS          RW     acknowledgement beats dropped
@@ -333,7 +360,7 @@ macro                     count   size (um)      area (um2)
 total                     16                     11,352
 ========================= ======= ============== ===========
 
-The core is therefore about 23,400 um2. At 1.6:1 with the long side running west to east, that is about 194 x 121 um, or 448 rows of 0.27 um. With 8% more logic the range revision reaches about 54% in the same outline. The outline was fixed from the measured base netlist at RTL freeze. The frozen RTL synthesizes to about 32,600 cells, and its scan netlist takes 5,208 um2 of cells. With taps (about 0.75% of the core) at 50% of the free core, the core is 22,100 um2, rounded to whole rows and tracks as 189.648 x 116.640 um (22,121 um2, aspect 1.63). A margin of 2.16 um on each side gives a die of 193.968 x 120.960 um. The macros keep the arrangement below with channels of 5 to 6 um.
+The core is therefore about 23,400 um2. At 1.6:1 with the long side running west to east, that is about 194 x 121 um, or 448 rows of 0.27 um. The outline was fixed from the measured base netlist at RTL freeze. The frozen RTL synthesizes to about 32,600 cells, and its scan netlist takes 5,208 um2 of cells. With taps (about 0.75% of the core) at 50% of the free core, the core is 22,100 um2, rounded to whole rows and tracks as 189.648 x 116.640 um (22,121 um2, aspect 1.63). A margin of 2.16 um on each side gives a die of 193.968 x 120.960 um. The macros keep the arrangement below with channels of 5 to 6 um. The range revision is planned at about 8% more logic than the measured base, about 34,900 cells and 5,620 um2 of scan netlist, which with the taps is 53.8% of the free core in the same outline.
 
 The macros are arranged along the data flow, from west to east.
 
