@@ -11,6 +11,9 @@ FORWARD_QUEUE_DEPTH = 4
 RELEASE_RECORDS = 8
 CREDIT_LIMIT = 255
 RELAY_PORT = 4
+RANGE_PAGES = 8
+RANGE_STEPS = RANGE_PAGES * WAYS
+REVISIONS = {"base": 0, "range": 1}
 
 INVALID = 0
 PENDING = 1
@@ -79,6 +82,10 @@ class Slot:
     waited: int = 0
     released: int = 0
     holds_page: bool = False
+    is_range: bool = False
+    steps: int = 0
+    sharers: int = 0
+    progress: int = None
 
 
 def home(page):
@@ -98,6 +105,14 @@ def resolution_word(page, size=0, unmap=0, entry=None):
         entry_set, entry_way = entry
         word |= 1 << 42 | (entry_set & 0xFF) << 43 | (entry_way & 3) << 51
     return word
+
+
+def range_of(page):
+    return page >> 5
+
+
+def range_set(page, index):
+    return (page >> 5 & 0x1F) << 3 | index
 
 
 def replay_word(kind, group, sharers, page):
@@ -137,8 +152,9 @@ def decode_invalidation(word):
 class Pfu:
     home_hash = staticmethod(home)
 
-    def __init__(self, tracker_depth=16):
+    def __init__(self, tracker_depth=16, revision="base"):
         self.tracker_depth = tracker_depth
+        self.revision = REVISIONS[revision]
         self.sharers = [[UNSWEPT_SHARERS] * WAYS for _ in range(SETS)]
         self.forward_ready = True
         self.replay_ready = True
@@ -199,7 +215,7 @@ class Pfu:
         if name is None:
             return 0, False
         if name == "REVISION":
-            return self.tracker_depth << 8, True
+            return self.tracker_depth << 8 | self.revision, True
         if name == "STATUS":
             busy = sum(slot is not None for slot in self.slots)
             value = 1 | int(self.fault_active) << 1 | self.credits << 8 | busy << 16
@@ -230,6 +246,15 @@ class Pfu:
     def resident(self, page):
         index = self.residency_index(page)
         return index is not None and self.residency.get(index, 0) == 1
+
+    def range_page(self, page, index):
+        base = page & ~0x1F | index << 2
+        return base | (self.home_hash(base) ^ self.config["DIE"])
+
+    def range_residency(self, page):
+        if page >> 19 != self.config["WINDOW"]:
+            return []
+        return [(page >> 5 & 0x3FFF) << 3 | index for index in range(RANGE_PAGES)]
 
     # queues
 
@@ -279,10 +304,11 @@ class Pfu:
                 self._count("INVALIDATIONS")
             if not self.hold_releases and self.release_queue:
                 if self.waiter_room() >= RELEASE_RECORDS:
-                    index = self.release_queue[0]
-                    self.release_read(index)
-                    self.release_write(index)
-                    progress = True
+                    index = next((index for index in self.release_queue if self.can_start(index)), None)
+                    if index is not None:
+                        self.release_read(index)
+                        self.release_write(index)
+                        progress = True
             if self._install():
                 progress = True
 
@@ -348,9 +374,26 @@ class Pfu:
         entry_set, way = entry
         self.sharers[entry_set][way] |= 1 << client
 
+    # a range matches a page of its own until that page's four steps have written
     def _tracking_slot(self, page):
         for slot in self.slots:
-            if slot is not None and slot.page == page:
+            if slot is None:
+                continue
+            if slot.is_range:
+                if range_of(slot.page) == range_of(page) and (page >> 2 & 7) >= slot.steps // WAYS:
+                    return slot
+            elif slot.page == page:
+                return slot
+        return None
+
+    def _covering_slot(self, page, is_range):
+        for slot in self.slots:
+            if slot is None:
+                continue
+            if is_range or slot.is_range:
+                if range_of(slot.page) == range_of(page):
+                    return slot
+            elif slot.page == page:
                 return slot
         return None
 
@@ -360,7 +403,11 @@ class Pfu:
 
         # parked behind a shootdown
         if slot is not None:
-            if slot.state == "releasing":
+            if slot.is_range and slot.progress == page >> 2 & 7:
+                slot.released |= 1 << client
+                self._count("PARKED")
+                return MissResult(Outcome.PARK)
+            if not slot.is_range and slot.state == "releasing":
                 slot.released |= 1 << client
                 self._count("PARKED")
                 return MissResult(Outcome.PARK)
@@ -373,8 +420,9 @@ class Pfu:
                 self._count("RETRIES")
                 self._replay(RETRY, client, page)
                 return MissResult(Outcome.RETRY)
-            slot.entry_valid = True
-            slot.entry = entry
+            if not slot.is_range:
+                slot.entry_valid = True
+                slot.entry = entry
             self._count("PARKED")
             return MissResult(Outcome.PARK, entry)
 
@@ -415,15 +463,20 @@ class Pfu:
         if word is None:
             return False
         page = word & (1 << 40) - 1
-        if self._tracking_slot(page) is not None or None not in self.slots:
+        size = word >> 40 & 1
+        is_range = bool(size and self.revision)
+        if self._covering_slot(page, is_range) is not None or None not in self.slots:
             return False
         index = self.slots.index(None)
-        entry = (word >> 43 & 0xFF, word >> 51 & 3)
-        size = word >> 40 & 1
-        self.slots[index] = Slot(page, size, word >> 41 & 1, bool(word >> 42 & 1), entry)
+        if is_range:
+            slot = Slot(page, size, word >> 41 & 1, False, None, is_range=True)
+        else:
+            entry = (word >> 43 & 0xFF, word >> 51 & 3)
+            slot = Slot(page, size, word >> 41 & 1, bool(word >> 42 & 1), entry)
+        self.slots[index] = slot
         self.held_resolution = None
         self._count("RESOLUTIONS")
-        if size:
+        if size and not is_range:
             self._count("RANGE_UNSUPPORTED")
         identifier = self.config["EPOCH"] << 5 | index
         self.invalidate_queue.append((index, page | size << 40 | identifier << 41))
@@ -447,11 +500,28 @@ class Pfu:
 
     # release, split in two so that a test can place a miss between read and write
 
+    def range_in_progress(self):
+        for index, slot in enumerate(self.slots):
+            if slot is not None and slot.is_range and slot.progress is not None:
+                return index
+        return None
+
+    def can_start(self, index):
+        slot = self.slots[index]
+        if slot.state != "queued":
+            return False
+        if slot.is_range and slot.steps % WAYS == 0:
+            return self.range_in_progress() is None
+        return True
+
     def release_read(self, index):
         slot = self.slots[index]
-        assert slot.state == "queued"
+        assert self.can_start(index)
         assert self.waiter_room() >= RELEASE_RECORDS
         slot.state = "releasing"
+        if slot.is_range:
+            self._step_read(slot)
+            return
         slot.holds_page = False
         if slot.entry_valid and self.is_home(slot.page):
             entry_set, way = slot.entry
@@ -463,6 +533,9 @@ class Pfu:
     def release_write(self, index):
         slot = self.slots[index]
         assert slot.state == "releasing"
+        if slot.is_range:
+            self._step_write(index, slot)
+            return
         slot.state = "writing"
         if slot.holds_page:
             entry_set, way = slot.entry
@@ -480,6 +553,50 @@ class Pfu:
         self.release_queue.remove(index)
         self.slots[index] = None
         self._advance()
+
+    # range steps: step 4k + w releases way w of home page k
+
+    def _step_read(self, slot):
+        index, way = divmod(slot.steps, WAYS)
+        if way == 0:
+            slot.progress = index
+        entry_set = range_set(slot.page, index)
+        state, tag = self.tags[entry_set][way]
+        slot.holds_page = state != INVALID and tag == slot.page >> 10
+        slot.sharers = self.sharers[entry_set][way] if slot.holds_page else 0
+
+    def _step_write(self, index, slot):
+        page_index, way = divmod(slot.steps, WAYS)
+        entry_set = range_set(slot.page, page_index)
+        page = self.range_page(slot.page, page_index)
+        if slot.steps == 0:
+            value = 0 if slot.unmap else 1
+            for residency in self.range_residency(slot.page):
+                self.residency[residency] = value
+                self.residency_writes.append((residency, value))
+        handed = slot.sharers
+        if slot.holds_page:
+            self.tags[entry_set][way] = (INVALID, 0)
+            self._count("RELEASES")
+        if way == WAYS - 1:
+            handed |= slot.released
+            slot.released = 0
+            slot.progress = None
+        for group in range(8):
+            sharers = handed >> (8 * group) & 0xFF
+            if sharers:
+                self.waiter_queue.append(replay_word(RELEASED, group, sharers, page))
+        slot.steps += 1
+        slot.state = "queued"
+        if slot.steps == RANGE_STEPS:
+            self.release_queue.remove(index)
+            self.slots[index] = None
+        self._advance()
+
+    def release_steps(self, index, count):
+        for _ in range(count):
+            self.release_read(index)
+            self.release_write(index)
 
     def run_releases(self):
         self.hold_releases = False

@@ -1,5 +1,7 @@
 import pytest
 
+import pfu_model
+
 from pfu_model import (
     PARKED, PENDING, INVALID, RELEASED, RESIDENT, RETRY, RELAY_PORT, CLIENT_BITS,
     Outcome, Pfu, home, miss_word, resolution_word, decode_fault, decode_replay,
@@ -461,3 +463,239 @@ def test_a_wrong_hash_fails_the_directed_cases(monkeypatch):
     monkeypatch.setattr(Pfu, "home_hash", staticmethod(lambda page: home(page & (1 << 38) - 1)))
     with pytest.raises(AssertionError):
         test_case6_replay_records_carry_pages_above_the_window()
+
+
+# range revision: DIE 1 and WINDOW.base 0, so that the range of pages 0x20 to 0x3F
+# has its home pages in sets 8 to 15 and bits 8 to 15 of residency word 0
+
+RANGE_DIE = 1
+RANGE_HOME = [0x23, 0x26, 0x29, 0x2C, 0x32, 0x37, 0x38, 0x3D]
+
+
+def range_pfu(**options):
+    pfu = Pfu(revision="range", **options)
+    pfu.configure(die=RANGE_DIE, window=0, epoch=1)
+    pfu.credit(255)
+    return pfu
+
+
+def offer_range(pfu, page, unmap=0, entry=None):
+    assert pfu.resolve(resolution_word(page, size=1, unmap=unmap, entry=entry))
+    return pfu.slot_of(page)
+
+
+def ack_last(pfu):
+    pfu.ack(decode_invalidation(pfu.invalidations_sent[-1])["id"], CLIENT_BITS)
+
+
+def test_range_home_pages_follow_the_hash():
+    pfu = range_pfu()
+    pages = [pfu.range_page(0x20, index) for index in range(8)]
+    assert pages == RANGE_HOME
+    assert [home(page) for page in pages] == [RANGE_DIE] * 8
+    assert [page >> 2 & 0xFF for page in pages] == list(range(8, 16))
+    assert [pfu.residency_index(page) for page in pages] == list(range(8, 16))
+    assert pfu.range_residency(0x3F) == list(range(8, 16))
+    assert home(0x20) == 2
+
+
+def test_range_revision_reads_one_and_counts_no_unsupported_range():
+    pfu = range_pfu()
+    assert pfu.apb_read(0x000) == (16 << 8 | 1, True)
+    offer_range(pfu, 0x23)
+    invalidation = decode_invalidation(pfu.invalidations_sent[0])
+    assert invalidation["page"] == 0x23 and invalidation["size"] == 1
+    assert pfu.apb_read(0x014)[0] >> 16 & 31 == 1
+    ack_last(pfu)
+    assert pfu.apb_read(0x014)[0] >> 16 & 31 == 0
+    assert pfu.counters["RESOLUTIONS"] == pfu.counters["INVALIDATIONS"] == 1
+    assert pfu.counters["RANGE_UNSUPPORTED"] == 0
+    assert all(pfu.resident(page) for page in RANGE_HOME)
+
+
+def test_range_miss_while_the_range_waits_is_replayed_for_its_own_page():
+    pfu = range_pfu()
+    pfu.hold_releases = True
+    # the entry fields of a range are ignored
+    index = offer_range(pfu, 0x23, entry=(10, 3))
+    result = pfu.miss(0, miss_word(0x29, 5))
+    assert result.outcome is Outcome.PARK and result.entry == (10, 0)
+    assert pfu.entry(10, 0)[:2] == (PARKED, 0)
+    assert pfu.faults_made == []
+    assert pfu.slots[index].entry_valid is False
+    ack_last(pfu)
+    pfu.run_releases()
+    assert replays(pfu) == [{"page": 0x29, "sharers": 0x20, "group": 0, "kind": RELEASED}]
+    assert pfu.entry(10, 0)[0] == INVALID
+    assert pfu.slots[index] is None
+    assert pfu.counters["RELEASES"] == 1
+    assert pfu.counters["PARKED"] == 1
+    assert pfu.miss(0, miss_word(0x29, 5)).outcome is Outcome.RESIDENT
+
+
+def test_range_unmap_named_by_a_page_of_another_die_clears_the_eight_bits():
+    pfu = range_pfu()
+    neighbour = pfu.range_page(0x40, 0)
+    resolve_all(pfu, neighbour)
+    offer_range(pfu, 0x23)
+    ack_last(pfu)
+    assert all(pfu.resident(page) for page in RANGE_HOME)
+    offer_range(pfu, 0x20, unmap=1)
+    ack_last(pfu)
+    assert not any(pfu.resident(page) for page in RANGE_HOME)
+    assert pfu.resident(neighbour)
+    assert pfu.residency_writes[-8:] == [(bit, 0) for bit in range(8, 16)]
+    assert pfu.miss(1, miss_word(0x37, 2)).outcome is Outcome.FAULT
+
+
+def test_range_outside_the_window_leaves_the_residency_map():
+    pfu = range_pfu()
+    offer_range(pfu, 0x23 | 1 << 19)
+    ack_last(pfu)
+    assert pfu.residency_writes == []
+
+
+def test_range_offered_over_a_busy_page_slot_waits():
+    pfu = range_pfu()
+    pfu.hold_releases = True
+    resolve_all(pfu, 0x29)
+    assert pfu.resolve(resolution_word(0x23, size=1, unmap=1))
+    assert pfu.held_resolution is not None
+    assert not pfu.resolve(resolution_word(pfu.range_page(0x40, 0)))
+    assert len(pfu.invalidations_sent) == 1
+    pfu.run_releases()
+    assert pfu.held_resolution is None
+    assert decode_invalidation(pfu.invalidations_sent[-1])["size"] == 1
+    ack_last(pfu)
+    assert pfu.residency_writes == [(10, 1)] + [(bit, 0) for bit in range(8, 16)]
+    assert not pfu.resident(0x29)
+
+
+def test_page_offered_over_a_range_slot_waits_even_after_its_steps():
+    pfu = range_pfu()
+    pfu.hold_releases = True
+    index = offer_range(pfu, 0x3D)
+    ack_last(pfu)
+    pfu.release_steps(index, 8)
+    assert pfu.resolve(resolution_word(0x23, unmap=1))
+    assert pfu.held_resolution is not None
+    assert pfu.miss(0, miss_word(0x23, 4)).outcome is Outcome.RESIDENT
+    pfu.run_releases()
+    ack_last(pfu)
+    assert not pfu.resident(0x23) and pfu.resident(0x26)
+
+
+def test_range_frees_pending_entries_in_every_way_and_retries_a_full_set():
+    pfu = range_pfu()
+    pfu.hold_releases = True
+    opened = [pfu.miss(0, miss_word(page, client)) for client, page in enumerate(RANGE_HOME[:4])]
+    assert [result.entry for result in opened] == [(8, 0), (9, 1), (10, 2), (11, 3)]
+    # these tags fold to zero, so the pages stay home in set 12
+    tags = (0x5, 0xA, 0xF, 0x11)
+    others = [0x32 | tag << 10 for tag in tags]
+    assert [pfu.miss(1, miss_word(page, 9)).outcome for page in others] == [Outcome.FAULT] * 4
+    assert pfu.miss(1, miss_word(0x32, 10)).outcome is Outcome.RETRY
+    index = offer_range(pfu, 0x2C)
+    assert pfu.miss(2, miss_word(0x32, 11)).outcome is Outcome.RETRY
+    assert pfu.miss(2, miss_word(0x23, 12)).outcome is Outcome.PARK
+    ack_last(pfu)
+    pfu.run_releases()
+    assert pfu.slots[index] is None
+    released = [record for record in replays(pfu) if record["kind"] == RELEASED]
+    assert released == [
+        {"page": 0x23, "sharers": 0x01, "group": 0, "kind": RELEASED},
+        {"page": 0x23, "sharers": 0x10, "group": 1, "kind": RELEASED},
+        {"page": 0x26, "sharers": 0x02, "group": 0, "kind": RELEASED},
+        {"page": 0x29, "sharers": 0x04, "group": 0, "kind": RELEASED},
+        {"page": 0x2C, "sharers": 0x08, "group": 0, "kind": RELEASED},
+    ]
+    assert all(pfu.entry(*result.entry)[0] == INVALID for result in opened)
+    assert [pfu.entry(12, way)[:2] for way in range(4)] == [(PENDING, tag) for tag in tags]
+    assert pfu.counters["RELEASES"] == 4
+    assert pfu.counters["RETRIES"] == 2
+    assert pfu.counters["PARKED"] == 1
+
+
+def test_range_page_with_no_entry_replays_nothing():
+    pfu = range_pfu()
+    offer_range(pfu, 0x38, unmap=1)
+    ack_last(pfu)
+    assert pfu.replays_sent == []
+    assert pfu.counters["RELEASES"] == 0
+    assert pfu.residency_writes == [(bit, 0) for bit in range(8, 16)]
+    assert all(slot is None for slot in pfu.slots)
+
+
+def test_range_steps_free_only_the_entry_that_holds_the_page():
+    pfu = range_pfu()
+    pfu.hold_releases = True
+    stranger = 0x29 | 0x5 << 10
+    assert pfu.miss(0, miss_word(stranger, 3)).entry == (10, 0)
+    index = offer_range(pfu, 0x23)
+    assert pfu.miss(0, miss_word(0x29, 4)).entry == (10, 1)
+    ack_last(pfu)
+    pfu.run_releases()
+    assert pfu.slots[index] is None
+    assert pfu.entry(10, 0)[:2] == (PENDING, 0x5)
+    assert pfu.entry(10, 1)[0] == INVALID
+    assert replays(pfu) == [{"page": 0x29, "sharers": 0x10, "group": 0, "kind": RELEASED}]
+
+
+def test_range_miss_of_the_page_in_progress_joins_its_released_set():
+    pfu = range_pfu()
+    pfu.hold_releases = True
+    for page in (0x23, 0x26, 0x29):
+        pfu.miss(0, miss_word(page, 1))
+    index = offer_range(pfu, 0x29)
+    ack_last(pfu)
+    pfu.release_steps(index, 8)
+    assert pfu.miss(1, miss_word(0x23, 2)).outcome is Outcome.RESIDENT
+    assert pfu.miss(1, miss_word(0x3D, 3)).outcome is Outcome.PARK
+    pfu.release_read(index)
+    before = pfu.entry(10, 2)
+    result = pfu.miss(1, miss_word(0x29, 9))
+    assert result.outcome is Outcome.PARK and result.entry is None
+    assert pfu.entry(10, 2) == before
+    pfu.release_write(index)
+    pfu.release_steps(index, 1)
+    assert [record["page"] for record in replays(pfu)] == [0x23, 0x26, 0x23]
+    pfu.release_steps(index, 2)
+    assert replays(pfu)[3:] == [
+        {"page": 0x29, "sharers": 0x02, "group": 0, "kind": RELEASED},
+        {"page": 0x29, "sharers": 0x02, "group": 1, "kind": RELEASED},
+    ]
+    pfu.run_releases()
+    assert replays(pfu)[-1] == {"page": 0x3D, "sharers": 0x08, "group": 0, "kind": RELEASED}
+    assert pfu.counters["PARKED"] == 2
+
+
+def test_range_pages_are_in_progress_one_at_a_time():
+    pfu = range_pfu()
+    pfu.hold_releases = True
+    first = offer_range(pfu, 0x23)
+    ack_last(pfu)
+    second = offer_range(pfu, 0x43)
+    ack_last(pfu)
+    pfu.release_read(first)
+    assert not pfu.can_start(second)
+    pfu.release_write(first)
+    pfu.release_steps(first, 2)
+    assert not pfu.can_start(second)
+    pfu.release_steps(first, 1)
+    assert pfu.can_start(second)
+    pfu.release_steps(second, 1)
+    assert not pfu.can_start(first)
+
+
+def test_range_relayed_miss_of_a_page_of_another_die_is_misrouted():
+    pfu = range_pfu()
+    pfu.hold_releases = True
+    offer_range(pfu, 0x23)
+    assert pfu.miss(RELAY_PORT, miss_word(0x20, 40)).outcome is Outcome.MISROUTED
+    assert pfu.counters["RELAY_MISROUTED"] == 1 and pfu.counters["PARKED"] == 0
+
+
+def test_a_full_compare_of_a_range_fails_the_range_cases(monkeypatch):
+    monkeypatch.setattr(pfu_model, "range_of", lambda page: page)
+    with pytest.raises(AssertionError):
+        test_range_miss_while_the_range_waits_is_replayed_for_its_own_page()
