@@ -226,7 +226,7 @@ A lookup carries a match bit for each slot. The bits are computed from the arbit
 Release
 ~~~~~~~
 
-When all 16 acknowledgement bits are set, the slot queues a release. A release uses odd edges only. On one it reads the entry's tag and sharer word and the residency word. On a later one it writes the tag to invalid if the tag still holds the page, and writes the residency word with the page's bit set for a map or cleared for an unmap (home pages in the window only). The lookup write of an odd edge touches one way, and never the residency map. The release scheduler therefore starts, on each odd edge, the oldest queued release whose way the lookup write of that edge does not touch, and it never starts a release on the odd edge at which a lookup of the release's own page writes the table. A release write waits while the lookup write of its edge allocates into the same way. Releases are taken oldest first by the order in which their acknowledgements completed, and a new release may read on the edge at which another writes when they touch different tag macros and different residency words. A queued release that the lookup write has held back on eight odd edges in a row makes the arbiter skip every other lookup slot until no release of its way is queued. A skipped slot frees the odd edge four cycles later for a release read, and the release write shares the next odd edge with a lookup, so neither lookups nor releases can starve the other. Eight edges rather than fewer keep spread traffic from ever skipping a slot, since a release is held back on an odd edge about one time in four. A release write that has waited four odd edges makes the arbiter skip every slot until it writes. Back-to-back read-modify-writes of one residency word are forwarded. A release whose slot has no valid entry only writes the residency word.
+When all 16 acknowledgement bits are set, the slot queues a release. A release uses odd edges only. On one it reads the entry's tag and sharer word and the residency word. On a later one it writes the tag to invalid if the tag still holds the page, and writes the residency word with the page's bit set for a map or cleared for an unmap (home pages in the window only). The lookup write of an odd edge touches one way, and never the residency map. The release scheduler therefore starts, on each odd edge, the oldest queued release whose way the lookup write of that edge does not touch, and it never starts a release on the odd edge at which a lookup of the release's own page writes the table. A release write waits while the lookup write of its edge allocates into the same way. Releases are taken oldest first by the order in which their acknowledgements completed, and a new release may read on the edge at which another writes when they touch different tag macros, and different residency macros or the same residency word, which is then forwarded. The engine holds one release at a time, so a read never passes a write that waits. A queued release that the lookup write has held back on eight odd edges in a row makes the arbiter skip every other lookup slot until no release of its way is queued. A skipped slot frees the odd edge four cycles later for a release read, and the release write shares the next odd edge with a lookup, so neither lookups nor releases can starve the other. Eight edges rather than fewer keep spread traffic from ever skipping a slot, since a release is held back on an odd edge about one time in four. A release write that has waited four odd edges makes the arbiter skip every slot until it writes. Back-to-back read-modify-writes of one residency word are forwarded. A release whose slot has no valid entry only writes the residency word.
 
 The release hands its sharer word, with any clients added while it was in progress, and the page to the waiter queue. A release starts only while the waiter queue has room for eight records on top of those reserved by admission and by releases in progress. A started release keeps its eight records reserved until it hands them over. When the release has written the table, its slot is free.
 
@@ -266,7 +266,7 @@ Offer
    A resolution is not taken while a slot covers any page that it covers. The offered page is compared with each busy slot on bits 39:5 when either of the two is a range, and on all 40 bits otherwise. A range offered over a page slot of one of its pages, or a page resolution offered over a range slot that covers it, therefore waits until that slot is free, so the two complete in port order.
 
 Slot
-   A range slot holds the page, the unmap bit and a 5-bit step count, and records no entry. Its residency write applies when the range is in the window (``page[39:19] == WINDOW.base``), whether or not the named page is home here.
+   A range slot holds the page, the unmap bit, a 5-bit count of the steps that have written, and records no entry. At install it also latches the low page bits that make each home page home on ``DIE.die`` and whether the range is in the window (``page[39:19] == WINDOW.base``), so a later write of ``DIE`` or ``WINDOW`` does not change the range. Its residency write applies when the range is in the window, whether or not the named page is home here.
 
 Compare
    A range slot matches a lookup when the lookup's page has the slot's bits 39:5 and its index ``page[4:2]`` is not below the step count divided by four, that is, when the page's own release steps have not all been made. The match bits are computed from the arbitration register and registered at the read edge, and a range installed on the read or capture edge sets the bits of the lookups in flight under the same mask, exactly as for a page slot. No masked compare reaches the decision. A relayed miss of a page of the range that is not home here is answered retry as misrouted, before any match is looked at.
@@ -275,16 +275,19 @@ Decision
    A home page matched by a range slot is parked by the first rule of the decision. The slot records no way, so a parked miss that finds no entry allocates a parked entry without telling the slot, and the range's step for that set and way later finds it. A miss of the page whose steps are in progress is added to that page's released set instead, and the table is not written.
 
 Release steps
-   When its 16 acknowledgement bits are set, a range slot queues 32 release steps, one for each home page ``k`` in increasing order and, for each page, one for each way ``w`` from 0 to 3 (step ``4k + w``). A step is a release of entry ``({page[9:5], k}, w)``. It goes through the release scheduler as a page release does, in the class of way ``w``, oldest slot first, with the same rules on odd edges, the same starvation rule and the same reservation of eight waiter records. The step reads the way's tag and sharer word. When the tag holds page ``k`` (tag equal and state pending or parked), the step writes the tag to invalid, increments ``RELEASES`` and hands the sharer word to the waiter queue with page ``k``. Otherwise it writes nothing to the table. Step 0 also writes the residency word with the eight bits of the range set for a map or cleared for an unmap, so the word is written before any page leaves the compare, and a read-modify-write of the same word by the next release is forwarded as for pages. After step 31 has written, the slot is free.
+   When its 16 acknowledgement bits are set, a range slot queues 32 release steps, one for each home page ``k`` in increasing order and, for each page, one for each way ``w`` from 0 to 3 (step ``4k + w``). A step is a release of entry ``({page[9:5], k}, w)``. The steps of one slot start strictly in step order, and a step that is held back holds the later steps of its slot. A step goes through the release scheduler as a page release does, in the class of way ``w``, with the same rules on odd edges, the same starvation rule and the same reservation of eight waiter records. Queued page releases go ahead of range steps, and a step starts only on an odd edge on which no page release can start. The step reads the way's tag and sharer word. When the tag holds page ``k`` (tag equal and state pending or parked), the step writes the tag to invalid and increments ``RELEASES``, and its sharer word joins the page's released set. Otherwise it writes nothing to the table. Step 0 also writes the residency word with the eight bits of the range set for a map or cleared for an unmap, so the word is written before any page leaves the compare. After step 31 has written, the slot is free.
 
 Pages in progress
-   Page ``k`` of a range is in progress from the start of step ``4k`` until step ``4k + 3`` has written. At most one range page is in progress in the whole tracker, so a step ``4k`` starts only while no other range page is in progress. Misses of the page that decide while it is in progress are added to one released set, which step ``4k + 3`` hands over with page ``k``, together with the sharers of its own way when its tag holds the page. When step ``4k + 3`` writes, page ``k`` leaves the compare, and the match bit of the range slot is cleared in every lookup in flight whose page index is ``k``. A lookup of the page that decides afterwards sees the freed entry and the range's residency bit, as after a page release. Pages of the range with a higher index still park, and their entries, including parked entries allocated after the range was installed, are freed by their own steps.
+   Page ``k`` of a range is in progress from the start of step ``4k`` until step ``4k + 3`` has written. At most one range page is in progress in the whole tracker, so a step ``4k`` of one slot starts only while no page of another slot is in progress. Misses of the page that decide while it is in progress are added to the page's released set. Step ``4k + 3`` hands the released set to the waiter queue with page ``k`` as one release (a client appears in it once however many times it missed), and steps ``4k`` to ``4k + 2`` hand over nothing. When step ``4k + 3`` writes, page ``k`` leaves the compare, and the match bit of the range slot is cleared in every lookup in flight whose page index is ``k``. A lookup of the page that decides afterwards sees the freed entry and the range's residency bit, as after a page release. Pages of the range with a higher index still park, and their entries, including parked entries allocated after the range was installed, are freed by their own steps.
 
 Rate
-   The release engine starts at most one release or step on each odd edge. A page resolution takes one start and a range takes 32, so a stream of ranges alone is limited to one every 64 cycles by the engine. A step is held back on an odd edge at which the lookup write uses its way, about one odd edge in five when lookups run at full rate over four ways, and a stream of ranges alone is sustained at one every 96 cycles while lookups run at one every two cycles. In the mixed traffic of the throughput targets, with one lookup every two cycles and one resolution every four cycles, one resolution in 64 may be a range. Those 64 resolutions need 63 page starts and 32 steps, 95 starts in the 128 odd edges that they span, which leaves a quarter of the odd edges for steps held back by lookup writes and for the waiter queue's hand-over. A range costs no lookup slot except through the starvation rule of the release scheduler, so the lookup rate and the 7-cycle latency are those of ``base``.
+   The release engine holds one release or step at a time, and the next one starts on the odd edge at which the one before writes, so it starts at most one on each odd edge. A page resolution takes one start and a range takes 32. Step ``4k + 4`` may start on the edge at which step ``4k + 3`` of the same slot writes, so a stream of ranges alone is limited to one every 64 cycles by the engine. A step is held back on an odd edge at which the lookup write uses its way, which is one odd edge in four when every lookup writes and lookups spread over the four ways. A range then takes about 32 x 4/3 = 43 odd edges, and a stream of ranges alone is sustained at one every 96 cycles while lookups run at one every two cycles. In the mixed traffic of the throughput targets, with one lookup every two cycles and one resolution every four cycles, one resolution in 128 may be a range. Those 128 resolutions span 256 odd edges and need 127 page starts and 32 steps, which with one odd edge in four lost to lookup writes take about 212 odd edges. A range costs no lookup slot, so the lookup rate and the 7-cycle latency of an uncontended miss are those of ``base``. Under traffic that keeps every lookup writing one way, a step of that way can be held back on eight odd edges in a row, and the skip rule of the release scheduler then takes lookup slots as it does for page releases. A range slot stays busy for at least 64 cycles after its acknowledgements, so at one resolution every four cycles with a 64-cycle round trip a depth of 24 leaves room for the page slots and about one range in release.
 
 Counters and registers
    ``REVISION.revision`` reads 1. ``RESOLUTIONS`` and ``INVALIDATIONS`` count a range once, ``RELEASES`` counts each entry that a step frees, ``PARKED`` counts misses parked on a range slot, added ones included, and ``RANGE_UNSUPPORTED`` is never incremented. ``STATUS`` counts a range slot as busy until its last step has written. A page resolution behaves exactly as in ``base``.
+
+Size
+   The range adds the step count and home bits of each slot, the masked compares, the released set of the page in progress and the priority of page releases. It synthesizes to 36,189 cells of 16,182 um2, 3,861 cells (11.9%) and 2.5% of area more than the base's 32,328 cells and 15,784 um2. The cell count is held to 36,400, the base's measured count plus the 4,000 cells by which the requirements' estimate grows with the drop. The area, which sets utilization, grew less than the 8% planned.
 
 Registers
 ---------
@@ -360,7 +363,7 @@ macro                     count   size (um)      area (um2)
 total                     16                     11,352
 ========================= ======= ============== ===========
 
-The core is therefore about 23,400 um2. At 1.6:1 with the long side running west to east, that is about 194 x 121 um, or 448 rows of 0.27 um. The outline was fixed from the measured base netlist at RTL freeze. The frozen RTL synthesizes to about 32,600 cells, and its scan netlist takes 5,208 um2 of cells. With taps (about 0.75% of the core) at 50% of the free core, the core is 22,100 um2, rounded to whole rows and tracks as 189.648 x 116.640 um (22,121 um2, aspect 1.63). A margin of 2.16 um on each side gives a die of 193.968 x 120.960 um. The macros keep the arrangement below with channels of 5 to 6 um. The range revision is planned at about 8% more logic than the measured base, about 34,900 cells and 5,620 um2 of scan netlist, which with the taps is 53.8% of the free core in the same outline.
+The core is therefore about 23,400 um2. At 1.6:1 with the long side running west to east, that is about 194 x 121 um, or 448 rows of 0.27 um. The outline was fixed from the measured base netlist at RTL freeze. The frozen RTL synthesizes to about 32,600 cells, and its scan netlist takes 5,208 um2 of cells. With taps (about 0.75% of the core) at 50% of the free core, the core is 22,100 um2, rounded to whole rows and tracks as 189.648 x 116.640 um (22,121 um2, aspect 1.63). A margin of 2.16 um on each side gives a die of 193.968 x 120.960 um. The macros keep the arrangement below with channels of 5 to 6 um. The range revision was planned at about 8% more logic than the measured base, about 5,620 um2 of scan netlist, which with the taps is 53.8% of the free core in the same outline. Its synthesized area came out 2.5% above the base's (see Range resolution), so its utilization is nearer 51%.
 
 The macros are arranged along the data flow, from west to east.
 
