@@ -190,3 +190,4 @@ include mk/model.mk
 include mk/checks.mk
 include mk/bench.mk
 include mk/views.mk
+include mk/range.mk

@@ -1,0 +1,24 @@
+ECO_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+include $(ECO_DIR)../../flow/config.mk
+
+export FLOW_VARIANT = range
+
+# inputs
+# the netlist comes from the range's own synthesis of the patched copy
+export VERILOG_FILES = $(ECO_DIR)../../build/range/src/rtl/pfu.sv
+
+# floorplan
+# outline, rows, tracks, pins, macros, keep-outs and grid come from the base's final DEF,
+# reduced to what a floorplan read takes. The base's outline, pin and macro scripts stay
+# out, and so does the grid script.
+export FLOORPLAN_DEF = $(WORK_HOME)/base_floorplan.def
+export PRE_FLOORPLAN_TCL = $(ECO_DIR)supplies.tcl
+export POST_FLOORPLAN_TCL = $(ECO_DIR)floorplan.tcl
+export IO_CONSTRAINTS =
+export PDN_TCL = $(ECO_DIR)pdn.tcl
+
+# placement and repair
+# these are the first to move once the range netlist grows, the more so since its masked
+# compares sit in the band between the table rows
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 15

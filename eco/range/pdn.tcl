@@ -1,0 +1,6 @@
+# the grid came with the floorplan, so this step only ties the supply pins of the cells
+# and taps to it
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS

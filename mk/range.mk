@@ -1,0 +1,147 @@
+RANGE = build/range
+RANGE_SOURCES = $(RANGE)/src
+RANGE_BUILD = $(RANGE)/flow
+RANGE_RESULTS = $(RANGE_BUILD)/results/asap7/pfu/range
+RANGE_LOGS = $(RANGE_BUILD)/logs/asap7/pfu/range
+RANGE_STAMPS = $(RANGE)/stamps
+RANGE_FINAL_DEF = $(RANGE_RESULTS)/6_final.def
+BASE_FINAL_DEF = $(RESULTS)/6_final.def
+
+RANGE_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/range/design.json"))["files"]))' 2>/dev/null)
+RANGE_RTL = $(filter $(RANGE_SOURCES)/rtl/%,$(RANGE_DESIGN_FILES))
+
+RANGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/range/config.mk \
+             WORK_HOME=$(abspath $(RANGE_BUILD)) $(FLOW_TOOL_ARGS)
+
+.PHONY: range-src range-synth range-floorplan range-place range-global range-cts range-route range-gds \
+        range-slack range-frozen range-early range-picture range-power-sources
+
+# stamps as for the base, one folder of the range's own
+$(RANGE_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(range_$*_inputs) > $@.new
+	@echo "$(range_$*_settings)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# patched sources
+range_src_inputs = $(sort $(shell find rtl tb -type f)) eco/range.patch
+$(RANGE_STAMPS)/src.sum: $(range_src_inputs)
+
+range-src: $(RANGE_SOURCES)/patched
+$(RANGE_SOURCES)/patched: $(RANGE_STAMPS)/src.sum
+	rm -rf $(RANGE_SOURCES) && mkdir -p $(RANGE_SOURCES)
+	cp -r rtl tb $(RANGE_SOURCES)/
+	patch -s -p1 --no-backup-if-mismatch -d $(RANGE_SOURCES) < eco/range.patch
+	touch $@
+
+# synthesis
+range_synth_inputs = $(RANGE_RTL) tools/synth.tcl constraints/pfu_func.sdc
+range_synth_settings = $(RANGE_RTL)
+$(RANGE_STAMPS)/synth.sum: $(RANGE_SOURCES)/patched tools/synth.tcl constraints/pfu_func.sdc
+
+range-synth: $(RANGE_RESULTS)/1_2_yosys.v
+$(RANGE_RESULTS)/1_2_yosys.v: $(RANGE_STAMPS)/synth.sum
+	rm -rf $(RANGE)/synth && mkdir -p $(RANGE)/synth $(RANGE_RESULTS)
+	$(call synthesize,$(RANGE)/synth,$(RANGE_RTL),constraints/pfu_func.sdc)
+	cp constraints/pfu_func.sdc $(RANGE_RESULTS)/1_2_yosys.sdc
+	cp $(RANGE)/synth/pfu.v $@
+
+# the base is built first, and its final DEF is what the range keeps
+$(BASE_FINAL_DEF): $(RESULTS)/6_final.gds
+
+# frozen floorplan: the base's final DEF without its cells and signal wiring. It is
+# rewritten only when its content changes, so a new base routing alone redoes nothing.
+range_frozen_inputs = $(BASE_FINAL_DEF) eco/range/frozen_def.tcl
+$(RANGE_STAMPS)/frozen.sum: $(range_frozen_inputs)
+
+$(RANGE_BUILD)/base_floorplan.def: $(RANGE_STAMPS)/frozen.sum
+	mkdir -p $(@D)
+	rm -f $@.new
+	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/range/frozen_def.tcl RUN_LOG_NAME_STEM=frozen_def \
+	  RANGE_BASE_DEF=$(abspath $(BASE_FINAL_DEF)) RANGE_FROZEN_DEF=$(abspath $@.new)
+	grep -q '^END DESIGN' $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# floorplan: the base's outline, pins, macros and grid, then taps and scan flops
+range_floorplan_inputs = $(RANGE_RESULTS)/1_2_yosys.v $(RANGE_BUILD)/base_floorplan.def eco/range/config.mk flow/config.mk \
+                         eco/range/supplies.tcl eco/range/floorplan.tcl eco/range/pdn.tcl flow/tapcell.tcl flow/scan_swap.tcl
+$(RANGE_STAMPS)/floorplan.sum: $(range_floorplan_inputs)
+
+range-floorplan: $(RANGE_RESULTS)/2_floorplan.def
+$(RANGE_RESULTS)/2_floorplan.def: $(RANGE_STAMPS)/floorplan.sum
+	$(RANGE_FLOW) do-1_synth do-floorplan
+	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=2_floorplan
+
+# placement
+range_place_inputs = $(RANGE_RESULTS)/2_floorplan.def flow/scan_stitch.tcl
+$(RANGE_STAMPS)/place.sum: $(range_place_inputs)
+
+range-place: $(RANGE_RESULTS)/3_place.def
+$(RANGE_RESULTS)/3_place.def: $(RANGE_STAMPS)/place.sum
+	$(RANGE_FLOW) do-place
+	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=3_place
+	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl
+
+# global placement alone, for CI and the early sign-off run
+range_global_inputs = $(range_place_inputs)
+$(RANGE_STAMPS)/global.sum: $(range_global_inputs)
+
+range-global: $(RANGE_RESULTS)/3_3_place_gp.def
+$(RANGE_RESULTS)/3_3_place_gp.def: $(RANGE_STAMPS)/global.sum
+	$(RANGE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=3_3_place_gp
+
+range-early: $(RANGE_RESULTS)/3_3_place_gp.def
+	signoff run signoff/pfu_range.toml --early $< --out build/signoff_range_early
+
+# clock tree
+range_cts_inputs = $(RANGE_RESULTS)/3_place.def flow/cts_prepare.tcl flow/cts_finish.tcl constraints/pfu_func.sdc
+$(RANGE_STAMPS)/cts.sum: $(range_cts_inputs)
+
+range-cts: $(RANGE_RESULTS)/4_cts.def
+$(RANGE_RESULTS)/4_cts.def: $(RANGE_STAMPS)/cts.sum
+	$(RANGE_FLOW) do-cts
+	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=4_cts
+
+# routing
+range_route_inputs = $(RANGE_RESULTS)/4_cts.def
+$(RANGE_STAMPS)/route.sum: $(range_route_inputs)
+
+range-route: $(RANGE_RESULTS)/5_route.def
+$(RANGE_RESULTS)/5_route.def: $(RANGE_STAMPS)/route.sum
+	$(RANGE_FLOW) do-5_1_grt
+	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=5_1_grt
+	$(RANGE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=5_route
+
+# final database, DEF and GDS
+range_gds_inputs = $(RANGE_RESULTS)/5_route.def flow/final_layers.tcl
+$(RANGE_STAMPS)/gds.sum: $(range_gds_inputs)
+
+range-gds: $(RANGE_RESULTS)/6_final.gds
+$(RANGE_RESULTS)/6_final.gds: $(RANGE_STAMPS)/gds.sum
+	$(RANGE_FLOW) do-finish
+	$(RANGE_FLOW) do-gds
+
+$(RANGE_FINAL_DEF): $(RANGE_RESULTS)/6_final.gds
+
+# sign-off runs on the range
+range-slack: $(RANGE_RESULTS)/6_final.gds
+	signoff run signoff/pfu_range.toml --only slack,electrical --out build/signoff_range_slack
+
+range-frozen: $(RANGE_RESULTS)/6_final.gds
+	signoff run signoff/pfu_range.toml --only frozen,placement,macros,grid --out build/signoff_range_frozen
+
+# supply feed points; the grid is the base's, so they must come out as the base's
+range-power-sources: $(RANGE_RESULTS)/6_final.gds
+	python3 scripts/power_sources.py --def $(RANGE_FINAL_DEF) --toml signoff/pfu_range.toml
+
+# layout picture of the routed range
+range_picture_inputs = $(RANGE_RESULTS)/6_final.gds flow/picture.tcl scripts/png_palette.py
+$(RANGE_STAMPS)/picture.sum: $(range_picture_inputs)
+
+range-picture: doc/images/pfu_range_layout.png
+doc/images/pfu_range_layout.png: $(RANGE_STAMPS)/picture.sum
+	mkdir -p $(@D)
+	PICTURE_DEF=$(RANGE_FINAL_DEF) PICTURE_PNG=$(RANGE)/pfu_range_layout.png $(call picture,flow/picture.tcl)
+	python3 scripts/png_palette.py $(RANGE)/pfu_range_layout.png $@
