@@ -145,3 +145,5 @@ doc/images/pfu_range_layout.png: $(RANGE_STAMPS)/picture.sum
 	mkdir -p $(@D)
 	PICTURE_DEF=$(RANGE_FINAL_DEF) PICTURE_PNG=$(RANGE)/pfu_range_layout.png $(call picture,flow/picture.tcl)
 	python3 scripts/png_palette.py $(RANGE)/pfu_range_layout.png $@
+
+include mk/range_checks.mk

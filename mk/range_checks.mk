@@ -1,0 +1,56 @@
+RANGE_CHECKS = $(RANGE)/checks
+RANGE_OWN_CHECKS = range-check-scan range-check-cells range-check-clocks range-check-macros
+RANGE_OWN_CHECKS_BAD = range-check-macros-bad
+
+# the base's recipes, given the range's layout, report folder and sign-off extraction
+RANGE_CHECK_FILES = FINAL_DEF=$(RANGE_FINAL_DEF) CHECKS=$(RANGE_CHECKS) SIGNOFF_PARASITICS='build/signoff_range*/parasitics'
+
+.PHONY: range-own-checks range-own-checks-bad $(RANGE_OWN_CHECKS) $(RANGE_OWN_CHECKS_BAD)
+
+# every check runs, and the target fails when any fails
+range-own-checks:
+	@mkdir -p $(RANGE_CHECKS); failed=0; \
+	for check in $(RANGE_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "$$check passed"; else echo "$$check FAILED"; failed=1; fi; \
+	done; \
+	grep -h -E '^(PASS|FAIL) ' $(addprefix $(RANGE_CHECKS)/,scan.txt cells.txt clocks.txt macros.txt) | tee $(RANGE_CHECKS)/summary.txt; \
+	test $$failed -eq 0
+
+range-own-checks-bad:
+	@failed=0; \
+	for check in $(RANGE_OWN_CHECKS_BAD); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "$$check failed as it must"; \
+	  else echo "$$check: the bad case was not caught"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+range-check-scan: $(RANGE_FINAL_DEF)
+	rm -f $(RANGE_CHECKS)/scan.txt
+	$(MAKE) --no-print-directory check-scan $(RANGE_CHECK_FILES)
+
+range-check-clocks: $(RANGE_FINAL_DEF)
+	rm -f $(RANGE_CHECKS)/clocks.txt
+	$(MAKE) --no-print-directory check-clocks $(RANGE_CHECK_FILES)
+
+# SLVT share of the routed netlist, and utilization of the range netlist as the floorplan
+# takes it, against the base's target
+range-check-cells: $(RANGE_FINAL_DEF)
+	rm -f $(RANGE_CHECKS)/cells.txt
+	$(MAKE) --no-print-directory $(RANGE_CHECKS)/pfu_final.v $(RANGE_CHECK_FILES)
+	python3 scripts/cell_checks.py --netlist $(RANGE_CHECKS)/pfu_final.v --def $(RANGE_RESULTS)/2_floorplan.def \
+	  --lef $(CHECK_LEFS) > $(RANGE_CHECKS)/cells.txt; status=$$?; cat $(RANGE_CHECKS)/cells.txt; exit $$status
+
+# macros: every one where the base has it
+range-check-macros: $(BASE_FINAL_DEF) $(RANGE_FINAL_DEF)
+	mkdir -p $(RANGE_CHECKS)
+	python3 scripts/compare_macros.py --base $(BASE_FINAL_DEF) --def $(RANGE_FINAL_DEF) --macros $(MACROS) \
+	  > $(RANGE_CHECKS)/macros.txt; status=$$?; cat $(RANGE_CHECKS)/macros.txt; exit $$status
+
+# the bad case holds the base's macros with the tag macro of way 1 moved one site east and
+# 2.16 um north
+range-check-macros-bad: $(BASE_FINAL_DEF)
+	mkdir -p $(RANGE_CHECKS)/bad
+	! python3 scripts/compare_macros.py --base $(BASE_FINAL_DEF) --def tests/cases/macro_moved.def --macros $(MACROS) \
+	  > $(RANGE_CHECKS)/bad/macros.txt
+	grep -q 'FAIL  macro u_table.u_tag_way1.u_ram: moved' $(RANGE_CHECKS)/bad/macros.txt
+	test $$(grep -c '^FAIL' $(RANGE_CHECKS)/bad/macros.txt) -eq 1
