@@ -3,7 +3,7 @@ Design review
 
 The plan of the PFU was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the hazards of the lookup pipeline, the tracker and the resets. Each row below is one finding with the case that fails, its severity, the fix or the reason why nothing was changed, and the test or run that covers it. Rows R1 to R29 are the findings on the architecture, and rows S1 to S6 those of a second review of the corrected plan.
 
-A run named in the table is a run of the top-level testbench, selected with ``+test=NAME``. The pipeline model is the cycle-by-cycle model of the lookup pipeline that is checked before the RTL. A status names the run and the commit that gave it. Rows whose run has not been made yet say so. The rows for ``range`` are covered only once that revision is built.
+A run named in the table is a run of the top-level testbench, selected with ``+test=NAME``. The pipeline model is the cycle-by-cycle model of the lookup pipeline that is checked before the RTL. A status names the run and the commit that gave it. Rows whose run has not been made yet say so. Rows C1 to C5 and T1 to T9 cover the range revision and are listed in their own section.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +79,8 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - serious
      - A 2 MB range of eight home pages needs eight release operations, 16 cycles or more, and two back-to-back read-modify-writes of one residency word lose the first bit.
      - Fixed. A range probes each home page in a lookup slot and writes its residency bits as one word, read-modify-writes of one word are forwarded, and the rate of one resolution every four cycles is stated for page resolutions. Indexing sets by 2 MB group was not taken, because a burst of misses in one 2 MB region would fill one set after four pages.
-     - release run (two releases of one residency word), and the range part in the range revision
-     - pass (bench runs on the frozen RTL ``e43a786``) for the page case; range part not built yet
+     - release run (two releases of one residency word), range_tracker run (a range, a page and a second range of one word back to back)
+     - pass (bench runs on the frozen RTL ``e43a786``) for the page case; range part superseded by C4 and T4, pass (bench runs on the range patch of ``0256b3f``)
    * - R12
      - serious (estimate)
      - One feed point for each bump, 50 um apart, gives about 3.4% static drop under the table's 2 W/mm2, above the 3% limit.
@@ -120,9 +120,9 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
    * - R18
      - serious
      - In ``range``, a client replayed after the first probe of its range misses again, still matches the masked compare, parks, and allocates an entry that no probe will reach.
-     - Fixed in the plan. Each slot keeps a mask of the pages probed, and a page leaves the compare when its probe is arbitrated.
-     - range test in the range revision, which is not built yet
-     - not run yet (range revision not built yet)
+     - Fixed. A range page leaves the compare when the last of its four release steps has written, and the match is cleared in every lookup of that page in flight, so a client replayed by the range sees the freed entry and the new residency bit.
+     - range_race run (misses of each home page at every edge around its steps)
+     - pass (bench runs on the range patch of ``0256b3f``)
    * - R19
      - serious
      - A miss arbitrated at the edge at which its slot is freed carries a match bit, parks after the release, and allocates an entry with no slot or fault record.
@@ -133,8 +133,8 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - medium
      - A release that never wins against lookups at full rate never runs, and range probes in lookup slots can starve misses.
      - Fixed. Releases use odd edges with a scheduler that starts the oldest release that fits, and range probes take at most one lookup slot in two.
-     - workload run (mixed phase), and the range part in the range revision
-     - pass (bench runs on the frozen RTL ``e43a786``) for the page case; range part not built yet
+     - workload run (mixed phase with ranges), range_latency run
+     - pass (bench runs on the frozen RTL ``e43a786``) for the page case; in ``range`` the probes were replaced by release steps on odd edges (C4), pass (bench runs on the range patch of ``0256b3f``)
    * - R21
      - medium
      - Resident and retry answers leave the decision while the waiter queue is expanding a large release, and both drive the replay port.
@@ -216,12 +216,112 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
    * - S5
      - serious
      - In ``range``, the pages of a range leave the masked compare when their probes are arbitrated, before the range's residency bits are written, so a client that misses again in that window is neither parked nor answered resident and faults again.
-     - Not built yet. The rule (the range's residency word is written before its first probe is arbitrated and is forwarded to lookups in flight) is in the specification and is built with the range revision.
-     - test planned for the range revision
-     - not run yet (range revision not built yet)
+     - Fixed. The range's residency word is written by its first release step, before any page leaves the compare, and a page leaves only when its last step has written.
+     - range_race and range_entries runs
+     - pass (bench runs on the range patch of ``0256b3f``)
    * - S6
      - serious
      - A 32-bit waiter record cannot hold a page outside the residency window, so a replay for such a page names the wrong page.
      - Fixed. Records are 64 bits, stored across both waiter macros at one address.
      - tracker run
      - pass (bench runs on the frozen RTL ``e43a786``)
+
+Range revision
+--------------
+
+The range revision was reviewed in the same way once its specification was written. Rows C1 to C5 are cases found by reading the specification, the interface description and the base RTL of the tracker, lookup and residency units against a first plan in which ranges were probed in lookup slots. Rows T1 to T9 are the findings of a review of the corrected range specification by a reviewer who had the requirements and the specification only. Every case uses ``DIE.die`` 1, ``WINDOW.base`` 0 and the range of pages 0x20 to 0x3F, whose home pages on die 1 are 0x23, 0x26, 0x29, 0x2C, 0x32, 0x37, 0x38 and 0x3D (sets 8 to 15, bits 8 to 15 of residency word 0), recomputed with the hash.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 28 28 18 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - C1
+     - serious
+     - While a range slot named by 0x23 waits for its acknowledgements, client 9 misses 0x29 with no entry. The parked entry is recorded in the slot as for a page slot, the release reads it, and the tag check passes because 0x29 and 0x23 share their tag, so client 9 is replayed for 0x23 and waits for ever. A miss of 0x37 added to a release in progress is lost when no release stage holds the slot.
+     - Fixed. A range slot records no entry. Misses of pages whose steps have not started park in the table, each home page is released by its own four steps, which hand over its released set with its own page number, and misses of the page in progress wait in one released set for its last step.
+     - range_race run (client 9 on 0x29, misses of 0x37 at every cycle from 28 to 60 after the last acknowledgement)
+     - pass (bench runs on the range patch of ``0256b3f``)
+   * - C2
+     - serious
+     - An unmap of the mapped range named by 0x20, which is home on die 2, reaches die 1. The residency write is taken from the named page being home, so it is skipped and bits 8 to 15 stay set, and a miss of 0x29 is answered resident for ever. Three dies in four skip the write of every range.
+     - Fixed. A range slot takes its residency enable from the window alone and writes the eight bits of this die's home pages, and the release table has rows for ranges.
+     - range_entries run (maps and unmaps named by 0x20)
+     - pass (bench runs on the range patch of ``0256b3f``)
+   * - C3
+     - serious
+     - A page slot that maps 0x29 is busy when an unmap of the range named by 0x23 is offered. The offer is compared under the mask only for range slots, so the range is taken, completes first and clears bits 8 to 15, and the page release then sets bit 10: 0x29 is resident though unmapped.
+     - Fixed. An offer is compared with each busy slot on page bits 39:5 when either is a range, so neither is taken while the other covers one of its pages, and the two complete in port order.
+     - range_order run (both orders with every map and unmap pairing)
+     - pass (bench runs on the range patch of ``0256b3f``)
+   * - C4
+     - serious
+     - With probes in lookup slots, one range every 64 cycles takes 8 of 32 lookup slots and lookups fall to one every 2.7 cycles, and a lone miss whose slot goes to a probe is presented after 8 cycles against the bound of 7.
+     - Fixed. A range is released by 32 steps in the release engine on odd edges, behind page releases, and takes no lookup slot. The specification derives the range rates from the engine and the lookup writes (one range every 64 cycles at most, 96 with lookups at full rate, one resolution in 128 in the mixed traffic).
+     - workload run (lookup and resolution intervals with one resolution in 64 a range, ``FIGURE range_interval_cycles`` from a phase of ranges alone), range_latency run
+     - pass: 2.000, 4.000, 6 and 2 cycles, ranges 75.9 cycles apart (workload run on the range patch of ``0256b3f``)
+   * - C5
+     - serious
+     - Probes admitted as lookups need fault-queue room, so with ``CONTROL.enable`` clear and 128 records queued no probe is admitted and the range slot never frees. With 10 waiter records free, a probe and a page release may start on one odd edge, each needing 9, and 16 records arrive for 10 places.
+     - Fixed. A release step is a release of the engine: it needs no fault-queue room, reserves eight waiter records as a page release does, and the engine starts one release or step at a time.
+     - range_backpressure run (full fault queue with ``CONTROL.enable`` clear, ``replay_ready`` low with a page release and a range each with sharers in all eight groups)
+     - pass (bench runs on the range patch of ``0256b3f``)
+   * - T1
+     - serious
+     - Steps of one slot that start out of order let step 1 read way 1 before a parked entry of 0x23 is allocated there, and step 0, which starts later, never reads way 1 again, so the parked entry and its client are left for ever.
+     - Fixed. The steps of one slot start strictly in step order, and a held step holds the later steps of its slot.
+     - range_race run
+     - pass (bench runs on the range patch of ``0256b3f``)
+   * - T2
+     - serious
+     - A step's write overtaken by a later step of the same page lets the page leave the compare while an earlier step still has to write, so a client that merges in between is lost, or for a map a fault record is sent for a page being mapped.
+     - Fixed. The release engine holds one release or step at a time, and the next starts on the edge at which the one before writes, so step writes complete in order, and the step count counts steps written.
+     - range_race run (misses at every edge around each page's steps)
+     - pass (bench runs on the range patch of ``0256b3f``)
+   * - T3
+     - medium
+     - With releases oldest first, the page slots acknowledged during a range's steps wait about 64 cycles behind it, ``resolution_ready`` stays low and resolutions fall to about one every five cycles.
+     - Fixed. Queued page releases go ahead of range steps, and the specification states that a depth of 24 covers the page slots and about one range in release.
+     - workload run (mixed phase), range_order run (a page release acknowledged after a range goes ahead of its remaining steps)
+     - pass: 4.000 cycles (workload run on the range patch of ``0256b3f``), range_order passes
+   * - T4
+     - medium
+     - The stated range rates did not follow from the rules: the read-to-write distance of a step was not stated, a page boundary cost an idle edge, the hold-back figure differed between sections, and the mixed-traffic share left one odd edge of 128 spare.
+     - Fixed in the specification. Step ``4k + 4`` may start on the edge at which step ``4k + 3`` writes, one odd edge in four is taken as held back throughout, and the mixed-traffic share is one resolution in 128.
+     - workload run (``FIGURE range_interval_cycles``)
+     - pass: 75.9 cycles against 96 (workload run on the range patch of ``0256b3f``)
+   * - T5
+     - medium
+     - A write of ``DIE`` while a range slot is busy, which the interface allows with ``CONTROL.enable`` clear, makes its steps derive the low bits of each home page from the new die, so replays name the wrong page.
+     - Fixed. A range slot latches the low page bits of its home pages and its window result at install.
+     - none that drives it: the bench writes ``DIE`` only with no slot busy, so the fix rests on the RTL's reading
+     - not tested
+   * - T6
+     - medium
+     - The text allowed a release to read a residency word of a macro while another release wrote another word of the same macro, two accesses of a single-port macro on one edge, and did not say how a write that waits is forwarded.
+     - Fixed in the specification. Two releases may share an edge only on different residency macros or the same word, which is forwarded, and a read never passes a write that waits because the engine holds one release at a time. The RTL already worked this way.
+     - release run (four releases of one residency word), range_tracker run
+     - pass (bench runs on the range patch of ``0256b3f``)
+   * - T7
+     - low
+     - A client in an entry of 0x23 replayed by step 0 that misses again before step 3 could be replayed twice for one page.
+     - Fixed. The steps of a page collect its sharers and its released set, and step ``4k + 3`` hands them over as one release, so a client appears once.
+     - range_race run
+     - pass (bench runs on the range patch of ``0256b3f``)
+   * - T8
+     - low
+     - The specification did not say when a step that hands over nothing returns its eight reserved waiter records, nor whether records of two releases do not interleave per step or per page.
+     - Fixed in the specification. Steps ``4k`` to ``4k + 2`` hand over nothing and return their reservation when they write, and a range page is one release for the order of records.
+     - range_backpressure run
+     - pass (bench runs on the range patch of ``0256b3f``)
+   * - T9
+     - low
+     - The planned cell count (34,900) was not 8% over the measured base.
+     - Fixed. The specification now gives the measured size of the range: 36,189 cells and 2.5% more area than the base, with the cell goal at the base's count plus the requirements' 4,000.
+     - synthesis of the range patch
+     - measured on the range patch of ``0256b3f``
