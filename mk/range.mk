@@ -10,6 +10,7 @@ BASE_FINAL_DEF = $(RESULTS)/6_final.def
 RANGE_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/range/design.json"))["files"]))' 2>/dev/null)
 RANGE_RTL = $(filter $(RANGE_SOURCES)/rtl/%,$(RANGE_DESIGN_FILES))
 
+RANGE_CONFIG = eco/range/config.mk flow/config.mk
 RANGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/range/config.mk \
              WORK_HOME=$(abspath $(RANGE_BUILD)) $(FLOW_TOOL_ARGS)
 
@@ -62,9 +63,10 @@ $(RANGE_BUILD)/base_floorplan.def: $(RANGE_STAMPS)/frozen.sum
 	grep -q '^END DESIGN' $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# floorplan: the base's outline, pins, macros and grid, then taps and scan flops
-range_floorplan_inputs = $(RANGE_RESULTS)/1_2_yosys.v $(RANGE_BUILD)/base_floorplan.def eco/range/config.mk flow/config.mk \
-                         eco/range/supplies.tcl eco/range/floorplan.tcl eco/range/pdn.tcl flow/tapcell.tcl flow/scan_swap.tcl
+# floorplan: the base's outline, pins, macros and grid, then taps and scan flops. The
+# settings are an input of every stage, since the ones that the range moves act late.
+range_floorplan_inputs = $(RANGE_RESULTS)/1_2_yosys.v $(RANGE_BUILD)/base_floorplan.def $(RANGE_CONFIG) eco/range/supplies.tcl \
+                         eco/range/floorplan.tcl eco/range/pdn.tcl flow/tapcell.tcl flow/scan_swap.tcl
 $(RANGE_STAMPS)/floorplan.sum: $(range_floorplan_inputs)
 
 range-floorplan: $(RANGE_RESULTS)/2_floorplan.def
@@ -73,7 +75,7 @@ $(RANGE_RESULTS)/2_floorplan.def: $(RANGE_STAMPS)/floorplan.sum
 	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=2_floorplan
 
 # placement
-range_place_inputs = $(RANGE_RESULTS)/2_floorplan.def flow/scan_stitch.tcl
+range_place_inputs = $(RANGE_RESULTS)/2_floorplan.def $(RANGE_CONFIG) flow/scan_stitch.tcl
 $(RANGE_STAMPS)/place.sum: $(range_place_inputs)
 
 range-place: $(RANGE_RESULTS)/3_place.def
@@ -95,7 +97,7 @@ range-early: $(RANGE_RESULTS)/3_3_place_gp.def
 	signoff run signoff/pfu_range.toml --early $< --out build/signoff_range_early
 
 # clock tree
-range_cts_inputs = $(RANGE_RESULTS)/3_place.def flow/cts_prepare.tcl flow/cts_finish.tcl constraints/pfu_func.sdc
+range_cts_inputs = $(RANGE_RESULTS)/3_place.def $(RANGE_CONFIG) flow/cts_prepare.tcl flow/cts_finish.tcl constraints/pfu_func.sdc
 $(RANGE_STAMPS)/cts.sum: $(range_cts_inputs)
 
 range-cts: $(RANGE_RESULTS)/4_cts.def
@@ -104,7 +106,7 @@ $(RANGE_RESULTS)/4_cts.def: $(RANGE_STAMPS)/cts.sum
 	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=4_cts
 
 # routing
-range_route_inputs = $(RANGE_RESULTS)/4_cts.def
+range_route_inputs = $(RANGE_RESULTS)/4_cts.def $(RANGE_CONFIG)
 $(RANGE_STAMPS)/route.sum: $(range_route_inputs)
 
 range-route: $(RANGE_RESULTS)/5_route.def
@@ -115,7 +117,7 @@ $(RANGE_RESULTS)/5_route.def: $(RANGE_STAMPS)/route.sum
 	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=5_route
 
 # final database, DEF and GDS
-range_gds_inputs = $(RANGE_RESULTS)/5_route.def flow/final_layers.tcl
+range_gds_inputs = $(RANGE_RESULTS)/5_route.def $(RANGE_CONFIG) flow/final_layers.tcl
 $(RANGE_STAMPS)/gds.sum: $(range_gds_inputs)
 
 range-gds: $(RANGE_RESULTS)/6_final.gds
