@@ -22,3 +22,8 @@ export PDN_TCL = $(ECO_DIR)pdn.tcl
 # compares sit in the band between the table rows
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 15
+
+# clock tree
+# with the base's bound of 20 ps the range's port registers spread over 40.2 ps at SS,
+# against the specification's 30 ps, the waiter queue's the latest
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 10 -may_skew 0
