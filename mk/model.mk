@@ -1,7 +1,9 @@
 MODEL_BUILD ?= build/model
 MODEL_TIME_LIMIT ?= 300
 MODEL_CFLAGS = -O2 -mcx16
-MODELS = pfu_messages pfu_pipeline pfu_pipeline_pressure
+MODEL_THREADS ?= 4
+MODELS = pfu_messages pfu_pipeline pfu_pipeline_pressure \
+         pfu_messages_range pfu_pipeline_range pfu_pipeline_range_pressure
 
 .PHONY: model model-test model-tools
 .SECONDARY: $(foreach name,$(MODELS),$(MODEL_BUILD)/$(name).m $(MODEL_BUILD)/$(name).c)
@@ -10,8 +12,8 @@ model-tools:
 	@command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	@command -v rumur > /dev/null
 
-# the pipeline model again with one-record fault and waiter queues, so that queue pressure is explored
-$(MODEL_BUILD)/pfu_pipeline_pressure.m: murphi/pfu_pipeline.m
+# each pipeline model again with one-record fault and waiter queues, so that queue pressure is explored
+$(MODEL_BUILD)/%_pressure.m: murphi/%.m
 	@mkdir -p $(@D)
 	sed -e 's/^  FAULT_DEPTH: 2;/  FAULT_DEPTH: 1;/' -e 's/^  WAITER_DEPTH: 2;/  WAITER_DEPTH: 1;/' $< > $@
 	grep -q '^  FAULT_DEPTH: 1;' $@
@@ -22,7 +24,7 @@ $(MODEL_BUILD)/%.m: murphi/%.m
 	cp $< $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
-	rumur --deadlock-detection stuck --output $@ $<
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
