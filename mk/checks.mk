@@ -9,7 +9,9 @@ CELL_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7s
                AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
                SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
 CORNER_NAMES = SS TT FF
-SIGNOFF_PARASITICS = build/signoff*/parasitics
+# the base's own sign-off folders only, never the range's (a glob with braces, read by
+# the clock arrival script)
+SIGNOFF_PARASITICS = build/{signoff/pfu,signoff_slack}/parasitics
 
 OWN_CHECKS = check-scan check-reset check-cells check-clocks
 OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-slvt-bad check-utilization-bad check-clocks-bad

@@ -3,7 +3,7 @@ RANGE_OWN_CHECKS = range-check-scan range-check-cells range-check-clocks range-c
 RANGE_OWN_CHECKS_BAD = range-check-macros-bad
 
 # the base's recipes, given the range's layout, report folder and sign-off extraction
-RANGE_CHECK_FILES = FINAL_DEF=$(RANGE_FINAL_DEF) CHECKS=$(RANGE_CHECKS) SIGNOFF_PARASITICS='build/signoff_range*/parasitics'
+RANGE_CHECK_FILES = FINAL_DEF=$(RANGE_FINAL_DEF) CHECKS=$(RANGE_CHECKS) SIGNOFF_PARASITICS='build/{signoff/pfu-range,signoff_range_slack}/parasitics'
 
 .PHONY: range-own-checks range-own-checks-bad $(RANGE_OWN_CHECKS) $(RANGE_OWN_CHECKS_BAD)
 
@@ -33,12 +33,12 @@ range-check-clocks: $(RANGE_FINAL_DEF)
 	$(MAKE) --no-print-directory check-clocks $(RANGE_CHECK_FILES)
 
 # SLVT share of the routed netlist, and utilization of the range netlist as the floorplan
-# takes it, against the base's target
+# takes it, against the 54% at which the requirements expect the drop in the base's outline
 range-check-cells: $(RANGE_FINAL_DEF)
 	rm -f $(RANGE_CHECKS)/cells.txt
 	$(MAKE) --no-print-directory $(RANGE_CHECKS)/pfu_final.v $(RANGE_CHECK_FILES)
 	python3 scripts/cell_checks.py --netlist $(RANGE_CHECKS)/pfu_final.v --def $(RANGE_RESULTS)/2_floorplan.def \
-	  --lef $(CHECK_LEFS) > $(RANGE_CHECKS)/cells.txt; status=$$?; cat $(RANGE_CHECKS)/cells.txt; exit $$status
+	  --lef $(CHECK_LEFS) --utilization 54 > $(RANGE_CHECKS)/cells.txt; status=$$?; cat $(RANGE_CHECKS)/cells.txt; exit $$status
 
 # macros: every one where the base has it
 range-check-macros: $(BASE_FINAL_DEF) $(RANGE_FINAL_DEF)

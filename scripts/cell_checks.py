@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--netlist", help="netlist for the SLVT share")
     parser.add_argument("--def", dest="def_path", help="placed or routed DEF for the utilization")
     parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT, help="target utilization in percent")
     arguments = parser.parse_args()
     failed = False
 
@@ -135,10 +136,10 @@ def main():
         for fault in faults:
             print(f"FAIL  utilization: {fault}")
         failed |= bool(faults)
-        within = abs(figures["pct"] - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+        within = abs(figures["pct"] - arguments.utilization) <= UTILIZATION_TOLERANCE_PCT
         verdict = "PASS" if within and not faults else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict}  utilization {figures['pct']:.1f}%, target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}%")
+        print(f"{verdict}  utilization {figures['pct']:.1f}%, target {arguments.utilization:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}%")
     return 1 if failed else 0
 
 

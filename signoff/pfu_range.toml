@@ -90,10 +90,11 @@ scheme = "synchroniser"
 from = ["u_core_reset.stage2"]
 reason = "synchronized core reset, seen by the APB side so that it answers core register accesses with an error"
 
-# the range netlist, about 8% over the base's 32,328 synthesized cells
+# the range netlist: the base's 32,328 synthesized cells and the 4,000 by which the
+# requirements' estimate grows with the drop (46,000 to 50,000)
 [[goal]]
 figure = "synth_cells"
-max = 35000
+max = 36400
 
 # the base's outline: die 193.968 x 120.960 um
 [[goal]]
