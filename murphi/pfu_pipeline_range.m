@@ -20,6 +20,10 @@ const
   -- true drops the rule that a release never starts while a lookup of its own page writes
   NO_OWN_PAGE_RULE: false;
 
+  -- true keeps client 0 on the first page and every other client on the second, which
+  -- with three clients is the smallest search that holds back a step's write
+  FIXED_PAGES: false;
+
 type
   page_t: 0..PAGES-1;
   way_t: 0..WAYS-1;
@@ -453,7 +457,7 @@ end;
 
 ruleset c: client_t; p: page_t do
   rule "client misses"
-    client_state[c] = Idle
+    client_state[c] = Idle & (FIXED_PAGES -> (c = 0 ? p = 0 : p = PAGES-1))
   ==>
   begin
     client_state[c] := AtPort;
