@@ -554,7 +554,7 @@ class Pfu:
         self.slots[index] = None
         self._advance()
 
-    # range steps: step 4k + w releases way w of home page k
+    # range steps, step 4k + w for way w of home page k
 
     def _step_read(self, slot):
         index, way = divmod(slot.steps, WAYS)

@@ -465,7 +465,7 @@ def test_a_wrong_hash_fails_the_directed_cases(monkeypatch):
         test_case6_replay_records_carry_pages_above_the_window()
 
 
-# range revision: DIE 1 and WINDOW.base 0, so that the range of pages 0x20 to 0x3F
+# range revision, on die 1 with WINDOW.base 0, where the range of pages 0x20 to 0x3F
 # has its home pages in sets 8 to 15 and bits 8 to 15 of residency word 0
 
 RANGE_DIE = 1

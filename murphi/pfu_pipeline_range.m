@@ -282,7 +282,7 @@ begin
   return slots[s].is_range | slots[s].entry_valid;
 end;
 
--- the masked compare: a range matches a page until that page's steps have all written
+-- a range matches a page until that page's steps have all written
 function matches(s: slot_t; p: page_t): boolean;
 var done: step_t;
 begin
