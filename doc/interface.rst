@@ -283,6 +283,12 @@ In this table R is a range resolution, P one of its home pages with index ``k``,
    * - R's residency write and lookups of other pages of the same word
      - a lookup that read the word before the write sees its own bit unchanged, because only the range's eight bits change
      -
+   * - a fault record of P made before R freed P's entry
+     - the driver may still hold it when a later miss of P, after step ``4k + 3``, makes a second fault record for P. A resolution that answers the first names its entry, and frees the entry that then holds P there, which may be the newer one, replaying its clients.
+     -
+   * - a client that misses P again while P is in progress, after its first miss merged into P's entry
+     - one released replay, because the steps of P collect the entry's sharers and the added clients for step ``4k + 3``
+     -
 
 Registers and counters
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -574,12 +574,14 @@ class Pfu:
             for residency in self.range_residency(slot.page):
                 self.residency[residency] = value
                 self.residency_writes.append((residency, value))
-        handed = slot.sharers
+        # the page's sharers wait for its last step, so each client is replayed once
+        slot.released |= slot.sharers
+        handed = 0
         if slot.holds_page:
             self.tags[entry_set][way] = (INVALID, 0)
             self._count("RELEASES")
         if way == WAYS - 1:
-            handed |= slot.released
+            handed = slot.released
             slot.released = 0
             slot.progress = None
         for group in range(8):

@@ -699,3 +699,16 @@ def test_a_full_compare_of_a_range_fails_the_range_cases(monkeypatch):
     monkeypatch.setattr(pfu_model, "range_of", lambda page: page)
     with pytest.raises(AssertionError):
         test_range_miss_while_the_range_waits_is_replayed_for_its_own_page()
+
+
+def test_range_client_that_misses_again_while_its_page_is_in_progress_is_replayed_once():
+    pfu = range_pfu()
+    pfu.hold_releases = True
+    pfu.miss(0, miss_word(0x23, 5))
+    index = offer_range(pfu, 0x23)
+    ack_last(pfu)
+    pfu.release_steps(index, 1)
+    assert replays(pfu) == []
+    assert pfu.miss(0, miss_word(0x23, 5)).outcome is Outcome.PARK
+    pfu.release_steps(index, 3)
+    assert replays(pfu) == [{"page": 0x23, "sharers": 0x20, "group": 0, "kind": RELEASED}]
