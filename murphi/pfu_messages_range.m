@@ -609,16 +609,17 @@ ruleset s: slot_t do
         write_residency(s, q);
       endfor;
     endif;
+    -- the page's sharers wait for its last step
     released := nobody();
     if ours(entries[p][w]) then
-      released := entries[p][w].sharers;
+      for c: client_t do
+        slots[s].released[c] := slots[s].released[c] | entries[p][w].sharers[c];
+      endfor;
       forget_fault(p, w);
       clear_entry(p, w);
     endif;
     if w = WAYS - 1 then
-      for c: client_t do
-        released[c] := released[c] | slots[s].released[c];
-      endfor;
+      released := slots[s].released;
       slots[s].released := nobody();
       complete_page(s, p);
     endif;

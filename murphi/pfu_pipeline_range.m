@@ -618,7 +618,11 @@ begin
         done := true;
         if slots[s].holds then
           assert !release_write.valid "two release writes of the table on one edge";
-          if slots[s].is_range then handed := slots[s].sharers; endif;
+          if slots[s].is_range then
+            for c: client_t do
+              slots[s].released[c] := slots[s].released[c] | slots[s].sharers[c];
+            endfor;
+          endif;
           if entries[p][w].state = Pending then forget_fault(p, w); endif;
           clear_entry(p, w);
           release_write.valid := true;
