@@ -156,14 +156,22 @@ slack: $(RESULTS)/6_final.gds
 
 # the whole sign-off from a clean build. Only one runs on a machine at a time, since it
 # takes most of the memory.
+# both revisions: the base from its RTL, then the range as an ECO on the base's final
+# database. Each sign-off and each set of own checks runs even when one before failed.
+SIGNOFF_ARGS ?= --record
+
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) build/range
 	$(MAKE) gds
 	$(MAKE) power-sources
+	$(MAKE) range-gds
+	$(MAKE) range-power-sources
 	status=0; \
 	$(MAKE) check-floorplan || status=1; \
-	signoff run signoff/pfu.toml --record || status=1; \
+	signoff run signoff/pfu.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run signoff/pfu_range.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) range-own-checks || status=1; \
 	exit $$status
 
 clean:

@@ -52,14 +52,17 @@ $(BASE_FINAL_DEF): $(RESULTS)/6_final.gds
 
 # frozen floorplan: the base's final DEF without its cells and signal wiring. It is
 # rewritten only when its content changes, so a new base routing alone redoes nothing.
-range_frozen_inputs = $(BASE_FINAL_DEF) eco/range/frozen_def.tcl
+# CI takes it from the base's floorplan DEF, which holds the same outline, rows, pins,
+# macros and grid, so that it need not route the base first.
+RANGE_FROM_DEF ?= $(BASE_FINAL_DEF)
+range_frozen_inputs = $(RANGE_FROM_DEF) eco/range/frozen_def.tcl
 $(RANGE_STAMPS)/frozen.sum: $(range_frozen_inputs)
 
 $(RANGE_BUILD)/base_floorplan.def: $(RANGE_STAMPS)/frozen.sum
 	mkdir -p $(@D)
 	rm -f $@.new
 	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/range/frozen_def.tcl RUN_LOG_NAME_STEM=frozen_def \
-	  RANGE_BASE_DEF=$(abspath $(BASE_FINAL_DEF)) RANGE_FROZEN_DEF=$(abspath $@.new)
+	  RANGE_BASE_DEF=$(abspath $(RANGE_FROM_DEF)) RANGE_FROZEN_DEF=$(abspath $@.new)
 	grep -q '^END DESIGN' $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -75,7 +78,7 @@ $(RANGE_RESULTS)/2_floorplan.def: $(RANGE_STAMPS)/floorplan.sum
 	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=2_floorplan
 
 # placement
-range_place_inputs = $(RANGE_RESULTS)/2_floorplan.def $(RANGE_CONFIG) flow/scan_stitch.tcl
+range_place_inputs = $(RANGE_RESULTS)/2_floorplan.def $(RANGE_CONFIG) flow/scan_stitch.tcl eco/range/blockages.tcl eco/range/blockages_remove.tcl
 $(RANGE_STAMPS)/place.sum: $(range_place_inputs)
 
 range-place: $(RANGE_RESULTS)/3_place.def

@@ -48,9 +48,9 @@ range-check-macros: $(BASE_FINAL_DEF) $(RANGE_FINAL_DEF)
 
 # the bad case holds the base's macros with the tag macro of way 1 moved one site east and
 # 2.16 um north
-range-check-macros-bad: $(BASE_FINAL_DEF)
+range-check-macros-bad: $(RANGE_FROM_DEF)
 	mkdir -p $(RANGE_CHECKS)/bad
-	! python3 scripts/compare_macros.py --base $(BASE_FINAL_DEF) --def tests/cases/macro_moved.def --macros $(MACROS) \
+	! python3 scripts/compare_macros.py --base $(RANGE_FROM_DEF) --def tests/cases/macro_moved.def --macros $(MACROS) \
 	  > $(RANGE_CHECKS)/bad/macros.txt
 	grep -q 'FAIL  macro u_table.u_tag_way1.u_ram: moved' $(RANGE_CHECKS)/bad/macros.txt
 	test $$(grep -c '^FAIL' $(RANGE_CHECKS)/bad/macros.txt) -eq 1

@@ -18,9 +18,17 @@ export IO_CONSTRAINTS =
 export PDN_TCL = $(ECO_DIR)pdn.tcl
 
 # placement and repair
-# these are the first to move once the range netlist grows, the more so since its masked
-# compares sit in the band between the table rows
+# global routing of the first range layout overflowed 455 edges, most of them on M6 in
+# the channel between the residency macros and the table rows, through which every net
+# between the north strip and the table band passes, and over the macros on either side,
+# where M6 is the only layer running east to west. The channel is held to half density
+# and the placer swells cells sooner and further in congested bins, which left 308.
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ECO_DIR)blockages.tcl
+export POST_GLOBAL_PLACE_TCL = $(ECO_DIR)blockages_remove.tcl
+export PFU_TABLE_CHANNEL_DENSITY = 50
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.95 -routability_inflation_ratio_coef 4 \
+                               -routability_max_inflation_ratio 4
 export HOLD_SLACK_MARGIN = 15
 
 # clock tree
