@@ -49,11 +49,11 @@ The base revision is signed off, and nothing stands in the pending list. The `ra
 
 ## Known weaknesses
 
-- Where the pins cannot show exact timing, the bench accepts any consistent outcome: a resolution that lands just after a miss of its page is checked against a cycle bound, a resident answer is allowed while a map of the page is in flight, `MERGES` and `PARKED` are checked as a sum, and the way choice only in the merge run. `pclk` keeps one phase against `clk` in every run.
-- Five mutants of the sign-off draw change nothing that the pins show (two macro read enables, a counter's clock-gate enable, the reset of one install-order entry, the reset value of the request synchronizer). [tb/README.rst](tb/README.rst) gives the reason for each.
+- Where the pins cannot show exact timing, the bench accepts any consistent outcome: a resolution that lands just after a miss of its page is checked against a cycle bound, a resident answer is allowed while a map of the page is in flight, `MERGES` and `PARKED` are checked as a sum, and the way choice only in the merge run.
+- Five mutants of the sign-off draw change nothing that the pins show (two macro read enables, a counter's clock-gate enable, the reset of one install-order entry, the reset value of the request synchronizer). The bench's assertions inside the design catch all but the install-order entry on the RTL, but sign-off's design check refuses a bench that binds inside the design, so sign-off's own bench, gate-level and mutant runs do without them. [tb/README.rst](tb/README.rst) gives the reason for each.
 - When every pending entry sits in one way and every lookup writes a new sharer bit there, one lookup and one release every four cycles is the bound, because that way's sharer macro has one port. The specification states it.
-- The tracker indexes its 24-entry slot arrays with 5-bit slot numbers, so synthesis warns that a read past entry 23 is undefined. The numbers held there are always below the depth, which is argued from the RTL and not proved.
-- The waiter queue holds one answer that arrives while its macros read, which relies on answers arriving at most every other cycle. No assertion checks that rate.
+- The tracker indexes its 24-entry slot arrays with 5-bit slot numbers, so synthesis warns that a read past entry 23 is undefined. An assertion of the bench checks in every run that each slot number is below the depth where it selects an entry, which is simulated and not proved.
+- The waiter queue holds one answer that arrives while its macros read, which relies on answers arriving at most every other cycle. An assertion of the bench checks in every run that no answer arrives while the hold register is full, which is simulated and not proved.
 - The routed-netlist equivalence proof of `make equivalence-routed` was run on the layout of run `signoff_base`. The layout of `signoff_skew` differs only in its clock tree and repair, and sign-off's own `equiv` and `rtl` checks passed on it.
 - The macros have typical-only timing views, so every figure through a macro is an estimate, and the hand-off views include no Liberty view of the shift mode.
 
