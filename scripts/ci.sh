@@ -1,32 +1,48 @@
 #!/usr/bin/env bash
 # Each step runs to the end even when an earlier one failed, so one landing shows every miss.
+# The function checks and the flows run as two lanes side by side; steps within a lane run in
+# order, and the flow lane's range steps need the base's floorplan from the same lane.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-passed=0
-failed=0
 step() {
-  local name=$1
-  shift
+  local lane=$1 name=$2
+  shift 2
   local start=$SECONDS
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    printf 'pass  %-22s %5d s\n' "$name" $((SECONDS - start))
+    printf 'pass  %-26s %5d s\n' "$name" $((SECONDS - start)) >> "build/ci/$lane.txt"
   else
-    failed=$((failed + 1))
-    printf 'FAIL  %-22s %5d s\n' "$name" $((SECONDS - start))
-    tail -n 25 "build/ci/$name.log" | sed 's/^/      /'
+    printf 'FAIL  %-26s %5d s\n' "$name" $((SECONDS - start)) >> "build/ci/$lane.txt"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/      /' >> "build/ci/$lane.txt"
   fi
 }
 
-step model-tests python3 -m pytest -q model
-step signoff-function signoff run signoff/pfu.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff_ci
-step flow-to-global-place make ci-flow
-step equivalence make equivalence
-step early-signoff make early-ci
-step floorplan-targets make check-floorplan-ci
-step floorplan-bad-case make test-check-floorplan
+function_lane() {
+  step function model-tests python3 -m pytest -q model
+  step function signoff-function signoff run signoff/pfu.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff_ci
+  step function range-sources make range-src
+  step function range-signoff-function signoff run signoff/pfu_range.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff_range_ci
+}
 
-echo "$passed passed, $failed failed"
+flow_lane() {
+  step flow flow-to-global-place make ci-flow
+  step flow equivalence make equivalence
+  step flow early-signoff make early-ci
+  step flow floorplan-targets make check-floorplan-ci
+  step flow floorplan-bad-case make test-check-floorplan
+  step flow range-global-place make range-global RANGE_FROM_DEF=build/flow/results/asap7/pfu/base/2_floorplan.def
+  step flow range-early-signoff make range-early RANGE_FROM_DEF=build/flow/results/asap7/pfu/base/2_floorplan.def
+  step flow range-macros-bad-case make range-own-checks-bad RANGE_FROM_DEF=build/flow/results/asap7/pfu/base/2_floorplan.def
+}
+
+rm -f build/ci/function.txt build/ci/flow.txt
+start=$SECONDS
+function_lane &
+flow_lane &
+wait
+cat build/ci/function.txt build/ci/flow.txt
+passed=$(cat build/ci/function.txt build/ci/flow.txt | grep -c '^pass')
+failed=$(cat build/ci/function.txt build/ci/flow.txt | grep -c '^FAIL')
+echo "$passed passed, $failed failed in $((SECONDS - start)) s"
 test "$failed" -eq 0
