@@ -14,7 +14,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(abspath $(BUILD)) $(FLOW_TOOL_ARGS)
 
 .PHONY: all synth floorplan place ci-flow picture early equivalence equivalence-routed check-floorplan test-check-floorplan cts route gds \
-        power-sources layout-picture slack signoff clean FORCE
+        power-sources layout-picture floorplan-picture slack signoff clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes: each stamp holds the
@@ -135,6 +135,14 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
 	$(FLOW) do-finish
 	$(FLOW) do-gds
+
+# small floorplan picture for the README: cell density, macros, pins by edge and the M8 and
+# M9 mesh, without signal wiring
+floorplan-picture: doc/images/pfu_floorplan.svg
+doc/images/pfu_floorplan.svg: $(RESULTS)/6_final.gds scripts/floorplan_svg.py
+	mkdir -p $(@D)
+	python3 scripts/floorplan_svg.py --def $(RESULTS)/6_final.def --lef-folder $(FLOW_HOME)/platforms/asap7/lef \
+	  --svg $@ --title "pfu, base revision, routed"
 
 # supply feed points at the bumps, written into the sign-off settings from the final DEF
 power-sources: $(RESULTS)/6_final.gds
