@@ -1,21 +1,46 @@
 include tools/views.mk
 
-VIEWS = build/views
-VIEWS_FROM ?= $(RESULTS)
+# the routed results of a revision are named by their full path, which no rule of the
+# flow matches, so that the views never start a layout run and a missing file stops make
+VIEWS_REVISIONS = base range
+VIEWS_REVISION ?= base
+VIEWS_FROM_base ?= $(CURDIR)/$(RESULTS)
+VIEWS_FROM_range ?= $(CURDIR)/build/range/flow/results/asap7/pfu/range
+VIEWS_FROM = $(VIEWS_FROM_$(VIEWS_REVISION))
+VIEWS_ODB = $(VIEWS_FROM)/6_final.odb
+
+VIEWS = build/views/$(VIEWS_REVISION)
+VIEWS_WORK = $(VIEWS)/work
 VIEW_CORNERS = SS TT FF
-VIEW_FILES = pfu.gds pfu.lef pfu.v pfu_func.sdc pfu_shift.sdc $(foreach corner,$(VIEW_CORNERS),pfu_$(corner).lib pfu_$(corner).spef)
+VIEW_MODES = func shift
+VIEW_TIMING = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),pfu_$(mode)_$(corner)))
+VIEW_FILES = pfu.gds pfu.lef pfu.v pfu_placed.v runs.csv $(foreach corner,$(VIEW_CORNERS),pfu_$(corner).spef) \
+             $(addsuffix .sdc,$(VIEW_TIMING)) $(addsuffix .lib,$(VIEW_TIMING))
+VIEWS_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 
-.PHONY: views check-views check-views-bad
+# port slacks of the hand-off constraints may differ from sign-off's by the distance between
+# the mean arrival at the port registers and sign-off's reference register, about 2 ps. The
+# resets carry no budget of their own. In shift their worst path runs to an output under the
+# reset bound, which ignores clock latency, so there the plain output figure reads looser
+# than sign-off's by the mean arrival.
+VIEWS_SLACK_TOLERANCE = 3
+VIEWS_UNCOMPARED = rst_n presetn
 
-views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
-	$(MAKE) --no-print-directory check-views
-	@cd $(VIEWS) && ls -l $(VIEW_FILES)
+.PHONY: views views-revision views-base views-range check-views check-views-pair check-views-bad
 
-# routed block: the flow's own results by default, or those of another build given as
-# VIEWS_FROM, which are then taken as they stand
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds
+views:
+	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=base
+	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=range
+	$(MAKE) --no-print-directory check-views-pair
+	@for revision in $(VIEWS_REVISIONS); do echo "build/views/$$revision:"; (cd build/views/$$revision && ls -l $(VIEW_FILES)); done
 
-# layout and netlist as routed
+views-base views-range: views-%:
+	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=$*
+
+views-revision: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	$(MAKE) --no-print-directory check-views VIEWS_REVISION=$(VIEWS_REVISION)
+
+# layout, netlists and runs table as they stand
 $(VIEWS)/pfu.gds: $(VIEWS_FROM)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
@@ -24,42 +49,113 @@ $(VIEWS)/pfu.v: $(VIEWS_FROM)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-# mode constraints
-$(VIEWS)/pfu_%.sdc: constraints/pfu_%.sdc
+$(VIEWS)/runs.csv: runs/runs.csv
 	mkdir -p $(@D)
 	cp $< $@
 
-# abstract with pins on their layers and every used layer blocked
-$(VIEWS)/pfu.lef: $(VIEWS_FROM)/6_final.odb flow/views/abstract.tcl
-	mkdir -p $(VIEWS)/work
-	VIEWS_ODB=$< VIEWS_LEF=$@ $(call views_session,flow/views/abstract.tcl,$(VIEWS)/work/abstract.log)
+# scan netlist before the clock tree: placed, chains stitched and repaired
+$(VIEWS)/pfu_placed.v: $(VIEWS_FROM)/3_place.odb flow/views/netlist.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$< VIEWS_NETLIST=$@ $(call views_session,flow/views/netlist.tcl,$(VIEWS_WORK)/netlist.log)
 
-# timing views, one session a corner
-# the chip's own drivers take the place of the driving cell, which the model would
-# otherwise count into every arc.
-$(VIEWS)/work/pfu_func.sdc: constraints/pfu_func.sdc
+# abstract with pins on their layers and every used layer blocked
+$(VIEWS)/pfu.lef: $(VIEWS_ODB) flow/views/abstract.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$< VIEWS_LEF=$@ $(call views_session,flow/views/abstract.tcl,$(VIEWS_WORK)/abstract.log)
+
+# parasitics
+# the kit has one set of extraction rules, so one extraction serves every corner
+$(VIEWS_WORK)/pfu.spef: $(VIEWS_ODB) flow/views/extract.tcl
 	mkdir -p $(@D)
+	VIEWS_ODB=$< VIEWS_SPEF=$@ $(call views_session,flow/views/extract.tcl,$(VIEWS_WORK)/extract.log)
+
+$(VIEWS)/pfu_%.spef: $(VIEWS_WORK)/pfu.spef
+	cp $< $@
+
+# constraints of a mode before their figures, read to find the clock arrivals
+$(VIEWS_WORK)/pfu_%_skeleton.sdc: constraints/pfu_%.sdc flow/views/handoff_sdc.tcl
+	mkdir -p $(@D)
+	tclsh flow/views/handoff_sdc.tcl $< "" $@ "$* constraints before their port figures"
+
+# the chip's own drivers take the place of the driving cell, which the timing model would
+# otherwise count into every arc
+$(VIEWS_WORK)/pfu_%_model.sdc: $(VIEWS)/pfu_%.sdc
 	sed '/^ *set_driving_cell /d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(VIEWS)/pfu_%.lib $(VIEWS)/pfu_%.spef &: $(VIEWS_FROM)/6_final.odb $(VIEWS)/work/pfu_func.sdc flow/views/timing.tcl
-	VIEWS_CORNER=$* VIEWS_ODB=$< VIEWS_SDC=$(VIEWS)/work/pfu_func.sdc VIEWS_MACROS="$(MACROS)" \
-	  VIEWS_LIB=$(VIEWS)/pfu_$*.lib VIEWS_SPEF=$(VIEWS)/pfu_$*.spef \
-	  $(call views_session,flow/views/timing.tcl,$(VIEWS)/work/timing_$*.log)
+# constraints, timing views and port slacks of each mode at one corner, one session each
+views_session_files = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_WORK)/pfu.spef VIEWS_MACROS="$(MACROS)"
+views_timing_scripts = flow/views/load.tcl $(VIEWS_WORK)/pfu.spef $(VIEWS_ODB)
 
-# sanity: every port of the block in the abstract and in each timing view
-check-views: $(VIEWS_FROM)/6_final.odb $(addprefix $(VIEWS)/,pfu.lef $(foreach corner,$(VIEW_CORNERS),pfu_$(corner).lib))
-	VIEWS_ODB=$< VIEWS_LEF=$(VIEWS)/pfu.lef VIEWS_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pfu_$(corner).lib)" \
-	  VIEWS_REPORT=$(VIEWS)/work/check.txt $(call views_session,flow/views/check.tcl,$(VIEWS)/work/check.log)
-	cat $(VIEWS)/work/check.txt
+define corner_views
+$(VIEWS_WORK)/arrival_%_$(1).tsv: $(VIEWS_WORK)/pfu_%_skeleton.sdc flow/views/arrival.tcl $(views_timing_scripts)
+	VIEWS_MODE=$$* VIEWS_CORNER=$(1) VIEWS_SDC=$$< VIEWS_ARRIVAL=$$@ $(views_session_files) \
+	  $$(call views_session,flow/views/arrival.tcl,$(VIEWS_WORK)/arrival_$$*_$(1).log)
 
-# the check must fail on an abstract and a timing view that each lack one pin
-check-views-bad: $(VIEWS_FROM)/6_final.odb $(VIEWS)/pfu.lef $(VIEWS)/pfu_SS.lib
-	rm -rf $(VIEWS)/bad && mkdir -p $(VIEWS)/bad
-	tclsh flow/views/drop_pin.tcl $(VIEWS)/pfu.lef fault_active $(VIEWS)/bad/pfu.lef
-	tclsh flow/views/drop_pin.tcl $(VIEWS)/pfu_SS.lib pslverr $(VIEWS)/bad/pfu_SS.lib
-	! VIEWS_ODB=$< VIEWS_LEF=$(VIEWS)/bad/pfu.lef VIEWS_LIBS=$(VIEWS)/bad/pfu_SS.lib VIEWS_REPORT=$(VIEWS)/bad/check.txt \
-	  $(call views_session,flow/views/check.tcl,$(VIEWS)/bad/check.log)
-	grep -q 'FAIL  pfu.lef: 1 of [0-9]* ports missing (fault_active)' $(VIEWS)/bad/check.txt
-	grep -q 'FAIL  pfu_SS.lib: 1 of [0-9]* ports missing (pslverr)' $(VIEWS)/bad/check.txt
-	@echo "the views with a pin removed fail as they must"
+$(VIEWS)/pfu_%_$(1).sdc: constraints/pfu_%.sdc $(VIEWS_WORK)/arrival_%_$(1).tsv flow/views/handoff_sdc.tcl
+	tclsh flow/views/handoff_sdc.tcl $$< $(VIEWS_WORK)/arrival_$$*_$(1).tsv $$@ \
+	  "$$* constraints of pfu, $(VIEWS_REVISION) revision at $(1), written from constraints/pfu_$$*.sdc at $(VIEWS_COMMIT)"
+
+$(VIEWS)/pfu_%_$(1).lib: $(VIEWS_WORK)/pfu_%_$(1)_model.sdc flow/views/timing.tcl $(views_timing_scripts)
+	VIEWS_MODE=$$* VIEWS_CORNER=$(1) VIEWS_SDC=$$< VIEWS_LIB=$$@ $(views_session_files) \
+	  $$(call views_session,flow/views/timing.tcl,$(VIEWS_WORK)/timing_$$*_$(1).log)
+
+$(VIEWS_WORK)/slacks_%_$(1)_signoff.tsv: constraints/pfu_%.sdc flow/views/slacks.tcl $(views_timing_scripts)
+	VIEWS_CORNER=$(1) VIEWS_SDC=$$< VIEWS_SLACKS=$$@ $(views_session_files) \
+	  $$(call views_session,flow/views/slacks.tcl,$(VIEWS_WORK)/slacks_$$*_$(1)_signoff.log)
+
+$(VIEWS_WORK)/slacks_%_$(1)_handoff.tsv: $(VIEWS)/pfu_%_$(1).sdc flow/views/slacks.tcl $(views_timing_scripts)
+	VIEWS_CORNER=$(1) VIEWS_SDC=$$< VIEWS_SLACKS=$$@ $(views_session_files) \
+	  $$(call views_session,flow/views/slacks.tcl,$(VIEWS_WORK)/slacks_$$*_$(1)_handoff.log)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+
+# kept for the record of each run
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/pfu_$(mode)_skeleton.sdc \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/arrival_$(mode)_$(corner).tsv $(VIEWS_WORK)/pfu_$(mode)_$(corner)_model.sdc))
+
+# every port of the block in the abstract and in each timing view, and the port slacks of
+# the hand-off constraints at sign-off's, each mode at each corner
+VIEW_SLACKS = $(foreach view,$(VIEW_TIMING),$(VIEWS_WORK)/slacks_$(subst pfu_,,$(view))_signoff.tsv \
+                                              $(VIEWS_WORK)/slacks_$(subst pfu_,,$(view))_handoff.tsv)
+
+check-views: $(VIEWS_ODB) $(VIEWS)/pfu.lef $(addprefix $(VIEWS)/,$(addsuffix .lib,$(VIEW_TIMING))) $(VIEW_SLACKS)
+	@status=0; \
+	VIEWS_ODB=$< VIEWS_LEF=$(VIEWS)/pfu.lef VIEWS_LIBS="$(addprefix $(VIEWS)/,$(addsuffix .lib,$(VIEW_TIMING)))" \
+	  VIEWS_REPORT=$(VIEWS_WORK)/ports.txt sh -c '$(call views_session,flow/views/check.tcl,$(VIEWS_WORK)/check.log)' || status=1; \
+	cat $(VIEWS_WORK)/ports.txt > $(VIEWS_WORK)/check.txt; \
+	for view in $(subst pfu_,,$(VIEW_TIMING)); do \
+	  tclsh flow/views/compare_slacks.tcl $(VIEWS_WORK)/slacks_$${view}_signoff.tsv $(VIEWS_WORK)/slacks_$${view}_handoff.tsv \
+	    "$$(echo $$view | tr _ ' ')" $(VIEWS_SLACK_TOLERANCE) "$(VIEWS_UNCOMPARED)" >> $(VIEWS_WORK)/check.txt || status=1; \
+	done; \
+	cat $(VIEWS_WORK)/check.txt; exit $$status
+
+# the two revisions go into the chip in one place, so their abstracts must be alike
+check-views-pair: build/views/base/pfu.lef build/views/range/pfu.lef
+	tclsh flow/views/compare_abstracts.tcl $^ > build/views/pair.txt; status=$$?; cat build/views/pair.txt; exit $$status
+
+# failing cases: an abstract and a timing view that each lack one pin, hand-off constraints
+# with one input budget 10 ps longer, and a range abstract with one pin moved one M4 track
+VIEWS_BAD = $(VIEWS)/bad
+
+check-views-bad: $(VIEWS_ODB) $(VIEWS)/pfu.lef $(VIEWS)/pfu_func_SS.lib $(VIEWS)/pfu_func_SS.sdc \
+                 $(VIEWS_WORK)/slacks_func_SS_signoff.tsv build/views/base/pfu.lef build/views/range/pfu.lef
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	tclsh flow/views/drop_pin.tcl $(VIEWS)/pfu.lef fault_active $(VIEWS_BAD)/pfu.lef
+	tclsh flow/views/drop_pin.tcl $(VIEWS)/pfu_func_SS.lib pslverr $(VIEWS_BAD)/pfu_func_SS.lib
+	! VIEWS_ODB=$< VIEWS_LEF=$(VIEWS_BAD)/pfu.lef VIEWS_LIBS=$(VIEWS_BAD)/pfu_func_SS.lib VIEWS_REPORT=$(VIEWS_BAD)/ports.txt \
+	  $(call views_session,flow/views/check.tcl,$(VIEWS_BAD)/check.log)
+	grep -q 'FAIL  pfu.lef: 1 of [0-9]* ports missing (fault_active)' $(VIEWS_BAD)/ports.txt
+	grep -q 'FAIL  pfu_func_SS.lib: 1 of [0-9]* ports missing (pslverr)' $(VIEWS_BAD)/ports.txt
+	tclsh flow/views/change_delay.tcl $(VIEWS)/pfu_func_SS.sdc set_input_delay invalidate_ready 10 $(VIEWS_BAD)/pfu_func_SS.sdc
+	VIEWS_CORNER=SS VIEWS_SDC=$(VIEWS_BAD)/pfu_func_SS.sdc VIEWS_SLACKS=$(VIEWS_BAD)/slacks.tsv $(views_session_files) \
+	  $(call views_session,flow/views/slacks.tcl,$(VIEWS_BAD)/slacks.log)
+	! tclsh flow/views/compare_slacks.tcl $(VIEWS_WORK)/slacks_func_SS_signoff.tsv $(VIEWS_BAD)/slacks.tsv \
+	  "func SS" $(VIEWS_SLACK_TOLERANCE) "$(VIEWS_UNCOMPARED)" > $(VIEWS_BAD)/slacks.txt
+	grep -q -E '^FAIL  func SS: 1 of [0-9]+ port slacks .*\(invalidate_ready setup -[0-9.]+ ps\)' $(VIEWS_BAD)/slacks.txt
+	tclsh flow/views/move_pin.tcl build/views/range/pfu.lef fault_active 0 0.288 $(VIEWS_BAD)/range.lef
+	! tclsh flow/views/compare_abstracts.tcl build/views/base/pfu.lef $(VIEWS_BAD)/range.lef > $(VIEWS_BAD)/pair.txt
+	grep -q '^FAIL  pin fault_active:' $(VIEWS_BAD)/pair.txt
+	test $$(grep -c '^FAIL' $(VIEWS_BAD)/pair.txt) -eq 1
+	@cat $(VIEWS_BAD)/ports.txt $(VIEWS_BAD)/slacks.txt $(VIEWS_BAD)/pair.txt
+	@echo "the views with a pin removed, a budget changed and a pin moved fail as they must"

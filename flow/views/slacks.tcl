@@ -1,0 +1,25 @@
+source [file dirname [info script]]/load.tcl
+
+# the sign-off constraints place their budgets on the built tree
+set ::clock_tree_built 1
+read_spef $::env(VIEWS_SPEF)
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEWS_SPEF)
+
+# worst setup and hold slack through every port, with the common clock path credited and without
+set ports [lsort [lmap port [get_ports *] { get_name $port }]]
+foreach crpr {1 0} {
+    sta::set_crpr_enabled $crpr
+    foreach port $ports {
+        set object [get_ports $port]
+        dict lappend slacks $port [get_property $object slack_max] [get_property $object slack_min]
+    }
+}
+
+set table [open $::env(VIEWS_SLACKS) w]
+puts $table "# $::env(VIEWS_CORNER): port, direction, setup and hold slack, then both without the common clock path credit (ps)"
+dict for {port values} $slacks {
+    puts $table [join [list $port [get_property [get_ports $port] direction] {*}$values] \t]
+}
+close $table
