@@ -82,29 +82,103 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Its grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 that connects to the chip's bumps. The bumps are 50 um apart for each rail, and each feeds the mesh at points along the M9 straps under its 16 um pad. The block's static drop limit of 3% on each rail covers the block's own grid from the bump down. The drop of the package, the bumps and any chip grid above the block adds to it and must be budgeted separately at the chip level. The block's analysis takes 2 mW for each 256-word macro and 1 mW for each 128-word macro, and the cells' power from the activity of the workload run.
 
+Revisions
+---------
+
+The ``range`` revision is the final RTL drop, laid out as an ECO of the signed-off ``base`` revision. Both behave alike at the ports except for a resolution with the size bit set, and the chip, its software and its checks must be written for the revision that is placed.
+
+==================================== ============================================ ==============================================================
+item                                 ``base``                                     ``range``
+==================================== ============================================ ==============================================================
+resolution with the size bit set     resolves the named page alone                covers the aligned 2 MB range of the 32 tile pages whose bits 39:5 equal the resolution's, with eight home pages on each die
+``REVISION.revision``                0                                            1
+``RANGE_UNSUPPORTED``                counts each resolution with the size bit     never incremented (reads zero)
+``RESOLUTIONS``, ``INVALIDATIONS``   count each resolution                        count a range once
+``RELEASES``                         counts releases that freed an entry          also counts each entry freed by a step of a range
+``PARKED``                           counts misses parked by the first rule       also counts misses parked on a range slot, added ones included
+``STATUS`` busy slots                counts the slots in use                      a range slot stays busy until its last step has written
+==================================== ============================================ ==============================================================
+
+A page resolution behaves exactly as in ``base``. A range takes 32 release steps in the block, so a stream of ranges alone is sustained at one every 96 cycles while lookups run at one every two cycles, and in the throughput targets' traffic one resolution in 128 may be a range. The lookup rate and the 7-cycle latency of an uncontended miss are those of ``base``.
+
+The two revisions have the same outline, pins, pin layers and shapes, obstructions and macro positions, so one revision is swapped for the other without touching the chip's floorplan, power connection or routing to the block. Everything inside the outline differs: the GDS, the netlists, the parasitics and the Liberty views must be taken together from the same revision's folder, and the chip timed again with them. The constraints differ only in the resolved clock arrivals (by 2.8 ps at most at any corner), because both revisions are signed off with the same constraints.
+
 Views
 -----
 
-``make views`` writes the hand-off views of the routed ``base`` revision into ``build/views``, from the flow's own results or from those of another build given as ``VIEWS_FROM``. They are build outputs and are not kept in the repository. The state below is that of ``make views`` at commit 6cef483, on the routed layout of the current RTL, which took about a minute on four threads.
+``make views`` writes the hand-off views of both revisions into ``build/views/base`` and ``build/views/range`` from their routed databases (the flow's results and those of ``make range-gds``), checks each revision's views and then compares the two abstracts. ``make views-base`` and ``make views-range`` build one revision with its own check. The routed databases are taken as they stand and are never rebuilt by ``make views``, so a missing database stops it. The views are build outputs and are not kept in the repository. The state below is that of ``make views`` at commit 19d1dd1, which took 6 minutes on four threads for both revisions.
 
-=================== ======================== ============ ======================================================
-view                file under build/views   size         state
-=================== ======================== ============ ======================================================
-GDS                 ``pfu.gds``              71.1 MB      built by ``make views`` (6cef483), the flow's merged layout with the macros
-LEF                 ``pfu.lef``              144 kB       built by ``make views`` (6cef483), every port checked
-Liberty, SS         ``pfu_SS.lib``           2.2 MB       built by ``make views`` (6cef483), every port checked
-Liberty, TT         ``pfu_TT.lib``           2.2 MB       built by ``make views`` (6cef483), every port checked
-Liberty, FF         ``pfu_FF.lib``           2.2 MB       built by ``make views`` (6cef483), every port checked
-SPEF, SS, TT, FF    ``pfu_<corner>.spef``    71.2 MB each built by ``make views`` (6cef483), one file a corner
-netlist             ``pfu.v``                5.5 MB       built by ``make views`` (6cef483), the routed Verilog netlist
-SDC, ``func``       ``pfu_func.sdc``         3.2 kB       built by ``make views`` (6cef483), clocks, port budgets, drivers and loads
-SDC, ``shift``      ``pfu_shift.sdc``        2.9 kB       built by ``make views`` (6cef483), scan shift at 10 ns on every clock
-=================== ======================== ============ ======================================================
+=================== =========================== =========== =========== ====================================================================
+view                file                        ``base``    ``range``   contents
+=================== =========================== =========== =========== ====================================================================
+GDS                 ``pfu.gds``                 72.3 MB     81.0 MB     the flow's merged layout with the macros
+LEF                 ``pfu.lef``                 144 kB      144 kB      abstract, the same in both revisions
+routed netlist      ``pfu.v``                   5.5 MB      6.1 MB      the final netlist, without taps and fill
+scan netlist        ``pfu_placed.v``            4.9 MB      5.3 MB      the placed netlist before the clock tree, with the scan flops, the stitched chains and the placement repair, without taps
+SPEF                ``pfu_<corner>.spef``       70.6 MB     80.7 MB     one file for each of SS, TT and FF
+Liberty             ``pfu_<mode>_<corner>.lib`` 2.2 MB      2.2 MB      one view for each mode (``func``, ``shift``) and corner
+SDC                 ``pfu_<mode>_<corner>.sdc`` 5.0, 4.3 kB 5.0, 4.3 kB the constraints of each mode, with that corner's clock arrivals
+runs table          ``runs.csv``                1 kB        1 kB        a copy of ``runs/runs.csv``
+=================== =========================== =========== =========== ====================================================================
 
-The LEF abstract has the 901 signal pins on M4 to M7, ``VDD`` and ``VSS`` on the M9 straps, and an obstruction over the whole outline on every layer from M1 to M9.
+The LEF abstract has the 901 signal pins on M4 to M7, ``VDD`` and ``VSS`` on the M9 straps, and an obstruction over the whole outline on every layer from M1 to M9. The scan netlist is the earliest with complete chains, since the scan flops are swapped in at the floorplan but stitched only after the first global placement.
 
-Each Liberty view is written in a session with only its corner's cell libraries loaded, after the routed layout has been extracted in that session, and with clocks propagated and their source latency set to zero, so the chip's tree adds its own. The session reads the ``func`` constraints without their ``set_driving_cell`` line, because the model would otherwise count the driver of the clock port into every arc. The chip must therefore time the block's inputs with its own drivers. The views model the ``func`` mode only. No Liberty view of the ``shift`` mode is built, so scan shift must be timed at the chip on the netlist and SPEF with ``pfu_shift.sdc``. The router leaves exceptions with ``-through`` or ``-to`` out of the models. In the ``func`` constraints these are the bounds between ``clk`` and ``pclk``, so a port path that crosses between the two clocks can read tighter in the model than in the block. The SRAM macros have a typical view only, so their paths are estimates at the SS and FF corners.
+ASAP7 has one set of extraction rules, so the three SPEF files of a revision are copies of one extraction with the kit's rules. Sign-off extracts with the same rules and its own via resistances, so its parasitics are not those handed over.
 
-ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics, extracted once in each corner's session, and differ only in rounding (29 values). Both SDC files source the sign-off command's helper for the mean clock arrival, so they can only be read where that helper is installed.
+Constraints
+~~~~~~~~~~~
 
-``make views`` ends with a check that reads the LEF and each Liberty view back with the timer and fails unless every port of the block is a pin of each. ``make check-views-bad`` removes ``fault_active`` from a copy of the LEF and ``pslverr`` from a copy of the SS view, and passes only when the check fails on both, which it does. A single bit of a bus is not caught this way, because the Liberty reader takes every bit from the bus's declared width.
+The hand-off constraints stand alone. They are written from ``constraints/pfu_func.sdc`` and ``constraints/pfu_shift.sdc`` with every command as the sign-off reads it, and the port delays of the sign-off constraints, which count from the mean clock arrival that the sign-off command finds at run time, are written as plain figures against ``clk`` and ``pclk``. The arrival is measured in a session of its own for each mode and corner on the routed block, as the mean over the port registers (the flops that a data port reaches or drives) with clocks propagated. An input delay adds the arrival to the budget and an output delay takes it off, the late arrival going with the maximum input and minimum output delays and the early one with the other two.
+
+============ ============ ========================== ==========================
+revision     corner       ``clk``, late and early    ``pclk``, late and early
+============ ============ ========================== ==========================
+``base``     SS           284.7 and 243.5 ps         163.4 and 138.9 ps
+``base``     TT           209.3 and 180.0 ps         117.2 and 100.3 ps
+``base``     FF           167.0 and 144.4 ps         91.3 and 78.5 ps
+``range``    SS           284.2 and 243.2 ps         163.3 and 138.7 ps
+``range``    TT           208.0 and 179.1 ps         119.2 and 101.9 ps
+``range``    FF           165.5 and 143.2 ps         94.1 and 80.7 ps
+============ ============ ========================== ==========================
+
+The figures are those of the ``func`` mode. In ``shift`` they differ by less than 0.02 ps, because with ``scan_en`` and ``test_mode`` held high one register fewer is reached from a data port. Each corner has its own file because the arrival at FF is about 40% below that at SS, so the SS figures would misread port slacks at FF by up to 117 ps. The first two lines of each file name the revision, the corner, the commit and the arrivals.
+
+The sign-off credits the common part of the clock tree between a launching register and the reference register of an output delay. A plain figure cannot hold that credit, so output ports read up to 20.8 ps (``base``) and 24.8 ps (``range``) less setup and hold slack at SS with the hand-off constraints than at sign-off. Inputs get no such credit at sign-off.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each Liberty view is written in a session of its own, with only its corner's cell libraries loaded, because with several corners loaded the fast view gets the slow clock-to-output delays. The session reads the parasitics and its mode's constraints at that corner without their ``set_driving_cell`` line, because the model would otherwise count the driver of the clock port into every arc. Clocks are propagated and their source latency is set to zero, so the chip's tree adds its own. The chip must time the block's inputs with its own drivers. The models do not depend on the port delays: the ``func`` view at SS written from the sign-off constraints is identical to the one written from the hand-off constraints.
+
+One view per corner does not serve both modes. The ``shift`` views have combinational arcs from ``rst_n`` to the west readies and a setup arc from ``rst_n`` to ``pclk``, because ``test_mode`` passes the reset pins straight to the domains, and no arc on ``scan_en``, which is held high. The ``func`` views have setup and hold arcs on ``scan_en`` and none of the reset arcs. The timer leaves exceptions with ``-through`` or ``-to`` out of the models. In the constraints these are the bounds between ``clk`` and ``pclk``, so a port path that crosses between the two clocks can read tighter in the model than in the block.
+
+Checks
+~~~~~~
+
+``make views`` fails unless every check below passes on both revisions.
+
+====================================== ===============================================================================================
+check                                  result at commit 19d1dd1
+====================================== ===============================================================================================
+every port in the LEF                  903 of 903 in each revision
+every signal port in each Liberty view 901 of 901 in each of the six views of each revision
+port slacks, hand-off against sign-off setup and hold of 899 ports within 3 ps at every mode and corner, largest 2.04 ps (``base``) and 1.48 ps (``range``)
+abstracts of the two revisions         same outline (193.968 x 120.96 um), the same 903 pins with the same layers and shapes, the same 13 obstructions
+====================================== ===============================================================================================
+
+The slack check times the routed block at each corner twice in sessions of its own, once with the sign-off constraints and once with the hand-off constraints of that corner, and compares the worst setup and hold slack through every port with the common clock path credit turned off on both sides. The difference that remains is the distance between the mean arrival at the port registers and the sign-off's reference register, which is the register nearest the mean of all the block's registers. The reset pins are not compared, because they carry no budget. In ``shift`` a reset pin's worst path runs to an output under the reset bound, which ignores clock latency, so there the hand-off constraints read the output's arrival as slack (243.5 ps at SS in ``base``).
+
+``make check-views-bad`` passes only when each check fails on a bad input, and it does:
+
+* a copy of the LEF without ``fault_active`` and of the ``func`` SS view without ``pslverr`` (1 of 903 and 1 of 901 ports missing),
+* the ``func`` SS constraints with the maximum input delay of ``invalidate_ready`` 10 ps longer (1 of 1,798 slacks off, by 8.56 ps),
+* the ``range`` abstract with ``fault_active`` moved by one M4 track (0.288 um), which fails on that pin alone.
+
+A single bit of a bus is not caught by the port check, because the Liberty reader takes every bit from the bus's declared width.
+
+Estimates and gaps
+~~~~~~~~~~~~~~~~~~
+
+The SRAM macros have typical-only timing views, derated by 10%, so every Liberty arc and every slack that runs through a macro is an estimate at SS and FF. The clock arrivals in the constraints leave the macros out and are not estimates.
+
+The views were not checked in the following ways. No chip-level timing was run with the Liberty views against flat timing of the netlist and SPEF. The scan netlist was not proved equal to the RTL, and the routed netlist of ``range`` was not proved equal to its RTL by the views. The GDS and the netlists are copied from the layouts as they stand, so their DRC, LVS and sign-off state is that recorded for each revision's layout. The hand-off constraints were compared with the sign-off constraints in the project's own sessions with the kit's extraction, and not with the sign-off command's own reports.
