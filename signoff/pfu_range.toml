@@ -104,6 +104,8 @@ max = 23463
 
 # supply feed points, written by scripts/power_sources.py from the final DEF
 [power]
+# the workload run at the APB period that the func mode times, since the bench draws pclk's period by seed
+workload = "test=workload +pclk_ns=10"
 # VDD: 12 bumps, 75 points
 sources.VDD = [
   ["M9", 10.360, 2.480],
