@@ -86,8 +86,6 @@ reason = "synchronized core reset, seen by the APB side so that it answers core 
 
 # supply feed points, written by scripts/power_sources.py from the final DEF
 [power]
-# the workload run at the APB period that the func mode times, since the bench draws pclk's period by seed
-workload = "test=workload +pclk_ns=10"
 # VDD: 12 bumps, 75 points
 sources.VDD = [
   ["M9", 10.360, 2.480],
@@ -209,6 +207,10 @@ sources.VSS = [
   ["M9", 179.960, 89.480],
   ["M9", 179.960, 93.480],
 ]
+
+# still in [power], after the feed points that scripts/power_sources.py rewrites: the workload
+# run at the APB period that the func mode times, since the bench draws pclk's period by seed
+workload = "test=workload +pclk_ns=10"
 
 # bits 53 to 127 of the resolution word
 [[allow]]

@@ -104,8 +104,6 @@ max = 23463
 
 # supply feed points, written by scripts/power_sources.py from the final DEF
 [power]
-# the workload run at the APB period that the func mode times, since the bench draws pclk's period by seed
-workload = "test=workload +pclk_ns=10"
 # VDD: 12 bumps, 75 points
 sources.VDD = [
   ["M9", 10.360, 2.480],
@@ -227,6 +225,10 @@ sources.VSS = [
   ["M9", 179.960, 89.480],
   ["M9", 179.960, 93.480],
 ]
+
+# still in [power], after the feed points that scripts/power_sources.py rewrites: the workload
+# run at the APB period that the func mode times, since the bench draws pclk's period by seed
+workload = "test=workload +pclk_ns=10"
 
 # bits 53 to 127 of the resolution word
 [[allow]]
