@@ -80,7 +80,7 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - A 2 MB range of eight home pages needs eight release operations, 16 cycles or more, and two back-to-back read-modify-writes of one residency word lose the first bit.
      - Fixed. A range probes each home page in a lookup slot and writes its residency bits as one word, read-modify-writes of one word are forwarded, and the rate of one resolution every four cycles is stated for page resolutions. Indexing sets by 2 MB group was not taken, because a burst of misses in one 2 MB region would fill one set after four pages.
      - release run (two releases of one residency word), range_tracker run (a range, a page and a second range of one word back to back)
-     - pass (bench runs on the frozen RTL ``e43a786``) for the page case; range part superseded by C4 and T4, pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the frozen RTL ``e43a786``) for the page case; range part superseded by C4 and T4, pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - R12
      - serious (estimate)
      - One feed point for each bump, 50 um apart, gives about 3.4% static drop under the table's 2 W/mm2, above the 3% limit.
@@ -122,7 +122,7 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - In ``range``, a client replayed after the first probe of its range misses again, still matches the masked compare, parks, and allocates an entry that no probe will reach.
      - Fixed. A range page leaves the compare when the last of its four release steps has written, and the match is cleared in every lookup of that page in flight, so a client replayed by the range sees the freed entry and the new residency bit.
      - range_race run (misses of each home page at every edge around its steps)
-     - pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - R19
      - serious
      - A miss arbitrated at the edge at which its slot is freed carries a match bit, parks after the release, and allocates an entry with no slot or fault record.
@@ -134,7 +134,7 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - A release that never wins against lookups at full rate never runs, and range probes in lookup slots can starve misses.
      - Fixed. Releases use odd edges with a scheduler that starts the oldest release that fits, and range probes take at most one lookup slot in two.
      - workload run (mixed phase with ranges), range_latency run
-     - pass (bench runs on the frozen RTL ``e43a786``) for the page case; in ``range`` the probes were replaced by release steps on odd edges (C4), pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the frozen RTL ``e43a786``) for the page case; in ``range`` the probes were replaced by release steps on odd edges (C4), pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - R21
      - medium
      - Resident and retry answers leave the decision while the waiter queue is expanding a large release, and both drive the replay port.
@@ -218,7 +218,7 @@ A run named in the table is a run of the top-level testbench, selected with ``+t
      - In ``range``, the pages of a range leave the masked compare when their probes are arbitrated, before the range's residency bits are written, so a client that misses again in that window is neither parked nor answered resident and faults again.
      - Fixed. The range's residency word is written by its first release step, before any page leaves the compare, and a page leaves only when its last step has written.
      - range_race and range_entries runs
-     - pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - S6
      - serious
      - A 32-bit waiter record cannot hold a page outside the residency window, so a replay for such a page names the wrong page.
@@ -246,19 +246,19 @@ The range revision was reviewed in the same way once its specification was writt
      - While a range slot named by 0x23 waits for its acknowledgements, client 9 misses 0x29 with no entry. The parked entry is recorded in the slot as for a page slot, the release reads it, and the tag check passes because 0x29 and 0x23 share their tag, so client 9 is replayed for 0x23 and waits for ever. A miss of 0x37 added to a release in progress is lost when no release stage holds the slot.
      - Fixed. A range slot records no entry. Misses of pages whose steps have not started park in the table, each home page is released by its own four steps, which hand over its released set with its own page number, and misses of the page in progress wait in one released set for its last step.
      - range_race run (client 9 on 0x29, misses of 0x37 at every cycle from 28 to 60 after the last acknowledgement)
-     - pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - C2
      - serious
      - An unmap of the mapped range named by 0x20, which is home on die 2, reaches die 1. The residency write is taken from the named page being home, so it is skipped and bits 8 to 15 stay set, and a miss of 0x29 is answered resident for ever. Three dies in four skip the write of every range.
      - Fixed. A range slot takes its residency enable from the window alone and writes the eight bits of this die's home pages, and the release table has rows for ranges.
      - range_entries run (maps and unmaps named by 0x20)
-     - pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - C3
      - serious
      - A page slot that maps 0x29 is busy when an unmap of the range named by 0x23 is offered. The offer is compared under the mask only for range slots, so the range is taken, completes first and clears bits 8 to 15, and the page release then sets bit 10: 0x29 is resident though unmapped.
      - Fixed. An offer is compared with each busy slot on page bits 39:5 when either is a range, so neither is taken while the other covers one of its pages, and the two complete in port order.
      - range_order run (both orders with every map and unmap pairing)
-     - pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - C4
      - serious
      - With probes in lookup slots, one range every 64 cycles takes 8 of 32 lookup slots and lookups fall to one every 2.7 cycles, and a lone miss whose slot goes to a probe is presented after 8 cycles against the bound of 7.
@@ -270,19 +270,19 @@ The range revision was reviewed in the same way once its specification was writt
      - Probes admitted as lookups need fault-queue room, so with ``CONTROL.enable`` clear and 128 records queued no probe is admitted and the range slot never frees. With 10 waiter records free, a probe and a page release may start on one odd edge, each needing 9, and 16 records arrive for 10 places.
      - Fixed. A release step is a release of the engine: it needs no fault-queue room, reserves eight waiter records as a page release does, and the engine starts one release or step at a time.
      - range_backpressure run (full fault queue with ``CONTROL.enable`` clear, ``replay_ready`` low with a page release and a range each with sharers in all eight groups)
-     - pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - T1
      - serious
      - Steps of one slot that start out of order let step 1 read way 1 before a parked entry of 0x23 is allocated there, and step 0, which starts later, never reads way 1 again, so the parked entry and its client are left for ever.
      - Fixed. The steps of one slot start strictly in step order, and a held step holds the later steps of its slot.
      - range_race run
-     - pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - T2
      - serious
      - A step's write overtaken by a later step of the same page lets the page leave the compare while an earlier step still has to write, so a client that merges in between is lost, or for a map a fault record is sent for a page being mapped.
      - Fixed. The release engine holds one release or step at a time, and the next starts on the edge at which the one before writes, so step writes complete in order, and the step count counts steps written.
      - range_race run (misses at every edge around each page's steps)
-     - pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - T3
      - medium
      - With releases oldest first, the page slots acknowledged during a range's steps wait about 64 cycles behind it, ``resolution_ready`` stays low and resolutions fall to about one every five cycles.
@@ -299,26 +299,26 @@ The range revision was reviewed in the same way once its specification was writt
      - medium
      - A write of ``DIE`` while a range slot is busy, which the interface allows with ``CONTROL.enable`` clear, makes its steps derive the low bits of each home page from the new die, so replays name the wrong page.
      - Fixed. A range slot latches the low page bits of its home pages and its window result at install.
-     - none that drives it: the bench writes ``DIE`` only with no slot busy, so the fix rests on the RTL's reading
-     - not tested
+     - range_backpressure run (a DIE write while a range waits for its steps, seen to fail on an RTL copy that reads the die at the step)
+     - pass (bench runs on the range patch of ``2a3d9df``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - T6
      - medium
      - The text allowed a release to read a residency word of a macro while another release wrote another word of the same macro, two accesses of a single-port macro on one edge, and did not say how a write that waits is forwarded.
      - Fixed in the specification. Two releases may share an edge only on different residency macros or the same word, which is forwarded, and a read never passes a write that waits because the engine holds one release at a time. The RTL already worked this way.
      - release run (four releases of one residency word), range_tracker run
-     - pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - T7
      - low
      - A client in an entry of 0x23 replayed by step 0 that misses again before step 3 could be replayed twice for one page.
      - Fixed. The steps of a page collect its sharers and its released set, and step ``4k + 3`` hands them over as one release, so a client appears once.
      - range_race run
-     - pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - T8
      - low
      - The specification did not say when a step that hands over nothing returns its eight reserved waiter records, nor whether records of two releases do not interleave per step or per page.
      - Fixed in the specification. Steps ``4k`` to ``4k + 2`` hand over nothing and return their reservation when they write, and a range page is one release for the order of records.
      - range_backpressure run
-     - pass (bench runs on the range patch of ``0256b3f``)
+     - pass (bench runs on the range patch of ``0256b3f``, and sign-off's bench check of run ``signoff_both`` on ``4cd16b3``)
    * - T9
      - low
      - The planned cell count (34,900) was not 8% over the measured base.

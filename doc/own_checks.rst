@@ -124,3 +124,20 @@ Clock arrivals       ``clock_port_register_late.tcl``: 60 ps on the    76.5 ps a
                      clock wire of a register that ``miss0_valid``
                      reaches
 ===================  ================================================  ==============================================
+
+Range revision
+--------------
+
+``make range-own-checks`` runs the scan shift, SLVT share, utilization and clock arrival checks on the range's routed layout with the same scripts, and one more check of its own. The reset check is not repeated, because the range changes no reset and no control output. Utilization is held to 54% within 2, the figure at which the requirements expect the drop in the base's outline. The macro check (``scripts/compare_macros.py``) compares every macro's instance name, location and orientation in the base's and the range's final DEFs and fails on any difference. ``make range-own-checks-bad`` shows it fail on ``tests/cases/macro_moved.def``, the base's macros with the tag macro of way 1 moved one site east and 2.16 um north.
+
+The results on the range layout built by ``make signoff`` at commit ``4cd16b3`` (run ``signoff_both``, checks run on the byte-identical layout of the working checkout):
+
+================  ==============================================
+Check             Result
+================  ==============================================
+Scan shift        pass: 8 chains, 6,831 flops
+SLVT share        pass: 10.9% of 50,029 cells
+Utilization       pass: 53.4%, target 54 +- 2%
+Clock arrivals    pass: 24.2 ps at SS (21.4 at TT, 19.4 at FF), with sign-off's extraction
+Macros            pass: all 16 macros as in the base
+================  ==============================================
