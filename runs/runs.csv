@@ -14,3 +14,7 @@ signoff_first,route,23.3,0.0,5.1,,0,6237,,d93726a
 signoff_base,route,22.5,0.0,9.2,156,0,6224,43904,936b799
 cts_skew_bound,route,20.1,0.0,,,0,,,736125e
 signoff_skew,route,25.3,0.0,9.8,147,0,6203,43502,736125e
+range_first,route,20.9,0.0,4.0,455,0,,50483,b527f8f
+range_congestion,route,30.2,0.0,11.5,274,0,6832,50029,c86d6ab
+signoff_both_base,route,25.3,0.0,9.8,147,0,6203,43502,4cd16b3
+signoff_both_range,route,30.2,0.0,11.5,274,0,6832,50029,0c639f3

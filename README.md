@@ -1,61 +1,65 @@
 # Strakonice PFU
 
-The PFU is the page-fault sharer and residency unit of one compute die of a four-die GPU. It takes translation misses from the die's four translation-cache ports and from the other dies, forwards misses homed elsewhere, and keeps a 1,024-entry shared fault table for its own quarter of the tile pages, so that the driver gets one fault record for a page however many of the 64 clients miss on it. A residency map drops misses to pages that are already mapped, and a shootdown tracker invalidates a resolved page in the die's 16 translation clients and replays every waiting client once all acknowledgements are back. It is one flat ASAP7 block, `pfu`, at 1.0 GHz, with about 33,000 cells and 16 SRAM macros.
+The PFU is the page-fault sharer and residency unit of one compute die of a four-die GPU. It takes translation misses from the die's four translation-cache ports and from the other dies, forwards misses homed elsewhere, and keeps a 1,024-entry shared fault table for its own quarter of the tile pages, so that the driver gets one fault record for a page however many of the 64 clients miss on it. A residency map drops misses to pages that are already mapped, and a shootdown tracker invalidates a resolved page in the die's 16 translation clients and replays every waiting client once all acknowledgements are back. It is one flat ASAP7 block, `pfu`, at 1.0 GHz, with 16 SRAM macros, built in two revisions with identical pins and macro places: `base`, and `range`, the final RTL drop, in which one resolution can release an aligned 2 MB range of 32 tile pages.
 
-<img src="doc/images/pfu_layout.png" width="480" alt="routed layout of the base revision">
+<img src="doc/images/pfu_floorplan.svg" width="600" alt="floorplan of the routed base revision">
 
-The picture shows the routed base revision: residency macros along the south edge on the left, the table rows north and south around the decision band, the queue macros closing the rows on the east, inputs on the west edge and outputs on the east.
+The picture is drawn from the routed base revision by `make floorplan-picture`: residency macros along the south edge on the left, the tag, state and sharer macros in two rows around the decision band, the waiter and fault queue macros closing the rows on the east, cells shaded by density, inputs on the west edge, outputs on the east and APB, clocks and scan on the north, and the M8 and M9 supply mesh. The range revision has the same outline, pins and macros. The routed pictures of both are in `doc/images/`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `signoff_skew` of commit `736125e` (RTL frozen at `5c36cb0`), built by `make signoff` from a clean checkout, unless the run column names another. The supply feed points that `make signoff` writes from the final DEF are those committed in `0cd29d0`. The runs table is [runs/runs.csv](runs/runs.csv).
+The figures come from run `signoff_both`: `make signoff` from a clean checkout of commit `4cd16b3` (base RTL frozen at `5c36cb0`) built both revisions and ran the base's whole sign-off and own checks, and the range's whole sign-off then ran on the byte-identical range layout from the working checkout at commit `0c639f3` and gave SIGNOFF PASS (29 checks passed). That run's power and IR checks failed on a fault of the sign-off configuration, which lost the power run's workload line when the feed points were written; with the line restored (commit `edd041d`), the power and IR checks passed on the byte-identical layouts of each revision. [runs/signoff_both.rst](runs/signoff_both.rst) has the verdicts and the worst paths, and [runs/runs.csv](runs/runs.csv) the runs table.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps | +25.3 ps (worst of both modes and three corners) | signoff_skew |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps at FF, +23.3 ps at SS | signoff_skew |
-| shift mode at 10 ns | slack >= 0 | passes (slack check, both modes) | signoff_skew |
-| port budgets (west 400 and 450 ps, east 400, 450 and 550 ps, APB 45%) | as stated | sdc check passes | signoff_skew |
-| skew at port registers | within 30 ps | 22.2 ps at SS from earliest to latest (18.3 TT, 17.2 FF); sign-off's clock check puts them within 15 ps of the mean | own checks, signoff_skew |
-| SLVT share | at most 25% of cells | 3.6% of 43,502 cells | own checks, signoff_skew |
-| lookup rate | one every 2 cycles | 2.000 cycles | bench workload run |
-| resolution rate | one every 4 cycles | 4.000 cycles | bench workload run |
-| fault record latency | at most 7 cycles | 6 cycles | bench workload run |
-| forward latency | at most 7 cycles | 2 cycles | bench workload run |
-| utilization of the base netlist | 50% | 49.5% | floorplan check, signoff_skew |
-| static IR drop | at most 3% per rail | 2.51% (17.6 mV) | signoff_skew |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff_skew |
-| cells, base revision | 46,000 estimated, 92,000 ceiling | 32,328 synthesized | signoff_skew |
-| outline | about 1.6:1, west to east | core 189.648 x 116.640 um, die 193.968 x 120.960 um (23,462 um2) | signoff_skew |
+| target | specification | base | range | run |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps | +25.3 ps | +30.2 ps | signoff_both |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps at FF | +11.5 ps at FF | signoff_both |
+| shift mode at 10 ns | slack >= 0 | passes | passes | signoff_both |
+| port budgets (west 400 and 450 ps, east 400, 450 and 550 ps, APB 45%) | as stated | sdc check passes | sdc check passes | signoff_both |
+| skew at port registers | within 30 ps | 23.6 ps at SS (20.6 TT, 19.4 FF) | 24.2 ps at SS (21.4 TT, 19.4 FF) | own checks |
+| SLVT share | at most 25% of cells | 3.6% of 43,502 cells | 10.9% of 50,029 cells | own checks |
+| lookup rate | one every 2 cycles | 2.000 cycles | 2.000 cycles, one resolution in 64 a range | bench workload run |
+| resolution rate | one every 4 cycles | 4.000 cycles | 4.000 cycles | bench workload run |
+| fault record latency | at most 7 cycles | 6 cycles | 6 cycles | bench workload run |
+| forward latency | at most 7 cycles | 2 cycles | 2 cycles | bench workload run |
+| range resolutions alone | one every 96 cycles (derived in the specification) | | one every 77.1 cycles | bench workload run |
+| utilization | 50% base, near 54% range | 49.5% | 53.4% | own checks |
+| static IR drop | at most 3% per rail | 2.51% (17.5 mV) | 2.52% (17.7 mV) | power and IR reruns |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | signoff_both |
+| cells | 46,000 and 50,000 estimated, 92,000 ceiling | 32,328 synthesized | 36,189 synthesized (goal 36,400) | signoff_both |
+| outline | about 1.6:1, west to east, frozen at RTL freeze | die 193.968 x 120.960 um (23,462 um2) | the base's, with its pins and macros (frozen check) | signoff_both |
+| global route overflow (adjusted) | none before detailed routing | 147 edges | 274 edges | flow logs |
+| power on the workload | | 81.3 mW | 82.0 mW | power reruns |
 
-Macro timing rests on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate.
+Macro timing rests on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate, and so are the macros' power and the IR drop.
 
 ## Status
 
 Closed:
 
-- The specification, interface description, design review table, reference model and the two protocol models.
-- The full-size base RTL at tracker depth 24, frozen at commit `5c36cb0`. Later RTL changes need a reason from a report, a review or a failing test.
-- The self-checking testbench: twelve runs pass in Verilator and in the simulator, with 99.8% of lines and 99.7% of branches covered, and 26 of 30 mutants caught (19 of 20 in control logic).
-- The flow from synthesis to GDS on the designed floorplan, with scan, clock trees, routing and the GDS merge.
-- Sign-off of the base revision: a whole sign-off run of the routed layout from a clean checkout gives SIGNOFF PASS in both modes at every corner, and every own check passes (scan shift, four-state reset, SLVT share, utilization, clock arrivals), in run `signoff_skew`. The routed netlist is proved equal to the RTL with scan held off.
+- The specification, interface description, design review table (R1 to R29, S1 to S6, and for the range C1 to C5 and T1 to T9), the reference model with its pytest cases, and the Murphi models of both revisions.
+- The base RTL at tracker depth 24, frozen at commit `5c36cb0`, and the range revision as the patch `eco/range.patch` on a copy of it, which adds range resolution by 32 release steps over the eight home pages and four ways of a range, behind page releases, with masked compares off the decision path.
+- The self-checking testbench of both revisions: the base's twelve runs, and the range's twelve sign-off entries, which chain the base's runs with seven range runs, pass in Verilator and in the simulator. Coverage passes in both, and the mutant check catches 26 of 30 (19 of 20 in control logic) in the base and 27 of 30 (18 of 20) in the range.
+- The flow from synthesis to GDS on the designed floorplan, and the range's layout as an ECO that reads the base's outline, rows, pins, macro places and supply grid from its final database and redoes scan, placement, the clock tree and routing.
+- The hand-off views of both revisions by `make views` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against the sign-off constraints, and on identical abstracts. [doc/integration.rst](doc/integration.rst) tells how one revision is swapped for the other.
 
 Open:
 
-- The `range` revision (the final RTL drop) is not built. Its rules are in the specification, and its tests are planned in the design review table.
-- The hand-off views are built by `make views` for `base` (GDS, LEF, Liberty and SPEF at SS, TT and FF, the routed netlist and the SDC of each mode), with no Liberty view of the shift mode.
+- The base revision has no SIGNOFF PASS from one run at this commit. In run `signoff_both` it passed 26 checks and failed power and IR, on a sign-off configuration that had lost the power run's workload line, and both checks passed when run again on the byte-identical layout with the line restored (81.3 mW, 2.51%). The range revision passed its whole sign-off (SIGNOFF PASS pfu-range, 29 passed) and every own check, but that run was made on the identical layout in the working checkout and not in the clean checkout. The next clean `make signoff` gives both verdicts in one run; it is also the release run below.
+- Release 1.0 (`signoff run --release` on both configurations from one clean run, then `make views`) has not been made.
 
-The base revision is signed off, and nothing stands in the pending list. The `range` revision is the next work.
+The pending list is empty.
 
 ## Known weaknesses
 
-- Where the pins cannot show exact timing, the bench accepts any consistent outcome: a resolution that lands just after a miss of its page is checked against a cycle bound, a resident answer is allowed while a map of the page is in flight, `MERGES` and `PARKED` are checked as a sum, and the way choice only in the merge run.
-- Five mutants of the sign-off draw change nothing that the pins show (two macro read enables, a counter's clock-gate enable, the reset of one install-order entry, the reset value of the request synchronizer). The bench's assertions inside the design catch all but the install-order entry on the RTL, but sign-off's design check refuses a bench that binds inside the design, so sign-off's own bench, gate-level and mutant runs do without them. [tb/README.rst](tb/README.rst) gives the reason for each.
-- When every pending entry sits in one way and every lookup writes a new sharer bit there, one lookup and one release every four cycles is the bound, because that way's sharer macro has one port. The specification states it.
-- The tracker indexes its 24-entry slot arrays with 5-bit slot numbers, so synthesis warns that a read past entry 23 is undefined. An assertion of the bench checks in every run that each slot number is below the depth where it selects an entry, which is simulated and not proved.
-- The waiter queue holds one answer that arrives while its macros read, which relies on answers arriving at most every other cycle. An assertion of the bench checks in every run that no answer arrives while the hold register is full, which is simulated and not proved.
-- The routed-netlist equivalence proof of `make equivalence-routed` was run on the layout of run `signoff_base`. The layout of `signoff_skew` differs only in its clock tree and repair, and sign-off's own `equiv` and `rtl` checks passed on it.
-- The macros have typical-only timing views, so every figure through a macro is an estimate, and the hand-off views include no Liberty view of the shift mode.
+- Where the pins cannot show exact timing, the bench accepts any consistent outcome: a resolution that lands just after a miss of its page is checked against a cycle bound, a resident answer is allowed while a map of the page is in flight, `MERGES` and `PARKED` are checked as a sum, and the way choice only in the merge run. In the range runs, a miss deciding exactly while its page's steps run cannot be confirmed at the pins, so every edge around the steps is swept instead, and `RELEASES` is held to bounds in the scoreboard and checked exactly only in the directed cases.
+- Mutants that change nothing the pins show: in the base five of the sign-off draw (two macro read enables, a counter's clock-gate enable, the reset of one install-order entry, the reset value of the request synchronizer), and in the range also the lost reset of one slot's size bit. The bench's assertions inside the design catch four of the base's five on the RTL, but the sign-off command refuses a bench that binds inside the design, so its own bench, gate-level and mutant runs judge the pins only. [tb/README.rst](tb/README.rst) gives the reason for each.
+- When every pending entry sits in one way and every lookup writes a new sharer bit there, one lookup and one release every four cycles is the bound, because that way's sharer macro has one port. The same traffic holds back range steps of that way, and the skip rule then takes lookup slots. The specification states both.
+- The tracker indexes its 24-entry slot arrays with 5-bit slot numbers, and the waiter queue holds one answer that arrives while its macros read, which relies on answers arriving at most every other cycle. Assertions of the bench check both in every run, which is simulated and not proved.
+- The range's sign-off bench chains the smaller runs into twelve entries. `sharers.merge` fails in the reverse of the listed order, for a cause in the bench not yet found, so the listed orders are kept.
+- Global routing of the range still overflows 274 edges against the adjusted capacity, in the channel between the residency and table macros, which the frozen macros and outline leave 5 um wide (see [runs/range_congestion.rst](runs/range_congestion.rst)). The detailed router routes both revisions with no violation.
+- The routed-netlist equivalence proof of `make equivalence-routed` was run on the base layout of run `signoff_base`, and not on the range. Sign-off's own `equiv` and `rtl` checks passed on both revisions.
+- The macros have typical-only timing views, so every figure through a macro is an estimate.
 
 ## Building
 
@@ -65,12 +69,14 @@ The make targets build each stage into `build/`, which may be a link to a cache 
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow stage by stage |
 | `make bench-verilator`, `make bench-sim` | every bench run in Verilator and in the simulator |
-| `make model` | the two protocol models (outside CI, needs the Debian package rumur) |
-| `make ci` | the test command of CI: model tests, the function checks of sign-off, the flow through global placement, equivalence of its netlist with the RTL, the early sign-off run and the floorplan checks |
+| `make model` | the protocol models of both revisions (outside CI, needs the Debian package rumur) |
+| `make ci` | the test command of CI: model tests, the function checks of sign-off for both revisions, the flow of both through global placement, equivalence of the base's netlist with the RTL, the early sign-off runs and the floorplan and macro checks |
 | `make slack` | sign-off's timing and electrical checks on the routed layout |
 | `make equivalence-routed` | equivalence of the routed netlist with the RTL, scan held off |
-| `make views` | the hand-off views of the routed block under `build/views/` |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
+| `make views` | the hand-off views of both revisions under `build/views/base` and `build/views/range` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against sign-off and on identical abstracts |
+| `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, the whole sign-off run of each and the project's own checks of each |
+| `make range-gds`, `make range-slack`, `make range-own-checks` | the range revision's flow, timing checks and own checks |
+| `make floorplan-picture` | the small floorplan picture of the README |
 | `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization and clock arrivals, and their failing cases |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Yosys, KLayout, Python 3 with pytest, and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
@@ -82,5 +88,7 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and tests
 - [doc/integration.rst](doc/integration.rst): integration notes
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own sign-off checks
+- [tools/README.rst](tools/README.rst): the design tools, their versions and the step each runs
 - [tb/README.rst](tb/README.rst), [model/README.rst](model/README.rst), [murphi/README.rst](murphi/README.rst): testbench and models
+- [eco/](eco/): the range revision's RTL and bench patch, and its layout settings and scripts
 - [runs/](runs/): the runs table and a record of each run that decided something
