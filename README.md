@@ -28,7 +28,7 @@ The figures come from run `signoff_both`: `make signoff` from a clean checkout o
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | signoff_both |
 | cells | 46,000 and 50,000 estimated, 92,000 ceiling | 32,328 synthesized | 36,189 synthesized (goal 36,400) | signoff_both |
 | outline | about 1.6:1, west to east, frozen at RTL freeze | die 193.968 x 120.960 um (23,462 um2) | the base's, with its pins and macros (frozen check) | signoff_both |
-| global route overflow (adjusted) | none before detailed routing | 147 edges | 274 edges | flow logs |
+| global route overflow (adjusted) | none before detailed routing (the team's rule) | 147 edges | 274 edges | flow logs |
 | power on the workload | | 81.3 mW | 82.0 mW | power reruns |
 
 Macro timing rests on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate, and so are the macros' power and the IR drop.
@@ -39,7 +39,7 @@ Closed:
 
 - The specification, interface description, design review table (R1 to R29, S1 to S6, and for the range C1 to C5 and T1 to T9), the reference model with its pytest cases, and the Murphi models of both revisions.
 - The base RTL at tracker depth 24, frozen at commit `5c36cb0`, and the range revision as the patch `eco/range.patch` on a copy of it, which adds range resolution by 32 release steps over the eight home pages and four ways of a range, behind page releases, with masked compares off the decision path.
-- The self-checking testbench of both revisions: the base's twelve runs, and the range's twelve sign-off entries, which chain the base's runs with seven range runs, pass in Verilator and in the simulator. Coverage passes in both, and the mutant check catches 26 of 30 (19 of 20 in control logic) in the base and 27 of 30 (18 of 20) in the range.
+- The self-checking testbench of both revisions: the base's twelve runs, and the range's twelve sign-off entries, which chain the base's runs with seven range runs, pass in Verilator, which the sign-off command uses. The simulator ran every run of both lists before the changes to `pclk` and to chained runs, and since then a subset (base: workload, core_reset, apb_reset, tracker, random seed 2; range: range_order, range_reset, core_reset), all passing. Coverage passes in both, and the mutant check catches 26 of 30 (19 of 20 in control logic) in the base and 27 of 30 (18 of 20) in the range.
 - The flow from synthesis to GDS on the designed floorplan, and the range's layout as an ECO that reads the base's outline, rows, pins, macro places and supply grid from its final database and redoes scan, placement, the clock tree and routing.
 - The hand-off views of both revisions by `make views` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against the sign-off constraints, and on identical abstracts. [doc/integration.rst](doc/integration.rst) tells how one revision is swapped for the other.
 
