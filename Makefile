@@ -165,11 +165,13 @@ slack: $(RESULTS)/6_final.gds
 # the whole sign-off from a clean build. Only one runs on a machine at a time, since it
 # takes most of the memory.
 # both revisions: the base from its RTL, then the range as an ECO on the base's final
-# database. Each sign-off and each set of own checks runs even when one before failed.
-SIGNOFF_ARGS ?= --record
+# database. Each sign-off and each set of own checks runs even when one before failed, and
+# the hand-off views of both revisions are written and checked last. The release bars apply
+# (nothing may stand open), and each run's figures go to runs/signoff.csv.
+SIGNOFF_ARGS ?= --release --record
 
 signoff:
-	rm -rf $(BUILD) build/range
+	rm -rf $(BUILD) build/range build/views
 	$(MAKE) gds
 	$(MAKE) power-sources
 	$(MAKE) range-gds
@@ -180,6 +182,7 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	signoff run signoff/pfu_range.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) range-own-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 clean:

@@ -74,7 +74,7 @@ The make targets build each stage into `build/`, which may be a link to a cache 
 | `make slack` | sign-off's timing and electrical checks on the routed layout |
 | `make equivalence-routed` | equivalence of the routed netlist with the RTL, scan held off |
 | `make views` | the hand-off views of both revisions under `build/views/base` and `build/views/range` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against sign-off and on identical abstracts |
-| `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, the whole sign-off run of each and the project's own checks of each |
+| `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, the whole sign-off run of each with the release bars (`--release`, figures recorded in runs/signoff.csv), the project's own checks of each, and then `make views` |
 | `make range-gds`, `make range-slack`, `make range-own-checks` | the range revision's flow, timing checks and own checks |
 | `make floorplan-picture` | the small floorplan picture of the README |
 | `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization and clock arrivals, and their failing cases |
