@@ -14,7 +14,7 @@ RANGE_CONFIG = eco/range/config.mk flow/config.mk
 RANGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/range/config.mk \
              WORK_HOME=$(abspath $(RANGE_BUILD)) $(FLOW_TOOL_ARGS)
 
-.PHONY: range-src range-synth range-floorplan range-place range-global range-cts range-route range-gds \
+.PHONY: range-equivalence-routed range-src range-synth range-floorplan range-place range-global range-cts range-route range-gds \
         range-slack range-frozen range-early range-picture range-power-sources
 
 # stamps as for the base, one folder of the range's own
@@ -133,6 +133,11 @@ $(RANGE_FINAL_DEF): $(RANGE_RESULTS)/6_final.gds
 # sign-off runs on the range
 range-slack: $(RANGE_RESULTS)/6_final.gds
 	signoff run signoff/pfu_range.toml --only slack,electrical --out build/signoff_range_slack
+
+# equivalence of the routed range netlist with the range RTL, scan held off
+range-equivalence-routed: $(RANGE_RESULTS)/6_final.gds
+	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl STAGE=6_final
+	$(call prove_equal,$(RANGE)/equivalence_routed,$(RANGE_RTL),$(RANGE_RESULTS)/6_final_functional.v,$(RANGE)/synth/stages)
 
 range-frozen: $(RANGE_RESULTS)/6_final.gds
 	signoff run signoff/pfu_range.toml --only frozen,placement,macros,grid --out build/signoff_range_frozen
