@@ -166,9 +166,10 @@ slack: $(RESULTS)/6_final.gds
 # takes most of the memory.
 # both revisions: the base from its RTL, then the range as an ECO on the base's final
 # database. Each sign-off and each set of own checks runs even when one before failed, and
-# the hand-off views of both revisions are written and checked last. The release bars apply
-# (nothing may stand open), and each run's figures go to runs/signoff.csv.
-SIGNOFF_ARGS ?= --release --record
+# the hand-off views of both revisions are written and checked last. The release bars apply,
+# so nothing may stand open and the figures must lie near runs/signoff.csv. After a change
+# that moves them, SIGNOFF_ARGS=--record writes them there instead.
+SIGNOFF_ARGS ?= --release
 
 signoff:
 	rm -rf $(BUILD) build/range build/views
