@@ -56,7 +56,7 @@ The pending list is empty.
 - Mutants that change nothing the pins show: in the base five of the sign-off draw (two macro read enables, a counter's clock-gate enable, the reset of one install-order entry, the reset value of the request synchronizer), and in the range also the lost reset of one slot's size bit. The bench's assertions inside the design catch four of the base's five on the RTL, but the sign-off command refuses a bench that binds inside the design, so its own bench, gate-level and mutant runs judge the pins only. [tb/README.rst](tb/README.rst) gives the reason for each.
 - When every pending entry sits in one way and every lookup writes a new sharer bit there, one lookup and one release every four cycles is the bound, because that way's sharer macro has one port. The same traffic holds back range steps of that way, and the skip rule then takes lookup slots. The specification states both.
 - The tracker indexes its 24-entry slot arrays with 5-bit slot numbers, and the waiter queue holds one answer that arrives while its macros read, which relies on answers arriving at most every other cycle. Assertions of the bench check both in every run, which is simulated and not proved.
-- The range's sign-off bench chains the smaller runs into twelve entries. `sharers.merge` fails in the reverse of the listed order, for a cause in the bench not yet found, so the listed orders are kept.
+- The range's sign-off bench chains the smaller runs into twelve entries, and a chain takes its `pclk` draw from the whole list, so its traffic differs from that of its tests alone. Outside the list, `sharers.workload` fails: its mixed phase measures one resolution every 4.069 cycles against the limit of 4, while `workload` alone, `merge.workload` and `workload.sharers` pass. Whether the bench or the design causes it is not known yet. (`sharers.merge`, which failed before, failed on a bench fault: the sharers run could draw its round's own page or a mapped page as another page of the set. The bench now draws only pages that no miss or resolution names.)
 - Global routing of the range still overflows 274 edges against the adjusted capacity, in the channel between the residency and table macros, which the frozen macros and outline leave 5 um wide (see [runs/range_congestion.rst](runs/range_congestion.rst)). The detailed router routes both revisions with no violation.
 - The routed-netlist equivalence proof of `make equivalence-routed` was run on the base layout of run `signoff_base`, and not on the range. Sign-off's own `equiv` and `rtl` checks passed on both revisions.
 - The macros have typical-only timing views, so every figure through a macro is an estimate.
@@ -74,7 +74,7 @@ The make targets build each stage into `build/`, which may be a link to a cache 
 | `make slack` | sign-off's timing and electrical checks on the routed layout |
 | `make equivalence-routed` | equivalence of the routed netlist with the RTL, scan held off |
 | `make views` | the hand-off views of both revisions under `build/views/base` and `build/views/range` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against sign-off and on identical abstracts |
-| `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, the whole sign-off run of each with the release bars (`--release`, figures recorded in runs/signoff.csv), the project's own checks of each, and then `make views` |
+| `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, the whole sign-off run of each with the release bars (`--release`, which holds the figures to runs/signoff.csv; `SIGNOFF_ARGS=--record` writes them there instead), the project's own checks of each, and then `make views` |
 | `make range-gds`, `make range-slack`, `make range-own-checks` | the range revision's flow, timing checks and own checks |
 | `make floorplan-picture` | the small floorplan picture of the README |
 | `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization and clock arrivals, and their failing cases |
