@@ -11,6 +11,7 @@ pfu,exceptions,15
 pfu,hold_slack_ns,0.00981
 pfu,max_delays_ns,11
 pfu,period_ns,1
+pfu,power_mw,81.3117
 pfu,setup_slack_ns,0.025337
 pfu,synth_cells,32312
 pfu,timed_endpoints,36370
