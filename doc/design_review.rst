@@ -263,7 +263,7 @@ The range revision was reviewed in the same way once its specification was writt
      - serious
      - With probes in lookup slots, one range every 64 cycles takes 8 of 32 lookup slots and lookups fall to one every 2.7 cycles, and a lone miss whose slot goes to a probe is presented after 8 cycles against the bound of 7.
      - Fixed. A range is released by 32 steps in the release engine on odd edges, behind page releases, and takes no lookup slot. The specification derives the range rates from the engine and the lookup writes (one range every 64 cycles at most, 96 with lookups at full rate, one resolution in 128 in the mixed traffic).
-     - workload run (lookup and resolution intervals with one resolution in 64 a range, ``FIGURE range_interval_cycles`` from a phase of ranges alone), range_latency run
+     - workload run (lookup and resolution intervals with one resolution in 128 a range, the share that the specification derives, ``FIGURE range_interval_cycles`` from a phase of ranges alone), range_latency run
      - pass: 2.000, 4.000, 6 and 2 cycles, ranges 75.9 cycles apart (workload run on the range patch of ``0256b3f``)
    * - C5
      - serious
