@@ -106,7 +106,7 @@ The two revisions have the same outline, pins, pin layers and shapes, obstructio
 Views
 -----
 
-``make views`` writes the hand-off views of both revisions into ``build/views/base`` and ``build/views/range`` from their routed databases (the flow's results and those of ``make range-gds``), checks each revision's views and then compares the two abstracts. ``make views-base`` and ``make views-range`` build one revision with its own check. The routed databases are taken as they stand and are never rebuilt by ``make views``, so a missing database stops it. The views are build outputs and are not kept in the repository. The state below is that of ``make views`` at commit 19d1dd1, which took 6 minutes on four threads for both revisions.
+``make views`` writes the hand-off views of both revisions into ``build/views/base`` and ``build/views/range`` from their routed databases (the flow's results and those of ``make range-gds``), checks each revision's views and then compares the two abstracts. ``make views-base`` and ``make views-range`` build one revision with its own check. The routed databases are taken as they stand and are never rebuilt by ``make views``, so a missing database stops it. The views are build outputs and are not kept in the repository. The state below is that of ``make views`` in the release run ``release_1_0`` (commit ``96ea16c``), where it took about 5 minutes for both revisions. Every figure equals that of its first run at commit ``19d1dd1``.
 
 =================== =========================== =========== =========== ====================================================================
 view                file                        ``base``    ``range``   contents
@@ -158,7 +158,7 @@ Checks
 ``make views`` fails unless every check below passes on both revisions.
 
 ====================================== ===============================================================================================
-check                                  result at commit 19d1dd1
+check                                  result in run ``release_1_0``
 ====================================== ===============================================================================================
 every port in the LEF                  903 of 903 in each revision
 every signal port in each Liberty view 901 of 901 in each of the six views of each revision
@@ -181,4 +181,4 @@ Estimates and gaps
 
 The SRAM macros have typical-only timing views, derated by 10%, so every Liberty arc and every slack that runs through a macro is an estimate at SS and FF. The clock arrivals in the constraints leave the macros out and are not estimates.
 
-The views were not checked in the following ways. No chip-level timing was run with the Liberty views against flat timing of the netlist and SPEF. The scan netlist was not proved equal to the RTL, and the routed netlist of ``range`` was not proved equal to its RTL by the views. The GDS and the netlists are copied from the layouts as they stand, so their DRC, LVS and sign-off state is that recorded for each revision's layout. The hand-off constraints were compared with the sign-off constraints in the project's own sessions with the kit's extraction, and not with the sign-off command's own reports.
+The views were not checked in the following ways. No chip-level timing was run with the Liberty views against flat timing of the netlist and SPEF. The scan netlist was not proved equal to the RTL. The routed netlists of both revisions were proved equal to their RTL with scan held off (``make equivalence-routed`` and ``make range-equivalence-routed``), outside ``make views``. The GDS and the netlists are copied from the layouts as they stand, so their DRC, LVS and sign-off state is that recorded for each revision's layout. The hand-off constraints were compared with the sign-off constraints in the project's own sessions with the kit's extraction, and not with the sign-off command's own reports.

@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``1a5c9c8``. It holds both revisions of ``pfu``: the base, whose RTL was frozen at ``5c36cb0``, and the range, the final RTL drop, as ``eco/range.patch`` on a copy of the base RTL and bench. Each comes with its constraints, layout scripts and settings, sign-off configuration and own checks, and ``make views`` builds its hand-off views from them.
+Release 1.0 is commit ``96ea16c``. It holds both revisions of ``pfu``: the base, whose RTL was frozen at ``5c36cb0``, and the range, the final RTL drop, as ``eco/range.patch`` on a copy of the base RTL and bench. Each comes with its constraints, layout scripts and settings, sign-off configuration and own checks, and ``make views`` builds its hand-off views from them.
 
-``make signoff`` ran from a clean checkout of ``1a5c9c8`` with an empty build folder and exited 0 after 115 minutes. It built the base from its RTL to GDS (6 minutes) and the range as an ECO on the base's final database (6 minutes), then ran the whole sign-off of the base with ``--release`` (49 minutes), the base's own checks (5 minutes), the whole sign-off of the range with ``--release`` (40 minutes), the range's own checks (5 minutes) and ``make views`` (4 minutes). The pending list is empty, so the release bars leave nothing open.
+``make signoff`` ran from a clean checkout of ``96ea16c`` with an empty build folder and exited 0 after 91 minutes. It built the base from its RTL to GDS (3 minutes) and the range as an ECO on the base's final database (3 minutes), then ran the whole sign-off of the base with ``--release`` (35 minutes), the base's own checks (8 minutes), the whole sign-off of the range with ``--release`` (32 minutes), and the range's own checks and ``make views`` (9 minutes together). The pending list is empty, so the release bars leave nothing open.
 
 ::
 
@@ -12,7 +12,7 @@ Release 1.0 is commit ``1a5c9c8``. It holds both revisions of ``pfu``: the base,
 
 The range's extra check is ``frozen`` (outline, pins, macro places and grid held to the base's). ``record`` held 19 figures of the base and 20 of the range within 2% of ``runs/signoff.csv``.
 
-The first attempt at the release (from commit ``176a479``) built both layouts and stopped at the first sign-off run with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, since ``make signoff`` gave ``--record`` together with ``--release``. ``make signoff`` now gives ``--release`` alone (commit ``5928c41``). The base's record lacked its power figure, because the power check of run ``signoff_both`` had failed; a power run alone with ``--record`` on the byte-identical layout wrote it (81.3 mW, commit ``1a5c9c8``).
+Two runs came before it. The first (from commit ``176a479``) built both layouts and stopped at the first sign-off run with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, since ``make signoff`` gave ``--record`` together with ``--release``. ``make signoff`` now gives ``--release`` alone (commit ``5928c41``), and a power run alone with ``--record`` on the byte-identical base layout wrote the base's power figure (81.3 mW), which the record of run ``signoff_both`` lacked. The second, run ``release_candidate`` from commit ``1a5c9c8``, gave SIGNOFF PASS for both revisions (29 and 30 checks), every own check passed and ``make views`` passed. Its range bench then still sent one range in 64 answers in the workload's mixed phase, twice the share that the specification derives as sustainable, and passed there by the draw (run ``bench_range_share``). With the share at one in 128 (commit ``f553cfa``) the whole release was run again, and this record is of that run. The layouts of the two runs are byte-identical, and only the range's bench figures and power moved.
 
 Own checks
 ----------
@@ -55,7 +55,7 @@ Hand-off views
 Figures against the earlier records
 -----------------------------------
 
-Both final DEFs are byte-identical to those of run ``signoff_both`` (commit ``4cd16b3``), since nothing that the layouts read has changed since. The layout figures are therefore equal to that run's. The base's timing, cell and wiring figures also equal those of run ``signoff_skew`` (commit ``736125e``), the last base sign-off before the range. Its power is 0.1 mW lower than there, on a workload whose bench has changed since (``pclk`` pinned at 10 ns for the power run, assertions, chained range runs). The bench's own figures did not move.
+Both final DEFs are byte-identical to those of run ``signoff_both`` (commit ``4cd16b3``), since nothing that the layouts read has changed since. The layout figures are therefore equal to that run's, and to those of run ``release_candidate``. The base's timing, cell and wiring figures also equal those of run ``signoff_skew`` (commit ``736125e``), the last base sign-off before the range. Its power is 0.1 mW lower than there, on a workload whose bench has changed since (``pclk`` pinned at 10 ns for the power run, assertions, chained range runs). The base bench's figures did not move. In the range, the workload's share of one range in 128 moved the rate of ranges alone from 77.1 to 77.4 cycles a range and the power from 82.0 to 82.1 mW, and the intervals and latencies stayed at 2, 4, 6 and 2 cycles.
 
 ===================================  ==============  ==============  ==============  ==============  ==============
 figure                               signoff_skew    signoff_both    release_1_0     signoff_both    release_1_0
@@ -65,7 +65,7 @@ verdict                              PASS            FAIL (power,    PASS       
                                                      ir)                             checkout)
 setup slack (SS, ``func``)           +25.3 ps        +25.3 ps        +25.3 ps        +30.2 ps        +30.2 ps
 hold slack (FF)                      +9.8 ps         +9.8 ps         +9.8 ps         +11.5 ps        +11.5 ps
-power on the workload                81.4 mW         81.3 mW (rerun) 81.3 mW         82.0 mW         82.0 mW
+power on the workload                81.4 mW         81.3 mW (rerun) 81.3 mW         82.0 mW         82.1 mW
 static IR drop, worst rail           2.51%           2.51% (rerun)   2.51%           2.52%           2.52%
 placed cells                         43,502          43,502          43,502          50,029          50,029
 wire length                          454,775 um      454,775 um      454,775 um      515,996 um      515,996 um
@@ -73,7 +73,7 @@ router violations                    0               0               0          
 mutants caught (all, control)        26/30, 19/20    26/30, 19/20    26/30, 19/20    27/30, 18/20    27/30, 18/20
 lines and branches covered           99.8%, 99.7%    99.8%, 99.7%    99.8%, 99.7%    99.8%, 99.8%    99.8%, 99.8%
 bench intervals and latencies        2, 4, 6, 2      2, 4, 6, 2      2, 4, 6, 2      2, 4, 6, 2      2, 4, 6, 2
-ranges alone (cycles a range)                                                        77.1            77.1
+ranges alone (cycles a range)                                                        77.1            77.4
 ===================================  ==============  ==============  ==============  ==============  ==============
 
 The worst paths of each revision, which did not change, are in ``signoff_both.rst``.

@@ -18,5 +18,7 @@ range_first,route,20.9,0.0,4.0,455,0,,50483,b527f8f
 range_congestion,route,30.2,0.0,11.5,274,0,6832,50029,c86d6ab
 signoff_both_base,route,25.3,0.0,9.8,147,0,6203,43502,4cd16b3
 signoff_both_range,route,30.2,0.0,11.5,274,0,6832,50029,0c639f3
-release_1_0_base,route,25.3,0.0,9.8,147,0,6203,43502,1a5c9c8
-release_1_0_range,route,30.2,0.0,11.5,274,0,6832,50029,1a5c9c8
+release_candidate_base,route,25.3,0.0,9.8,147,0,6203,43502,1a5c9c8
+release_candidate_range,route,30.2,0.0,11.5,274,0,6832,50029,1a5c9c8
+release_1_0_base,route,25.3,0.0,9.8,147,0,6203,43502,96ea16c
+release_1_0_range,route,30.2,0.0,11.5,274,0,6832,50029,96ea16c

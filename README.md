@@ -8,9 +8,9 @@ The picture is drawn from the routed base revision by `make floorplan-picture`: 
 
 ## Targets and results
 
-Release 1.0 is commit `1a5c9c8`. The figures come from its release run `release_1_0`: `make signoff` from a clean checkout of that commit (base RTL frozen at `5c36cb0`) built both revisions to GDS, ran the whole sign-off of each with the release bars, the own checks of each and `make views`, and gave SIGNOFF PASS for `pfu` (29 checks passed) and for `pfu-range` (30 passed). [runs/release_1_0.rst](runs/release_1_0.rst) has the verdicts, the own checks, the views' checks and the comparison with the earlier records, [runs/signoff_both.rst](runs/signoff_both.rst) the worst paths of each revision on the same layouts, and [runs/runs.csv](runs/runs.csv) the runs table.
+Release 1.0 is commit `96ea16c`. The figures come from its release run `release_1_0`: `make signoff` from a clean checkout of that commit (base RTL frozen at `5c36cb0`) built both revisions to GDS, ran the whole sign-off of each with the release bars, the own checks of each and `make views`, and gave SIGNOFF PASS for `pfu` (29 checks passed) and for `pfu-range` (30 passed). [runs/release_1_0.rst](runs/release_1_0.rst) has the verdicts, the own checks, the views' checks, the comparison with the earlier records and the two runs before it (one stopped on the sign-off command's arguments, and a passing candidate at `1a5c9c8` whose range bench sent twice the specification's share of ranges), [runs/signoff_both.rst](runs/signoff_both.rst) the worst paths of each revision on the same layouts, and [runs/runs.csv](runs/runs.csv) the runs table.
 
-| target | specification | base (run `release_1_0`, commit `1a5c9c8`) | range (run `release_1_0`, commit `1a5c9c8`) | source |
+| target | specification | base (run `release_1_0`, commit `96ea16c`) | range (run `release_1_0`, commit `96ea16c`) | source |
 |---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps | +25.3 ps | +30.2 ps | sign-off |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps at FF | +11.5 ps at FF | sign-off |
@@ -18,18 +18,18 @@ Release 1.0 is commit `1a5c9c8`. The figures come from its release run `release_
 | port budgets (west 400 and 450 ps, east 400, 450 and 550 ps, APB 45%) | as stated | sdc check passes | sdc check passes | sign-off |
 | skew at port registers | within 30 ps | 23.6 ps at SS (20.6 TT, 19.4 FF) | 24.2 ps at SS (21.4 TT, 19.4 FF) | own checks |
 | SLVT share | at most 25% of cells | 3.6% of 43,502 cells | 10.9% of 50,029 cells | own checks |
-| lookup rate | one every 2 cycles | 2.000 cycles | 2.000 cycles, one resolution in 64 a range | bench workload run |
+| lookup rate | one every 2 cycles | 2.000 cycles | 2.000 cycles, one resolution in 128 a range | bench workload run |
 | resolution rate | one every 4 cycles | 4.000 cycles | 4.000 cycles | bench workload run |
 | fault record latency | at most 7 cycles | 6 cycles | 6 cycles | bench workload run |
 | forward latency | at most 7 cycles | 2 cycles | 2 cycles | bench workload run |
-| range resolutions alone | one every 96 cycles (derived in the specification) | | one every 77.1 cycles | bench workload run |
+| range resolutions alone | one every 96 cycles (derived in the specification) | | one every 77.4 cycles | bench workload run |
 | utilization | 50% base, near 54% range | 49.5% | 53.4% | own checks |
 | static IR drop | at most 3% per rail | 2.51% (17.5 mV) | 2.52% (17.7 mV) | sign-off |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
 | cells | 46,000 and 50,000 estimated, 92,000 ceiling | 32,312 synthesized (32,328 in synthesis's own report) | 36,173 synthesized (36,189 in synthesis's own report; goal 36,400) | sign-off |
 | outline | about 1.6:1, west to east, frozen at RTL freeze | die 193.968 x 120.960 um (23,462 um2) | the base's, with its pins and macros (frozen check) | sign-off |
 | global route overflow (adjusted) | none before detailed routing (the team's rule) | 147 edges | 274 edges | router log |
-| power on the workload | | 81.3 mW | 82.0 mW | sign-off |
+| power on the workload | | 81.3 mW | 82.1 mW | sign-off |
 
 Macro timing rests on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate, and so are the macros' power and the IR drop.
 
@@ -39,14 +39,14 @@ Closed:
 
 - The specification, interface description, design review table (R1 to R29, S1 to S6, and for the range C1 to C5 and T1 to T9), the reference model with its pytest cases, and the Murphi models of both revisions.
 - The base RTL at tracker depth 24, frozen at commit `5c36cb0`, and the range revision as the patch `eco/range.patch` on a copy of it, which adds range resolution by 32 release steps over the eight home pages and four ways of a range, behind page releases, with masked compares off the decision path.
-- The self-checking testbench of both revisions: the base's twelve runs, and the range's twelve sign-off entries, which chain the base's runs with seven range runs, pass in Verilator, which the sign-off command uses. The simulator ran every run of both lists on the bench of commit `74ed513`, which release 1.0 holds, and all passed. Coverage passes in both, and the mutant check catches 26 of 30 (19 of 20 in control logic) in the base and 27 of 30 (18 of 20) in the range.
+- The self-checking testbench of both revisions: the base's twelve runs, and the range's twelve sign-off entries, which chain the base's runs with seven range runs, pass in Verilator, which the sign-off command uses. The simulator ran every run of both lists on the benches that release 1.0 holds (the base's at commit `74ed513`, the range's in run `bench_range_share`), and all passed. Coverage passes in both, and the mutant check catches 26 of 30 (19 of 20 in control logic) in the base and 27 of 30 (18 of 20) in the range.
 - The flow from synthesis to GDS on the designed floorplan, and the range's layout as an ECO that reads the base's outline, rows, pins, macro places and supply grid from its final database and redoes scan, placement, the clock tree and routing.
-- Release 1.0 (commit `1a5c9c8`): SIGNOFF PASS for `pfu` and `pfu-range` with the release bars, every own check of both passing, and the hand-off views of both revisions built and checked by `make views`, all from one clean run of `make signoff` (run `release_1_0`). It contains the base RTL and the range patch, the constraints of both modes, the layout scripts and settings of both revisions, their sign-off configurations, and the views that `make views` builds from them.
+- Release 1.0 (commit `96ea16c`, tag `release-1.0`): SIGNOFF PASS for `pfu` and `pfu-range` with the release bars, every own check of both passing, and the hand-off views of both revisions built and checked by `make views`, all from one clean run of `make signoff` (run `release_1_0`). It contains the base RTL and the range patch, the constraints of both modes, the layout scripts and settings of both revisions, their sign-off configurations, and the views that `make views` builds from them.
 - The hand-off views of both revisions by `make views` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against the sign-off constraints, and on identical abstracts. [doc/integration.rst](doc/integration.rst) tells how one revision is swapped for the other.
 
 Open:
 
-- Nothing of either revision is open. The commits after `1a5c9c8` add records, a log excerpt of the routed range's equivalence proof and a setting of the range bench's workload share (`+range_every`, whose default keeps the sign-off traffic), and are not part of release 1.0.
+- Nothing of either revision is open. The commits after `96ea16c` add records and documents only, and are not part of release 1.0.
 
 The pending list is empty.
 
@@ -59,7 +59,7 @@ The pending list is empty.
 - At twice the range share that the specification derives as sustainable (one range in 64 answers instead of 128, `+range_every=64`), the release engine can fall behind, and two draws of the range bench miss the resolution rate: `workload +seed=41` (4.086 cycles) and the chain `sharers.workload` (4.069). In the phase of ranges alone the bench wants exactly one lookup every two cycles, which is stricter than the release scheduler's skip rule, and `sharers.workload +pclk_ns=10.12` at that share fails it by one lookup (2399 in 4800 cycles). All pass at the default share of one in 128. These stay listed misses (run `bench_range_share`, [runs/bench_range_share.rst](runs/bench_range_share.rst)).
 - The range's sign-off bench chains the smaller runs into twelve entries, and a chain takes its `pclk` draw from the whole list, so its traffic differs from that of its tests alone. (`sharers.merge`, which failed before, failed on a bench fault: the sharers run could draw its round's own page or a mapped page as another page of the set. The bench now draws only pages that no miss or resolution names.)
 - Global routing of the range still overflows 274 edges against the adjusted capacity, in the channel between the residency and table macros, which the frozen macros and outline leave 5 um wide (see [runs/range_congestion.rst](runs/range_congestion.rst)). The detailed router routes both revisions with no violation.
-- The routed-netlist equivalence proofs run on the base layout of run `signoff_base` (`make equivalence-routed`) and on the range layout of run `release_1_0` (`make range-equivalence-routed`, equivalent), each with scan held off. Sign-off's own `equiv` and `rtl` checks passed on both revisions, and rest 5 compare points of the APB read data on random cycles rather than a proof.
+- The routed-netlist equivalence proofs run on the base layout of run `signoff_base` (`make equivalence-routed`) and on the range layout of runs `release_candidate` and `release_1_0`, which are byte-identical (`make range-equivalence-routed`, equivalent), each with scan held off. Sign-off's own `equiv` and `rtl` checks passed on both revisions, and rest 5 compare points of the APB read data on random cycles rather than a proof.
 - The macros have typical-only timing views, so every figure through a macro is an estimate.
 
 ## Building
