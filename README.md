@@ -41,7 +41,13 @@ Closed:
 - The base RTL at tracker depth 24, frozen at commit `5c36cb0`, and the range revision as the patch `eco/range.patch` on a copy of it, which adds range resolution by 32 release steps over the eight home pages and four ways of a range, behind page releases, with masked compares off the decision path.
 - The self-checking testbench of both revisions: the base's twelve runs, and the range's twelve sign-off entries, which chain the base's runs with seven range runs, pass in Verilator, which the sign-off command uses. The simulator ran every run of both lists on the benches that release 1.0 holds (the base's at commit `74ed513`, the range's in run `bench_range_share`), and all passed. Coverage passes in both, and the mutant check catches 26 of 30 (19 of 20 in control logic) in the base and 27 of 30 (18 of 20) in the range.
 - The flow from synthesis to GDS on the designed floorplan, and the range's layout as an ECO that reads the base's outline, rows, pins, macro places and supply grid from its final database and redoes scan, placement, the clock tree and routing.
-- Release 1.0 (commit `96ea16c`, tag `release-1.0`): SIGNOFF PASS for `pfu` and `pfu-range` with the release bars, every own check of both passing, and the hand-off views of both revisions built and checked by `make views`, all from one clean run of `make signoff` (run `release_1_0`). It contains the base RTL and the range patch, the constraints of both modes, the layout scripts and settings of both revisions, their sign-off configurations, and the views that `make views` builds from them.
+
+Each release is named by its commit:
+
+| release | commit | what it holds | release run |
+|---|---|---|---|
+| 1.0 | `96ea16c` | both revisions (the base RTL frozen at `5c36cb0` and the range patch) with their constraints, layout scripts and settings, sign-off configurations and own checks, from which `make views` builds the hand-off views; SIGNOFF PASS for `pfu` and `pfu-range` with the release bars, and every own check and view check passing, in one clean `make signoff` | `release_1_0` ([runs/release_1_0.rst](runs/release_1_0.rst)) |
+
 - The hand-off views of both revisions by `make views` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against the sign-off constraints, and on identical abstracts. [doc/integration.rst](doc/integration.rst) tells how one revision is swapped for the other.
 
 Open:
