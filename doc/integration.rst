@@ -80,7 +80,9 @@ The block sustains one resolution every four cycles while the round trip from an
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``. Its grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 that connects to the chip's bumps. The bumps are 50 um apart for each rail, and each feeds the mesh at points along the M9 straps under its 16 um pad. The block's static drop limit of 3% on each rail covers the block's own grid from the bump down. The drop of the package, the bumps and any chip grid above the block adds to it and must be budgeted separately at the chip level. The block's analysis takes 2 mW for each 256-word macro and 1 mW for each 128-word macro, and the cells' power from the activity of the workload run.
+The block has one supply, ``VDD`` and ``VSS``. Its grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 that connects to the chip's bumps. The bumps are 50 um apart for each rail, and each feeds the mesh at points along the M9 straps under its 16 um pad. The block's static drop limit of 3% on each rail covers the block's own grid from the bump down. The drop of the package, the bumps and any chip grid above the block adds to it and must be budgeted separately at the chip level. The block's analysis takes the macros' Liberty power, adds 2 mW for each 256-word macro and 1 mW for each 128-word macro, and takes the cells' power from the activity of the workload run.
+
+The block's power on the workload at TT is 81.3 mW in ``base`` and 82.1 mW in ``range`` (run ``release_1_0``). It is not a figure that follows activity, because 75.2 mW of each is macro power. Of that, 45.2 mW is what the macros' Liberty views charge whatever the access: 2.82 mW for each of the 16 macros, the nearly idle fault queue halves included, of which 2.69 mW is charged at every clock edge and 0.13 mW is leakage. The other 30 mW is the per-macro figure above, added in. The logic takes 6.1 mW in ``base`` and 6.9 mW in ``range``: 2.1 and 2.3 mW in the clock network (tree buffers and clock gates), 2.5 and 2.7 mW in the registers, and 1.5 and 1.9 mW in the other logic, including under 0.15 mW of cell leakage. The chip's power budget should take the logic's share from these figures and the macros' from the SRAM supplier's views, since the kit's macro views are placeholders. The static drop above was met with the full figure. The record Release 1.0 review, section Power, gives the breakdown and how it was read from the release run's power report.
 
 Revisions
 ---------

@@ -65,7 +65,8 @@ verdict                              PASS            FAIL (power,    PASS       
                                                      ir)                             checkout)
 setup slack (SS, ``func``)           +25.3 ps        +25.3 ps        +25.3 ps        +30.2 ps        +30.2 ps
 hold slack (FF)                      +9.8 ps         +9.8 ps         +9.8 ps         +11.5 ps        +11.5 ps
-power on the workload                81.4 mW         81.3 mW (rerun) 81.3 mW         82.0 mW         82.1 mW
+power on the workload                81.4 mW         81.3 mW         81.3 mW         82.0 mW         82.1 mW
+                                                     (rerun)
 static IR drop, worst rail           2.51%           2.51% (rerun)   2.51%           2.52%           2.52%
 placed cells                         43,502          43,502          43,502          50,029          50,029
 wire length                          454,775 um      454,775 um      454,775 um      515,996 um      515,996 um
@@ -77,6 +78,8 @@ ranges alone (cycles a range)                                                   
 ===================================  ==============  ==============  ==============  ==============  ==============
 
 The worst paths of each revision, which did not change, are in ``signoff_both.rst``.
+
+Of the power on the workload, 75.2 mW in each revision is macro power that does not follow activity: 45.2 mW that the macros' Liberty views charge whatever the access, and the 30 mW of the configuration's per-macro figure. The logic takes 6.1 mW (base) and 6.9 mW (range). The record Release 1.0 review, section Power, breaks both figures down from this run's power report.
 
 What was not checked
 --------------------

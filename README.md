@@ -28,10 +28,14 @@ Release 1.0 is commit `96ea16c`. The figures come from its release run `release_
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
 | cells | 46,000 and 50,000 estimated, 92,000 ceiling | 32,312 synthesized (32,328 in synthesis's own report) | 36,173 synthesized (36,189 in synthesis's own report; goal 36,400) | sign-off |
 | outline | about 1.6:1, west to east, frozen at RTL freeze | die 193.968 x 120.960 um (23,462 um2) | the base's, with its pins and macros (frozen check) | sign-off |
-| global route overflow (adjusted) | none before detailed routing (the team's rule) | 147 edges | 274 edges | router log |
-| power on the workload | | 81.3 mW | 82.1 mW | sign-off |
+| global route overflow, against the capacity after the 25% adjustment | none before detailed routing (the team's rule) | 160 tracks on 147 gcell edges (at most 2 on one), 146 edges at the 5 um gap between residency and table macros; 1.1% of the die above what detailed routing can place | 290 tracks on 274 edges (at most 2 on one), 216 tracks at the gap; 0.4% of the die | router log, run `release_1_0` |
+| power on the workload | | 81.3 mW, of which 75.2 mW macros and 6.1 mW logic (see below) | 82.1 mW, of which 75.2 mW macros and 6.9 mW logic | sign-off |
 
 Macro timing rests on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate, and so are the macros' power and the IR drop.
+
+Most of the power does not follow activity. Of each revision's figure, 75.2 mW is macro power: 45.2 mW that the macros' Liberty views give the 16 macros whatever the access (2.82 mW each, the nearly idle fault queue halves included, of which 2.69 mW is charged at every clock edge and the rest is leakage), and 30 mW that the sign-off adds from its configuration, which states it for the IR analysis (2 mW for each 256-word macro and 1 mW for each 128-word one). The logic itself takes 6.1 mW in the base and 6.9 mW in the range: 2.1 and 2.3 mW in the clock network, 2.5 and 2.7 mW in the registers, and 1.5 and 1.9 mW in the other logic, including under 0.15 mW of cell leakage. These are read from the power report of run `release_1_0`.
+
+The overflow is counted on each gcell edge against the capacity left after the platform's 25% cut, and every overflowing edge still has free tracks. Nearly all the base's overflowing edges, and most of the range's, lie at the gap between the residency and table macros. The router's tightest areas lie elsewhere, at (181.3, 41.0) um in the egress column (base) and at (57.0, 99.2) um north of the residency macros (range), because they rate a 2.3 um square on all layers against what detailed routing can place, not a single edge against the reduced capacity. [runs/release_1_0_review.rst](runs/release_1_0_review.rst) has both breakdowns.
 
 ## Status
 
@@ -64,7 +68,7 @@ The pending list is empty.
 - The tracker indexes its 24-entry slot arrays with 5-bit slot numbers, and the waiter queue holds one answer that arrives while its macros read, which relies on answers arriving at most every other cycle. Assertions of the bench check both in every run, which is simulated and not proved.
 - At twice the range share that the specification derives as sustainable (one range in 64 answers instead of 128, `+range_every=64`), the release engine can fall behind, and two draws of the range bench miss the resolution rate: `workload +seed=41` (4.086 cycles) and the chain `sharers.workload` (4.069). In the phase of ranges alone the bench wants exactly one lookup every two cycles, which is stricter than the release scheduler's skip rule, and `sharers.workload +pclk_ns=10.12` at that share fails it by one lookup (2399 in 4800 cycles). All pass at the default share of one in 128. These stay listed misses (run `bench_range_share`, [runs/bench_range_share.rst](runs/bench_range_share.rst)).
 - The range's sign-off bench chains the smaller runs into twelve entries, and a chain takes its `pclk` draw from the whole list, so its traffic differs from that of its tests alone. (`sharers.merge`, which failed before, failed on a bench fault: the sharers run could draw its round's own page or a mapped page as another page of the set. The bench now draws only pages that no miss or resolution names.)
-- Global routing of the range still overflows 274 edges against the adjusted capacity, in the channel between the residency and table macros, which the frozen macros and outline leave 5 um wide (see [runs/range_congestion.rst](runs/range_congestion.rst)). The detailed router routes both revisions with no violation.
+- Global routing overflows 160 tracks on 147 gcell edges in the base and 290 tracks on 274 edges in the range (run `release_1_0`), against the capacity left after the platform's 25% cut. That is one or two routes over on each edge, every edge with free tracks, and 1.1% and 0.4% of the die above what detailed routing can place. In the base all but one edge lie in the 5 um gap between the residency and table macros, which the frozen macros and outline fix, and over the macro edges beside it. In the range 216 of the 290 tracks lie there, and the rest in the residency channels (48), the decision band (17) and the north strip (9). See [runs/range_congestion.rst](runs/range_congestion.rst) and [runs/release_1_0_review.rst](runs/release_1_0_review.rst). The detailed router routes both revisions with no violation.
 - The routed-netlist equivalence proofs run on the base layout of run `signoff_base` (`make equivalence-routed`) and on the range layout of runs `release_candidate` and `release_1_0`, which are byte-identical (`make range-equivalence-routed`, equivalent), each with scan held off. Sign-off's own `equiv` and `rtl` checks passed on both revisions, and rest 5 compare points of the APB read data on random cycles rather than a proof.
 - The macros have typical-only timing views, so every figure through a macro is an estimate.
 
