@@ -48,7 +48,7 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.sum
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=2_floorplan
 
 # placement: first placement and scan stitching, global placement, repair, detailed placement
-place_inputs = $(RESULTS)/2_floorplan.def flow/scan_stitch.tcl
+place_inputs = $(RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/spares.tcl
 $(STAMPS)/place.sum: $(place_inputs)
 
 place: $(RESULTS)/3_place.def

@@ -50,6 +50,21 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
+# spare cells for metal-only changes, placed fixed once global placement has spread the
+# cells (see the specification's floorplan section for the mix, the tiles and the reach)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)spares.tcl
+export PFU_SPARE_PREFIX = eco_spare_
+export PFU_SPARE_MIX = INVx1_ASAP7_75t_L:4 INVx4_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:3 BUFx4_ASAP7_75t_L:2 \
+                       NAND2xp67_ASAP7_75t_L:3 NOR2xp67_ASAP7_75t_L:3 AO21x1_ASAP7_75t_L:2 AO22x1_ASAP7_75t_L:1 \
+                       OA21x2_ASAP7_75t_L:2 OA22x2_ASAP7_75t_L:1 XNOR2x2_ASAP7_75t_L:1 XOR2x2_ASAP7_75t_L:1 \
+                       SDFHx1_ASAP7_75t_L:3 ICGx1_ASAP7_75t_L:1
+export PFU_SPARE_TIES = TIELOx1_ASAP7_75t_L:2 TIEHIx1_ASAP7_75t_L:1
+export PFU_SPARE_PITCH = 32
+export PFU_SPARE_REACH = 25
+export PFU_SPARE_HALO = 2.0
+export PFU_SPARE_CHANNEL = 10.0
+export PFU_SPARE_GROUP_WIDTH = 5.4
+
 # clock tree
 # the tree is built without the builder's own rule, and the finishing script gives the
 # trunk a double rule. The repair after the tree runs there too, once the constraints
