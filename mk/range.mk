@@ -66,6 +66,21 @@ $(RANGE_BUILD)/base_floorplan.def: $(RANGE_STAMPS)/frozen.sum
 	grep -q '^END DESIGN' $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the base's spare cells, rewritten only when their entries change. CI takes them from the
+# base's global placement, which holds the same fixed spares.
+RANGE_SPARES_FROM ?= $(BASE_FINAL_DEF)
+RANGE_SPARE_PREFIX := $(shell sed -n 's/^export PFU_SPARE_PREFIX = //p' flow/config.mk)
+range_spares_inputs = $(RANGE_SPARES_FROM)
+$(RANGE_STAMPS)/spares.sum: $(range_spares_inputs)
+
+$(RANGE_BUILD)/base_spares.def: $(RANGE_STAMPS)/spares.sum
+	mkdir -p $(@D)
+	{ grep -m1 '^UNITS DISTANCE MICRONS' $(RANGE_SPARES_FROM); \
+	  echo "COMPONENTS $$(grep -cE '^ +- $(RANGE_SPARE_PREFIX)g[0-9]+_' $(RANGE_SPARES_FROM)) ;"; \
+	  grep -E '^ +- $(RANGE_SPARE_PREFIX)g[0-9]+_' $(RANGE_SPARES_FROM); echo 'END COMPONENTS'; } > $@.new
+	test $$(grep -c '^ *- ' $@.new) -gt 0
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # floorplan: the base's outline, pins, macros and grid, then taps and scan flops. The
 # settings are an input of every stage, since the ones that the range moves act late.
 range_floorplan_inputs = $(RANGE_RESULTS)/1_2_yosys.v $(RANGE_BUILD)/base_floorplan.def $(RANGE_CONFIG) eco/range/supplies.tcl \
@@ -78,7 +93,8 @@ $(RANGE_RESULTS)/2_floorplan.def: $(RANGE_STAMPS)/floorplan.sum
 	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=2_floorplan
 
 # placement
-range_place_inputs = $(RANGE_RESULTS)/2_floorplan.def $(RANGE_CONFIG) flow/scan_stitch.tcl eco/range/blockages.tcl eco/range/blockages_remove.tcl
+range_place_inputs = $(RANGE_RESULTS)/2_floorplan.def $(RANGE_CONFIG) flow/scan_stitch.tcl eco/range/blockages.tcl eco/range/blockages_remove.tcl \
+                     eco/range/after_global_place.tcl flow/spares.tcl $(RANGE_BUILD)/base_spares.def
 $(RANGE_STAMPS)/place.sum: $(range_place_inputs)
 
 range-place: $(RANGE_RESULTS)/3_place.def

@@ -25,15 +25,20 @@ function_lane() {
   step function range-signoff-function signoff run signoff/pfu_range.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff_range_ci
 }
 
+# the range takes the base's floorplan and the spares of its global placement, which are
+# fixed there and stay where the final layout has them
+range_inputs="RANGE_FROM_DEF=build/flow/results/asap7/pfu/base/2_floorplan.def
+              RANGE_SPARES_FROM=build/flow/results/asap7/pfu/base/3_3_place_gp.def"
+
 flow_lane() {
   step flow flow-to-global-place make ci-flow
   step flow equivalence make equivalence
   step flow early-signoff make early-ci
   step flow floorplan-targets make check-floorplan-ci
   step flow floorplan-bad-case make test-check-floorplan
-  step flow range-global-place make range-global RANGE_FROM_DEF=build/flow/results/asap7/pfu/base/2_floorplan.def
-  step flow range-early-signoff make range-early RANGE_FROM_DEF=build/flow/results/asap7/pfu/base/2_floorplan.def
-  step flow range-macros-bad-case make range-own-checks-bad RANGE_FROM_DEF=build/flow/results/asap7/pfu/base/2_floorplan.def
+  step flow range-global-place make range-global $range_inputs
+  step flow range-early-signoff make range-early $range_inputs
+  step flow range-macros-bad-case make range-own-checks-bad $range_inputs
 }
 
 rm -f build/ci/function.txt build/ci/flow.txt

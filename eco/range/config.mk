@@ -17,6 +17,10 @@ export POST_FLOORPLAN_TCL = $(ECO_DIR)floorplan.tcl
 export IO_CONSTRAINTS =
 export PDN_TCL = $(ECO_DIR)pdn.tcl
 
+# spares
+# the base's spare cells, names, masters, places and orientations, taken from its final DEF
+export PFU_SPARES_DEF = $(WORK_HOME)/base_spares.def
+
 # placement and repair
 # global routing of the first range layout overflowed 455 edges, most of them on M6 in
 # the channel between the residency macros and the table rows, through which every net
@@ -25,7 +29,7 @@ export PDN_TCL = $(ECO_DIR)pdn.tcl
 # and the placer swells cells sooner and further in congested bins, which left 308.
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ECO_DIR)blockages.tcl
-export POST_GLOBAL_PLACE_TCL = $(ECO_DIR)blockages_remove.tcl
+export POST_GLOBAL_PLACE_TCL = $(ECO_DIR)after_global_place.tcl
 export PFU_TABLE_CHANNEL_DENSITY = 50
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.95 -routability_inflation_ratio_coef 4 \
                                -routability_max_inflation_ratio 4
