@@ -9,12 +9,13 @@ CELL_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7s
                AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
                SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
 CORNER_NAMES = SS TT FF
+SPARE_PREFIX := $(shell sed -n 's/^export PFU_SPARE_PREFIX = //p' flow/config.mk)
 # the base's own sign-off folders only, never the range's (a glob with braces, read by
 # the clock arrival script)
 SIGNOFF_PARASITICS = build/{signoff/pfu,signoff_slack}/parasitics
 
-OWN_CHECKS = check-scan check-reset check-cells check-clocks
-OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-slvt-bad check-utilization-bad check-clocks-bad
+OWN_CHECKS = check-scan check-reset check-cells check-clocks check-spares
+OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-slvt-bad check-utilization-bad check-clocks-bad check-spares-bad
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
@@ -24,7 +25,7 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "$$check passed"; else echo "$$check FAILED"; failed=1; fi; \
 	done; \
-	grep -h -E '^(PASS|FAIL) ' $(addprefix $(CHECKS)/,scan.txt reset.txt cells.txt clocks.txt) | tee $(CHECKS)/summary.txt; \
+	grep -h -E '^(PASS|FAIL) ' $(addprefix $(CHECKS)/,scan.txt reset.txt cells.txt clocks.txt spares.txt) | tee $(CHECKS)/summary.txt; \
 	test $$failed -eq 0
 
 # every failing case must fail, each for its own reason
@@ -55,7 +56,8 @@ $(CHECKS)/cells/cells.v: $(CELL_LIBERTY)
 # $(call scan_shift,netlist,folder,report)
 define scan_shift
 	rm -rf $(2) $(3) && mkdir -p $(2)
-	-python3 scripts/scan_chains.py --netlist $(1) --chains $(2)/chains.json --bench $(2)/scan_tb.sv > $(2)/trace.txt
+	-python3 scripts/scan_chains.py --netlist $(1) --chains $(2)/chains.json --bench $(2)/scan_tb.sv \
+	  --spare-prefix $(SPARE_PREFIX) > $(2)/trace.txt
 	cat $(2)/trace.txt
 	$(call check_verilate,scan_tb,$(2),$(abspath $(CHECKS)/cells/cells.v tb/cells/ICGx1_ASAP7_75t_L.v \
 	  $(wildcard tb/macros/*.v) $(1) $(2)/scan_tb.sv))
@@ -90,8 +92,10 @@ check-reset:
 # threshold share and utilization
 # The utilization target holds the base netlist as the floorplan takes it (scan flops and
 # taps, before buffering, repair and the clock tree), since that netlist fixes the outline.
-check-cells: $(CHECKS)/pfu_final.v
+# The spares join the layout after global placement, so their area comes from the final DEF.
+check-cells: $(CHECKS)/pfu_final.v $(FINAL_DEF)
 	python3 scripts/cell_checks.py --netlist $(CHECKS)/pfu_final.v --def $(RESULTS)/2_floorplan.def --lef $(CHECK_LEFS) \
+	  --spares-def $(FINAL_DEF) --spare-prefix $(SPARE_PREFIX) \
 	  > $(CHECKS)/cells.txt; status=$$?; cat $(CHECKS)/cells.txt; exit $$status
 
 # clock arrivals, one session a corner
@@ -106,11 +110,19 @@ check-clocks: $(FINAL_DEF)
 	python3 scripts/clock_skew.py $(foreach corner,$(CORNER_NAMES),$(CHECKS)/clocks/$(corner).tsv) \
 	  > $(CHECKS)/clocks.txt; status=$$?; cat $(CHECKS)/clocks.txt; exit $$status
 
+# spare cells
+# $(call spare_check,def,report)
+spare_check = python3 scripts/check_spares.py --def $(1) --lef $(CHECK_LEFS) --config flow/config.mk > $(2)
+
+check-spares: $(FINAL_DEF)
+	mkdir -p $(CHECKS)
+	$(call spare_check,$(FINAL_DEF),$(CHECKS)/spares.txt); status=$$?; cat $(CHECKS)/spares.txt; exit $$status
+
 # failing cases
 check-scan-bad: $(CHECKS)/pfu_final.v $(CHECKS)/cells/cells.v
 	mkdir -p $(CHECKS)/bad
 	python3 scripts/scan_chains.py --netlist $(CHECKS)/pfu_final.v --chains /dev/null \
-	  --cut tests/cases/scan_chain_cut.json --write $(CHECKS)/bad/pfu_cut.v
+	  --cut tests/cases/scan_chain_cut.json --write $(CHECKS)/bad/pfu_cut.v --spare-prefix $(SPARE_PREFIX)
 	! $(MAKE) --no-print-directory scan-cut > $(CHECKS)/bad/scan.log 2>&1
 	grep -q 'FAIL  chain 3: 0 scan links' $(CHECKS)/bad/scan.txt
 	grep -q -E 'FAIL  chain 3: [0-9]+ of [0-9]+ bits wrong' $(CHECKS)/bad/scan.txt
@@ -148,3 +160,17 @@ check-clocks-bad: $(FINAL_DEF)
 	! python3 scripts/clock_skew.py $(CHECKS)/bad/clocks/SS.tsv --corners SS > $(CHECKS)/bad/clocks.txt
 	pin=$$(sed -n 's/^late clock pin: //p' $(CHECKS)/bad/clocks/SS.log); \
 	test -n "$$pin" && grep -q -F "latest $$pin" $(CHECKS)/bad/clocks.txt
+
+# a floating spare input, and a whole group removed
+check-spares-bad: $(FINAL_DEF)
+	mkdir -p $(CHECKS)/bad
+	python3 tests/cases/spares_faults.py --def $(FINAL_DEF) --floating $(SPARE_PREFIX)g05_NAND2xp67_1 B \
+	  --write $(CHECKS)/bad/spares_floating.def
+	! $(call spare_check,$(CHECKS)/bad/spares_floating.def,$(CHECKS)/bad/spares_floating.txt)
+	grep -q 'FAIL  spare ties .*$(SPARE_PREFIX)g05_NAND2xp67_1 B on no net' $(CHECKS)/bad/spares_floating.txt
+	test $$(grep -c '^FAIL' $(CHECKS)/bad/spares_floating.txt) -eq 1
+	python3 tests/cases/spares_faults.py --def $(FINAL_DEF) --drop-group 6 --prefix $(SPARE_PREFIX) \
+	  --write $(CHECKS)/bad/spares_group_removed.def
+	! $(call spare_check,$(CHECKS)/bad/spares_group_removed.def,$(CHECKS)/bad/spares_group_removed.txt)
+	grep -q 'FAIL  group numbers .*missing $(SPARE_PREFIX)g06' $(CHECKS)/bad/spares_group_removed.txt
+	grep -q 'FAIL  tile groups .*(0 groups)' $(CHECKS)/bad/spares_group_removed.txt

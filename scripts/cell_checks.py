@@ -55,7 +55,25 @@ def read_def(path):
     return units, rows, components
 
 
-def utilization(def_path, lef_paths):
+def read_spares(path, prefix):
+    spares, in_components, ended = {}, False, False
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["COMPONENTS"]:
+            in_components = True
+        elif words[:2] == ["END", "COMPONENTS"]:
+            in_components, ended = False, True
+            break
+        elif in_components and words[:1] == ["-"] and words[1].startswith(prefix):
+            spares[words[1]] = words[2]
+    if not ended:
+        raise ValueError(f"{path}: no COMPONENTS section")
+    if not spares:
+        raise ValueError(f"{path}: no spare cell named {prefix}*")
+    return spares
+
+
+def utilization(def_path, lef_paths, spares_path=None, prefix=None):
     sizes, classes = read_lef_sizes(lef_paths)
     units, rows, components = read_def(def_path)
     heights = sorted({row[1] for row in rows})
@@ -80,25 +98,40 @@ def utilization(def_path, lef_paths):
             macros += width * height
         elif not NON_CELLS.match(master):
             cells += width * height
+    # spares go in after global placement, so a floorplan DEF lacks them
+    spare_cells = spare_area = 0
+    if spares_path:
+        present = {name for name, _, _ in components}
+        for name, master in read_spares(spares_path, prefix).items():
+            if name in present:
+                continue
+            if master not in sizes:
+                unknown.add(master)
+                continue
+            spare_cells += 1
+            spare_area += sizes[master][0] * sizes[master][1]
+
     faults = []
     if unknown:
         faults.append(f"no LEF size for {len(unknown)} masters, first {sorted(unknown)[0]}")
     free = core - macros
-    percent = 100.0 * cells / free if free > 0 else float("inf")
-    return {"core_um2": core, "macro_um2": macros, "cell_um2": cells, "free_um2": free, "pct": percent}, faults
+    percent = 100.0 * (cells + spare_area) / free if free > 0 else float("inf")
+    return {"core_um2": core, "macro_um2": macros, "cell_um2": cells, "free_um2": free, "pct": percent,
+            "spare_cells": spare_cells, "spare_um2": spare_area, "pct_without": 100.0 * cells / free if free > 0 else float("inf")}, faults
 
 
-def slvt_share(netlist_path):
+def slvt_share(netlist_path, prefix=None):
     netlist = Netlist(netlist_path)
-    counts = {}
-    for cell, _ in netlist.instances.values():
+    counts, spares = {}, 0
+    for name, (cell, _) in netlist.instances.items():
         match = re.search(r"_ASAP7_75t_(\w+)$", cell)
         if match:
             counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+            spares += bool(prefix) and name.startswith(prefix)
     total = sum(counts.values())
     if total == 0:
         raise NetlistError(f"{netlist_path}: no standard cells")
-    return counts, total, 100.0 * counts.get("SL", 0) / total
+    return counts, total, 100.0 * counts.get("SL", 0) / total, spares
 
 
 def main():
@@ -107,17 +140,26 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed or routed DEF for the utilization")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT, help="target utilization in percent")
+    parser.add_argument("--spares-def", help="final DEF whose spare cells count in the utilization")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells")
     arguments = parser.parse_args()
     failed = False
+    if arguments.spares_def and not arguments.spare_prefix:
+        parser.error("--spares-def needs --spare-prefix")
 
     if arguments.netlist:
         try:
-            counts, total, share = slvt_share(arguments.netlist)
+            counts, total, share, spares = slvt_share(arguments.netlist, arguments.spare_prefix)
         except (NetlistError, OSError) as error:
             print(f"FAIL  SLVT share: {error}")
             return 1
         flavors = ", ".join(f"{flavor} {count}" for flavor, count in sorted(counts.items()))
         print(f"cells by threshold: {flavors}, total {total}")
+        if arguments.spare_prefix:
+            print(f"spare cells in the count: {spares}")
+            if not spares:
+                print(f"FAIL  SLVT share: no spare cell named {arguments.spare_prefix}* in the netlist")
+                failed = True
         verdict = "PASS" if share <= SLVT_LIMIT_PCT else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{verdict}  SLVT share {share:.1f}% of {total} cells, limit {SLVT_LIMIT_PCT:.0f}%")
@@ -127,19 +169,23 @@ def main():
             print("FAIL  utilization: no LEF given")
             return 1
         try:
-            figures, faults = utilization(arguments.def_path, arguments.lef)
+            figures, faults = utilization(arguments.def_path, arguments.lef, arguments.spares_def, arguments.spare_prefix)
         except (ValueError, OSError) as error:
             print(f"FAIL  utilization: {error}")
             return 1
         print(f"core {figures['core_um2']:.0f} um2, macros {figures['macro_um2']:.0f} um2, "
               f"free {figures['free_um2']:.0f} um2, cells with taps {figures['cell_um2']:.0f} um2")
+        if arguments.spares_def:
+            print(f"spare cells from {arguments.spares_def}: {figures['spare_cells']}, {figures['spare_um2']:.1f} um2; "
+                  f"utilization {figures['pct_without']:.1f}% without them")
         for fault in faults:
             print(f"FAIL  utilization: {fault}")
         failed |= bool(faults)
         within = abs(figures["pct"] - arguments.utilization) <= UTILIZATION_TOLERANCE_PCT
         verdict = "PASS" if within and not faults else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict}  utilization {figures['pct']:.1f}%, target {arguments.utilization:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}%")
+        spares = " with the spares" if arguments.spares_def else ""
+        print(f"{verdict}  utilization {figures['pct']:.1f}%{spares}, target {arguments.utilization:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}%")
     return 1 if failed else 0
 
 

@@ -48,7 +48,7 @@ endmodule
 """
 
 
-def trace(netlist):
+def trace(netlist, spare_prefix=None):
     loads = netlist.loads()
     drivers = {}
     for name, (cell, pins) in netlist.instances.items():
@@ -122,10 +122,21 @@ def trace(netlist):
                        "clocks": sorted(clocks), "complete": end == f"scan_out[{index}]", "names": flops})
 
     scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)}
-    off_chain = sorted(scan_flops - seen)
+    spares = {name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)}
+    off_chain = sorted(scan_flops - seen - spares)
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
-    return chains, faults, len(scan_flops)
+
+    # spare flops stay off the chains with every input on a low tie
+    for name in sorted(spares & seen):
+        faults.append(f"spare flop {name} on a chain")
+    for name in sorted(spares - seen):
+        cell, pins = netlist.instances[name]
+        loose = [pin for pin, nets in pins.items() if pin not in OUTPUT_PINS
+                 and not all(drivers.get(net, ("", ""))[1].startswith("TIELO") for net in nets)]
+        if loose:
+            faults.append(f"spare flop {name}: {', '.join(sorted(loose))} not on a low tie")
+    return chains, faults, len(scan_flops), len(spares - seen)
 
 
 def write_bench(netlist, path):
@@ -176,15 +187,17 @@ def verilog_name(name):
     return name + " " if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
 
 
-def cut(netlist_path, case_path, output_path):
+def cut(netlist_path, case_path, output_path, spare_prefix):
     """Ties the scan input of one flop low, as the failing case of this check."""
     case = json.load(open(case_path))
     netlist = Netlist(netlist_path)
-    chains, faults, _ = trace(netlist)
+    chains, faults, _, _ = trace(netlist, spare_prefix)
     if faults:
         raise NetlistError("the netlist to cut has faults of its own: " + faults[0])
     flop = chains[case["chain"]]["names"][case["link"]]
-    low = next(pins["L"][0] for cell, pins in netlist.instances.values() if cell.startswith("TIELO"))
+    # a tie of the design, since the spares' ties must carry spare inputs alone
+    low = next(pins["L"][0] for name, (cell, pins) in netlist.instances.items()
+               if cell.startswith("TIELO") and not (spare_prefix and name.startswith(spare_prefix)))
     text = open(netlist_path).read()
     start = text.index(" " + verilog_name(flop)) + 1
     end = text.index(";", start)
@@ -202,10 +215,11 @@ def main():
     parser.add_argument("--log", help="simulation log to judge")
     parser.add_argument("--cut", help="case naming the chain and link to cut")
     parser.add_argument("--write", help="netlist with the cut")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, whose flops stay off the chains")
     arguments = parser.parse_args()
 
     if arguments.cut:
-        cut(arguments.netlist, arguments.cut, arguments.write)
+        cut(arguments.netlist, arguments.cut, arguments.write, arguments.spare_prefix)
         return 0
 
     if arguments.log is None:
@@ -214,11 +228,13 @@ def main():
         except NetlistError as error:
             print(f"FAIL  netlist: {error}")
             return 1
-        chains, faults, scan_flops = trace(netlist)
+        chains, faults, scan_flops, spares = trace(netlist, arguments.spare_prefix)
         for chain in chains:
             print(f"chain {chain['index']}: {chain['flops']} flops, {chain['inversions']} inversions, "
                   f"clock {'/'.join(chain['clocks']) or '-'}")
         print(f"scan flops in the netlist: {scan_flops}")
+        if arguments.spare_prefix:
+            print(f"spare flops left out: {spares}, inputs tied low, on no chain")
         cycles = max([chain["flops"] for chain in chains] + [0]) + MARGIN_CYCLES
         with open(arguments.chains, "w") as table:
             json.dump({"chains": chains, "cycles": cycles, "faults": faults}, table, indent=1)
