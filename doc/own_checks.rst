@@ -13,7 +13,8 @@ Results
 
 The results are those of run ``signoff_skew`` (``make signoff`` from a clean checkout of
 commit ``736125e``), 43,502 placed cells, with parasitics extracted by the check itself
-with the kit's rules.
+with the kit's rules. They predate the spare cells of release 1.1, and no sign-off run
+has been made with the spares yet.
 
 ================  ============================  =============================  ==========================================
 Check             Reads                         Limit                          Result
@@ -49,6 +50,19 @@ longest chain and 256 cycles more. The clock gates come from the bench's
 model, since Liberty gives them no function. Every scan flop of the netlist
 must lie on exactly one chain.
 
+The spare flip-flops are the exception. A scan flop whose name starts with the
+spare prefix (``PFU_SPARE_PREFIX`` of the flow configuration) is left out of
+that rule, and the trace reports how many it left out. Each of them must lie on
+no chain and have every input on a net driven by a low tie. Their clocks are
+tied low, so they never load during the shift and the bench needs no change.
+
+SLVT share
+----------
+
+The share is counted over every standard cell of the netlist written from the
+final DEF, so it includes the spare cells, which are all LVT. The report gives
+the number of spares in the count, and the check fails when it finds none.
+
 Reset
 -----
 
@@ -70,6 +84,12 @@ core is the extent of the rows. The target holds the base netlist, which fixes t
 outline, so the check reads the floorplan DEF: the scan netlist with its taps, before
 port buffers, repair and the clock tree. The routed layout holds more cell area (6,224
 um2 in run ``signoff_base``), which is not judged against the 50%.
+
+The spare cells are placed after global placement, so the floorplan DEF lacks
+them although they are part of the netlist that fixes the outline. Their area is
+read from the final DEF and added to the cell area. The report gives the spare
+cells, their area and the utilization without them, and the target holds the
+figure with them. The check fails when the final DEF holds no spare.
 
 Clock arrivals
 --------------
@@ -108,6 +128,62 @@ At SS the earliest port register is ``u_tracker.offer[24]`` and the latest
 ``u_tracker.g_slot[20].way[0]``. The macro clock pins are reported without a
 limit.
 
+Spare cells
+-----------
+
+``make check-spares`` holds the spare cells of the final DEF to the rules of the
+specification's Spare cells section. It reads the DEF's rows, components,
+placement blockages and net connections, the cell and macro LEFs, and the
+``PFU_SPARE_*`` settings of the flow configuration. A missing setting, file or
+section fails the check, and so does a DEF statement that it cannot parse or a
+section whose count differs from the entries read. The report is written to
+``build/checks/spares.txt``.
+
+The tiles are computed from the DEF and the LEFs, apart from the placement
+script. The core is the extent of the rows, cut into equal tiles in as many
+columns and tiers as the pitch needs to cover it. A tile has free room when at
+least a tenth of the centres of a 1 um grid laid from its lower-left corner lie
+in the core and outside every keep-out. The keep-outs are every macro (LEF class
+``BLOCK``) grown by the halo on every side, the channel between any two macros
+that face each other across less than the channel width (between the facing
+edges, over both macros' spans), and every placement blockage of the DEF.
+
+===============  ==========================================================
+Line             Passes when
+===============  ==========================================================
+spare names      every instance and net whose name starts with the prefix
+                 belongs to a group
+spare mix        every group holds the mix and ties of the settings,
+                 indexed from 0, each cell of its kind's master, and no
+                 other kind
+spares fixed     every spare is ``FIXED``
+group numbers    the groups are numbered from 0 up to the number of tiles
+                 with free room
+tile groups      every tile with free room overlaps exactly one group's
+                 bounding box
+spare keep-outs  no spare overlaps a keep-out or leaves the core
+spare ties       every input of a spare gate is on its group's ``lo0`` and
+                 every input of a spare flip-flop or clock gate on its
+                 ``lo1``, each net driven by its own low tie (``TIELOx1_0``
+                 and ``TIELOx1_1``) and holding nothing else
+spare outputs    every other output of a spare, the high tie's included, is
+                 on no net or alone on its net
+spare reach      every standard cell outside the channel keep-outs lies
+                 within 25 um of a group
+===============  ==========================================================
+
+The reach is measured from the centre of every standard cell of the design (a
+component that is not a spare, macro, tap, filler or decap) to the nearest
+group's bounding box. Cells whose centre lies in a channel keep-out are counted
+apart, with their largest distance, and are not held to the limit, because no
+group may stand in a pin channel. The report also lists the five farthest cells
+outside the channels, the largest distance of the cells named ``u_tracker*``
+and ``u_registers*`` (in the flat netlist mostly registers), and a table of the
+groups with their tile (column and tier from the lower-left corner), bounding
+box, cell count and number of kinds. The waiter queue's registers named
+``spare_*`` do not carry the prefix and are counted in the report as namesakes,
+never as spares.
+
 Failing cases
 -------------
 
@@ -123,14 +199,27 @@ Utilization          ``utilization_over.def``                          62.5%
 Clock arrivals       ``clock_port_register_late.tcl``: 60 ps on the    76.5 ps at SS, with that register the latest
                      clock wire of a register that ``miss0_valid``
                      reaches
+Spare cells          ``spares_faults.py`` on the final DEF: input B    the tie line names that pin, on no net, and
+                     of ``eco_spare_g05_NAND2xp67_1`` taken off its    nothing else fails
+                     tie net
+Spare cells          ``spares_faults.py`` on the final DEF: group 6    group numbers, with ``eco_spare_g06``
+                     removed with its cells and tie nets               missing, and a tile with free room but no
+                                                                       group
 ===================  ================================================  ==============================================
+
+The spare cases are written under ``build/checks/bad`` at run time and are not
+kept in the repository.
 
 Range revision
 --------------
 
-``make range-own-checks`` runs the scan shift, SLVT share, utilization and clock arrival checks on the range's routed layout with the same scripts, and one more check of its own. The reset check is not repeated, because the range changes no reset and no control output. Utilization is held to 54% within 2, the figure at which the requirements expect the drop in the base's outline. The macro check (``scripts/compare_macros.py``) compares every macro's instance name, location and orientation in the base's and the range's final DEFs and fails on any difference. ``make range-own-checks-bad`` shows it fail on ``tests/cases/macro_moved.def``, the base's macros with the tag macro of way 1 moved one site east and 2.16 um north.
+``make range-own-checks`` runs the scan shift, SLVT share, utilization, clock arrival and spare checks on the range's routed layout with the same scripts, and one more check of its own. The reset check is not repeated, because the range changes no reset and no control output. Utilization is held to 54% within 2, the figure at which the requirements expect the drop in the base's outline, with the spares of the range's final DEF counted as in the base. The spare check reads the base's settings, since the range copies the base's spares.
 
-The results on the range layout built by ``make signoff`` at commit ``4cd16b3`` (run ``signoff_both``, checks run on the byte-identical layout of the working checkout):
+The macro check (``scripts/compare_macros.py``) compares every macro's instance name, location and orientation in the base's and the range's final DEFs and fails on any difference. When the base's DEF holds spares, it compares every spare's instance name, cell, location and orientation the same way, and a DEF without any spare fails once against such a base. A base without spares (a floorplan DEF) leaves them out.
+
+``make range-own-checks-bad`` runs two cases. The first is ``tests/cases/macro_moved.def``, the base's macros with the tag macro of way 1 moved one site east and 2.16 um north. It holds no spares, so it is compared on the macros alone and must fail exactly once. The second moves ``eco_spare_g07_BUFx2_1`` one site east in a copy of the base's DEF written under ``build/range/checks/bad`` by ``tests/cases/spares_faults.py``, and must fail exactly once, on that spare. It starts from the base's final DEF, or in CI from the base's global-placement DEF, which holds the same fixed spares.
+
+The results on the range layout built by ``make signoff`` at commit ``4cd16b3`` (run ``signoff_both``, checks run on the byte-identical layout of the working checkout), which predate the spares:
 
 ================  ==============================================
 Check             Result
