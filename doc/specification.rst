@@ -393,6 +393,50 @@ north  APB, clocks, resets, scan and test              103    M5, M7
 
 Each interface is contiguous and in bit order, and ``clk`` sits near the middle of the north edge. The 485 west pins over 121 um need a pin every 0.5 um on each of the two layers, about ten M4 or eight M6 tracks. Signals are routed on M1 to M7. M8 and M9 carry power only.
 
+Spare cells
+~~~~~~~~~~~
+
+A fault found late is mended in metal only, on spare cells placed with the design, so that the base layers of a taped-out block stay as they are. The spares are sized for the fix that a late change of this design is expected to be: one unit's decision term added, inverted or qualified, a pulse delayed or held by a register or two with their clock gate, and a net buffered again. That is a few tens of gates and a few flip-flops in one place. A group therefore holds one fixed mix of the cells that the base netlist itself uses most for such logic, with its own ties.
+
+=========================== ======= ================================================
+cell                        count   use in the base netlist
+=========================== ======= ================================================
+``INVx1``, ``INVx4``        4, 2    3,459 and 251 instances
+``BUFx2``, ``BUFx4``        3, 2    4,555 and 2,262
+``NAND2xp67``, ``NOR2xp67`` 3, 3    400 and 501
+``AO21x1``, ``AO22x1``      2, 1    415 and 75
+``OA21x2``, ``OA22x2``      2, 1    245 and 195
+``XNOR2x2``, ``XOR2x2``     1, 1    122 and 92
+``SDFHx1``                  3       every register (scan flop)
+``ICGx1``                   1       every clock gate
+``TIELOx1``, ``TIEHIx1``    2, 1    ties of the group
+=========================== ======= ================================================
+
+All are LVT (``_ASAP7_75t_L``), the flavour of the registers and most of the logic. A group is 29 cells and 3 ties, 3.76 um2 of cell area, packed into about five rows of a 5.4 um wide footprint with a free site between cells for pin access. A fix larger than one group draws on the nearest other group as well.
+
+The groups are spread so that every cell of the design lies within about 25 um of one, so a fix adds at most about 35 um of Manhattan wire to the net it joins. The core is cut into tiles of at most 32 um on a side, six columns of 31.6 um by four tiers of 29.2 um, and a tile's farthest point is then 21.6 um from its centre. Each tile with free room gets one group, placed at the free spot nearest to the centre of the tile's placed cells. Free room excludes each macro with a halo of 2 um (the rows' halo of 1 um and a micron for the buffers at the macro pins), the channel between any two macros that face each other across less than 10 um, and the soft blockages. The excluded channels are the residency pin channels, the table and queue pin channels, and the 5 um gap between the residency macros and the table rows, which already carries the most global-route overflow. A tile whose free room is under a tenth of its area holds only a sliver along a macro edge, and gets no group.
+
+Fourteen tiles qualify, so there are 14 groups, 448 cells in all, of which 406 are logic cells. That is 0.9% of the 44,000 placed cells of the base (1.0% with the ties), and the same set stands in both revisions. The spare area of 52.7 um2 adds 0.5 points to utilization.
+
+========================== ================================ ===========================
+region                     groups                           notes
+========================== ================================ ===========================
+ingress column             ``g00``, ``g02``, ``g06``        one for each tier
+north strip                ``g10``, ``g11``, ``g12``        beside the register block
+decision band              ``g03``, ``g04``, ``g07``,       beside the tracker, two
+                           ``g08``                          tiers of two
+band, east end             ``g05``, ``g09``                 between the band and the
+                                                            egress column
+egress column              ``g01``, ``g13``                 south and north of the
+                                                            fault and waiter queues
+========================== ================================ ===========================
+
+Outside the excluded channels every cell of the base lies within 21.8 um of a group. The cells inside them cannot be reached so, because no group may stand in a pin channel or the gap. They are 6,107 of the 44,359 cells of the base, most of them the residency bit select and read-modify-write registers in the residency channels and the logic in the gap, and the farthest is 62 um from a group. A fix there takes a spare from the ingress column, the north strip or the decision band, with a longer wire.
+
+Every spare input is tied to a tie cell of its own group. The gates' inputs share one low tie, and the flip-flops' and the clock gate's inputs (clock, data, scan input, scan enable and clock enable) share the other, so a fix that frees one set leaves the other tied. The high tie's output is open, as a constant for a fix. Every spare output is open. The spares are placed fixed after global placement, so the legalizer, the timing repairs, the clock tree and fill all work around them. The gates and ties are marked so that no repair may remove or resize them. The flip-flops are left unmarked, because the clock-tree builder stops at a register that it may not touch. Their clock is tied, so no tree reaches them.
+
+The spares are named ``eco_spare_g<group>_<cell>_<index>`` (for example ``eco_spare_g03_NAND2xp67_1``), and their tie nets ``eco_spare_g<group>_lo0`` and ``_lo1``. The prefix matches no instance, net or register of the design, whose waiter queue already has registers named ``spare_*``. The range revision copies every spare from the base's final layout by name, cell, location and orientation, as it copies the macros, and wires them by the same rule.
+
 Power grid
 ----------
 
