@@ -138,11 +138,12 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
 
 # small floorplan picture for the README: cell density, macros, pins by edge and the M8 and
 # M9 mesh, without signal wiring
+SPARE_PREFIX_FLOW := $(shell sed -n 's/^export PFU_SPARE_PREFIX = //p' flow/config.mk)
 floorplan-picture: doc/images/pfu_floorplan.svg
 doc/images/pfu_floorplan.svg: $(RESULTS)/6_final.gds scripts/floorplan_svg.py
 	mkdir -p $(@D)
 	python3 scripts/floorplan_svg.py --def $(RESULTS)/6_final.def --lef-folder $(FLOW_HOME)/platforms/asap7/lef \
-	  --svg $@ --title "pfu, base revision, routed"
+	  --svg $@ --title "pfu, base revision, routed" --spare-prefix $(SPARE_PREFIX_FLOW)
 
 # supply feed points at the bumps, written into the sign-off settings from the final DEF
 power-sources: $(RESULTS)/6_final.gds

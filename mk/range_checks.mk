@@ -1,7 +1,6 @@
 RANGE_CHECKS = $(RANGE)/checks
 RANGE_OWN_CHECKS = range-check-scan range-check-cells range-check-clocks range-check-macros range-check-spares
 RANGE_OWN_CHECKS_BAD = range-check-macros-bad range-check-spares-moved-bad
-RANGE_SPARES_FROM ?= $(BASE_FINAL_DEF)
 
 # the base's recipes, given the range's layout, report folder and sign-off extraction
 RANGE_CHECK_FILES = FINAL_DEF=$(RANGE_FINAL_DEF) CHECKS=$(RANGE_CHECKS) SIGNOFF_PARASITICS='build/{signoff/pfu-range,signoff_range_slack}/parasitics'

@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--title", default="")
     parser.add_argument("--bin", type=float, default=4.0, help="density bin in um")
     parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, drawn as groups")
     arguments = parser.parse_args()
 
     text = open(arguments.def_path).read()
@@ -78,10 +79,18 @@ def main():
     rows = int((y1 - y0) / size) + 1
     density = [[0.0] * columns for _ in range(rows)]
     macros = []
+    spares = {}
     for name, master, x, y, orient in re.findall(r"\n\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", section(text, "COMPONENTS")):
         x, y = int(x) / units, int(y) / units
         if master in MACRO_COLOURS:
             macros.append((name, master, x, y, orient))
+        elif arguments.spare_prefix and name.startswith(arguments.spare_prefix):
+            group = re.match(re.escape(arguments.spare_prefix) + r"(g\d+)_", name)
+            if not group:
+                raise ValueError(f"spare {name} names no group")
+            box = spares.setdefault(group.group(1), [x, y, x, y])
+            box[0], box[1] = min(box[0], x), min(box[1], y)
+            box[2], box[3] = max(box[2], x + 0.5), max(box[3], y + 0.27)
         elif master in areas and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             density[min(rows - 1, int((y - y0) / size))][min(columns - 1, int((x - x0) / size))] += areas[master]
     if len(macros) == 0:
@@ -109,6 +118,12 @@ def main():
             w, h = h, w
         shapes.append(f'<rect x="{px(x):.1f}" y="{py(y + h):.1f}" width="{w * scale:.1f}" height="{h * scale:.1f}" '
                       f'fill="{MACRO_COLOURS[master]}" fill-opacity="0.85" stroke="black" stroke-width="0.5"><title>{name}</title></rect>')
+
+    if arguments.spare_prefix and not spares:
+        raise ValueError(f"no spare cells named {arguments.spare_prefix}*")
+    for group, (xa, ya, xb, yb) in sorted(spares.items()):
+        shapes.append(f'<rect x="{px(xa):.1f}" y="{py(yb):.1f}" width="{(xb - xa) * scale:.1f}" height="{(yb - ya) * scale:.1f}" '
+                      f'fill="#ff8c00" stroke="black" stroke-width="0.5"><title>spare group {group}</title></rect>')
 
     # top supply straps, thin and see-through
     for layer, width_dbu, xa, ya, xb, yb in re.findall(r"(M8|M9) (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", section(text, "SPECIALNETS")):
@@ -141,6 +156,8 @@ def main():
     legend = [("inputs", "#2a7f2a"), ("outputs", "#b03060"), ("APB, clocks, scan", "#1f5fbf")]
     legend += [(MACRO_NAMES[master], colour) for master, colour in MACRO_COLOURS.items()]
     legend += [("M8 and M9 mesh", MESH_COLOURS["M8"]), ("cells (grey by density)", "#888888")]
+    if spares:
+        legend += [("spare groups", "#ff8c00")]
     x = margin
     for label, colour in legend:
         shapes.append(f'<rect x="{x:.0f}" y="{height - 18:.0f}" width="8" height="8" fill="{colour}"/>')
