@@ -40,9 +40,12 @@ proc driver_of {net} {
 }
 
 # macro clock pins onto the register tree
-# each macro gets a buffer of its own beside its clock pin, fed from the net that feeds the
-# nearest leaf buffer of the tree it came from, so it is clocked with the registers around
-# it. A macro clock pin loads 25 fF, which on a leaf itself slowed that leaf's registers.
+# each macro gets a buffer of its own, fed from the net that feeds the nearest leaf buffer
+# of the tree it came from, so it is clocked with the registers around it. A macro clock
+# pin loads 25 fF, which on a leaf itself slowed that leaf's registers. The buffer stands
+# beside that leaf buffer and drives the long wire to the macro itself: placed beside the
+# macro, its wire of up to 50 um loaded the feed net, whose driver the tree had sized for
+# its registers alone, and made those registers up to 35 ps late at SS.
 set trunks {}
 set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set index 0
@@ -80,14 +83,8 @@ foreach entry $::macro_clocks {
     [$buffer findITerm Y] connect $net
     $pin connect $net
 
-    # the buffer goes into the pin channel, and legalization finds it a site there
-    set macro_box [$macro getBBox]
-    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-        set x [expr {[$macro_box xMin] - 2000}]
-    } else {
-        set x [expr {[$macro_box xMax] + 1500}]
-    }
-    $buffer setLocation $x $pin_y
+    lassign [$best getLocation] x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     utl::info FLW 932 "[$macro getName] clocked beside [$best getName], [format %.1f [expr {$nearest / 1000.0}]] um away"
     incr index
