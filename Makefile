@@ -212,3 +212,4 @@ include mk/checks.mk
 include mk/bench.mk
 include mk/views.mk
 include mk/range.mk
+include mk/eco.mk
