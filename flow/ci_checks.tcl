@@ -12,11 +12,34 @@ read_sdc $::env(SDC_FILE)
 set report $::env(REPORTS_DIR)/ci_check_setup.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report
 set channel [open $report]
-set findings [string trim [read $channel]]
+set findings [split [string trim [read $channel]] "\n"]
 close $channel
-if {$findings ne ""} {
-    lappend failures "check_setup: $findings"
+
+# the spare flip-flops have their clock tied low on purpose, so their clock pins leave the
+# unclocked list, and a list that only they filled goes with them
+set spare_clocks 0
+set kept {}
+set heading ""
+set listed {}
+foreach line [concat $findings [list "end"]] {
+    if {[string match " *" $line]} {
+        if {[string match "*unclocked*" $heading] && [string match "  $::env(PFU_SPARE_PREFIX)*/CLK" $line]} {
+            incr spare_clocks
+        } else {
+            lappend listed $line
+        }
+        continue
+    }
+    if {$heading ne "" && ([llength $listed] || ![string match "*unclocked*" $heading])} {
+        lappend kept $heading {*}$listed
+    }
+    set heading $line
+    set listed {}
 }
+if {[llength $kept]} {
+    lappend failures "check_setup: [join $kept \n]"
+}
+puts "spare flip-flop clock pins left unclocked, tied low: $spare_clocks"
 
 # macros: placed and held, inside the core, on the site and track grids, N or MY, apart
 set core [$block getCoreArea]
