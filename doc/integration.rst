@@ -105,6 +105,38 @@ A page resolution behaves exactly as in ``base``. A range takes 32 release steps
 
 The two revisions have the same outline, pins, pin layers and shapes, obstructions and macro positions, so one revision is swapped for the other without touching the chip's floorplan, power connection or routing to the block. Everything inside the outline differs: the GDS, the netlists, the parasitics and the Liberty views must be taken together from the same revision's folder, and the chip timed again with them. The constraints differ only in the resolved clock arrivals (by 2.8 ps at most at any corner), because both revisions are signed off with the same constraints.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.1 adds spare cells to both revisions so that a fault found late can be mended by a change of the metal layers alone. For the chip nothing else changes from release 1.0: the pins and their order, layers and shapes, the outline, the obstructions, the macro positions and the supply grid and bump points are the same, and so are the RTL of both revisions and their constraints. The layouts inside the outline were built again with the spares, so the netlists, parasitics, Liberty views and GDS of release 1.1 replace those of release 1.0 as a set.
+
+There are 14 groups of 32 cells, 448 in all, the same cells at the same places in both revisions. Each group holds four ``INVx1``, two ``INVx4``, three ``BUFx2``, two ``BUFx4``, three ``NAND2xp67``, three ``NOR2xp67``, two ``AO21x1``, one ``AO22x1``, two ``OA21x2``, one ``OA22x2``, one ``XNOR2x2``, one ``XOR2x2``, three ``SDFHx1``, one ``ICGx1``, two ``TIELOx1`` and one ``TIEHIx1``, all LVT. The groups stand in the ingress column, the strip north of the residency macros, the decision band and the egress column, and never in a pin channel, a macro halo or the gap between the residency macros and the table rows. The specification's section Floorplan, subsection Spare cells, gives the mix, the places and the rules. The spares are named ``eco_spare_g<group>_<cell>_<index>``, and each group's low ties drive the nets ``eco_spare_g<group>_lo0`` (the gates' inputs) and ``eco_spare_g<group>_lo1`` (the flip-flops' and the clock gate's inputs). Every spare output is open. The spares are in the netlists and the GDS of both revisions and draw only leakage.
+
+The figures that moved, from release 1.0 (run ``release_1_0``) to the layouts with the spares (run ``record_1_1``):
+
+==============================  ======================  ======================
+figure                          ``base``                ``range``
+==============================  ======================  ======================
+setup at SS                     +25.3 to +47.4 ps       +30.2 to +46.7 ps
+hold                            +9.8 to +11.6 ps        +11.5 to +11.3 ps
+power on the workload at TT     81.31 to 81.31 mW       82.05 to 82.29 mW
+static IR drop                  2.51% to 2.51%          2.52% to 2.53%
+port-register skew at SS        23.6 to 24.5 ps         24.2 to 25.4 ps
+placed cells, without spares    43,502 to 44,965        50,029 to 50,466
+==============================  ======================  ======================
+
+The clock arrivals at the port registers moved with the new clock trees, so the hand-off constraints, which carry them, are those of release 1.1.
+
+A metal-only change may alter the vias V1 to V6 and the signal wiring on M2 to M7. Everything else stays as taped out: every layer up to and including M1, every cell instance with its place and orientation, the M1 and M2 rails, the straps on M3 to M7, and the M8 and M9 mesh with its vias. A change is made on the final database of the revision that was taped out, as follows.
+
+1. The group nearest the logic to be changed is chosen from the specification's table of groups. A fix larger than a group also takes cells of the nearest other group.
+2. Each spare input that the fix uses is disconnected from its tie net and connected to its new net, and the spare's output is connected to the loads that it takes over from the old driver. Inputs that the fix does not use stay on the tie. The high tie ``TIEHIx1`` provides a constant one.
+3. A spare flip-flop or clock gate takes its clock from the leaf net of the nearest clock-tree leaf buffer, so it is clocked with the registers around it. The scan enable and scan input of a spare flip-flop stay tied low, so a register made from a spare is on no scan chain and is not tested by scan.
+4. No instance is added, removed, moved or resized, and every other cell keeps its place (placement status fixed). The changed nets are routed again incrementally: their wires are removed, global routing runs in incremental mode, and the detailed router routes them.
+5. The changed layout is signed off again in full, and the routed netlist is proved equal to the changed RTL.
+
+The base layers are held to the taped-out ones by ``make check-base-layers TAPED_OUT_GDS=... ECO_GDS=...``. It compares the changed GDS with the taped-out GDS and fails on any difference in the library cells, in the cell instances (name, cell, place and orientation), in the top-level shapes of every layer up to M1 and of M8 and M9 with their vias, in the M2 rails, in the straps of M3 to M7 and in the supply vias, and on any M1 change under a changed V1 via. ``make check-base-layers-bad`` shows it pass on a copy of the base's final GDS with signal wires and vias on M3, V2, V1 and M4 changed, and fail on copies with one cell moved by one site, one M1 rail shape removed and one M5 strap shortened. The M2 rails are drawn at the minimum M2 width, so the check tells them from signal wires by their overlap with the M1 rails.
+
 Views
 -----
 

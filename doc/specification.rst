@@ -416,7 +416,7 @@ All are LVT (``_ASAP7_75t_L``), the flavour of the registers and most of the log
 
 The groups are spread so that every cell of the design lies within about 25 um of one, so a fix adds at most about 35 um of Manhattan wire to the net it joins. The core is cut into tiles of at most 32 um on a side, six columns of 31.6 um by four tiers of 29.2 um, and a tile's farthest point is then 21.6 um from its centre. Each tile with free room gets one group, placed at the free spot nearest to the centre of the tile's placed cells. Free room excludes each macro with a halo of 2 um (the rows' halo of 1 um and a micron for the buffers at the macro pins), the channel between any two macros that face each other across less than 10 um, and the soft blockages. The excluded channels are the residency pin channels, the table and queue pin channels, and the 5 um gap between the residency macros and the table rows, which already carries the most global-route overflow. A tile whose free room is under a tenth of its area holds only a sliver along a macro edge, and gets no group.
 
-Fourteen tiles qualify, so there are 14 groups, 448 cells in all, of which 406 are logic cells. That is 0.9% of the 44,000 placed cells of the base (1.0% with the ties), and the same set stands in both revisions. The spare area of 52.7 um2 adds 0.5 points to utilization.
+Fourteen tiles qualify, so there are 14 groups, 448 cells in all, of which 406 are logic cells. That is 0.9% of the 45,000 placed cells of the base (1.0% with the ties), and the same set stands in both revisions. The spare area of 52.7 um2 adds 0.5 points to utilization.
 
 ========================== ================================ ===========================
 region                     groups                           notes
@@ -431,7 +431,7 @@ egress column              ``g01``, ``g13``                 south and north of t
                                                             fault and waiter queues
 ========================== ================================ ===========================
 
-Outside the excluded channels every cell of the base lies within 21.8 um of a group. The cells inside them cannot be reached so, because no group may stand in a pin channel or the gap. They are 6,107 of the 44,359 cells of the base, most of them the residency bit select and read-modify-write registers in the residency channels and the logic in the gap, and the farthest is 62 um from a group. A fix there takes a spare from the ingress column, the north strip or the decision band, with a longer wire.
+Outside the excluded channels every cell of the base lies within 21.5 um of a group (21.6 um in the range). The cells inside them cannot be reached so, because no group may stand in a pin channel or the gap. They are 6,284 of the 44,965 cells of the base, most of them the residency bit select and read-modify-write registers in the residency channels and the logic in the gap, and the farthest is 62 um from a group. A fix there takes a spare from the ingress column, the north strip or the decision band, with a longer wire.
 
 Every spare input is tied to a tie cell of its own group. The gates' inputs share one low tie, and the flip-flops' and the clock gate's inputs (clock, data, scan input, scan enable and clock enable) share the other, so a fix that frees one set leaves the other tied. The high tie's output is open, as a constant for a fix. Every spare output is open. The spares are placed fixed after global placement, so the legalizer, the timing repairs, the clock tree and fill all work around them. The gates and ties are marked so that no repair may remove or resize them. The flip-flops are left unmarked, because the clock-tree builder stops at a register that it may not touch. Their clock is tied, so no tree reaches them.
 

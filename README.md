@@ -8,34 +8,35 @@ The picture is drawn from the routed base revision by `make floorplan-picture`: 
 
 ## Targets and results
 
-Release 1.0 is commit `96ea16c`. The figures come from its release run `release_1_0`: `make signoff` from a clean checkout of that commit (base RTL frozen at `5c36cb0`) built both revisions to GDS, ran the whole sign-off of each with the release bars, the own checks of each and `make views`, and gave SIGNOFF PASS for `pfu` (29 checks passed) and for `pfu-range` (30 passed). [runs/release_1_0.rst](runs/release_1_0.rst) has the verdicts, the own checks, the views' checks, the comparison with the earlier records and the two runs before it (one stopped on the sign-off command's arguments, and a passing candidate at `1a5c9c8` whose range bench sent twice the specification's share of ranges), [runs/signoff_both.rst](runs/signoff_both.rst) the worst paths of each revision on the same layouts, and [runs/runs.csv](runs/runs.csv) the runs table.
+Release 1.1 adds 448 spare cells in 14 groups to both revisions, so that a fault found late can be mended in metal only, and changes nothing else that the chip sees. The figures below come from run `record_1_1`, the whole sign-off of each revision with `--record` on the layouts that the flow at commit `6b30fa7` builds, which wrote them to [runs/signoff.csv](runs/signoff.csv): SIGNOFF PASS for `pfu` (28 checks passed) and for `pfu-range` (29 passed). Release 1.1 itself is not made yet: it needs the release run, one clean `make signoff` with the release bars. Release 1.0's figures, from its run `release_1_0`, are in [runs/release_1_0.rst](runs/release_1_0.rst), and [runs/spare_cells.rst](runs/spare_cells.rst) tells what the spares moved and why.
 
-| target | specification | base (run `release_1_0`, commit `96ea16c`) | range (run `release_1_0`, commit `96ea16c`) | source |
+| target | specification | base (run `record_1_1`, commit `6b30fa7`) | range (run `record_1_1`, commit `6b30fa7`) | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps | +25.3 ps | +30.2 ps | sign-off |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps at FF | +11.5 ps at FF | sign-off |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps | +47.4 ps | +46.7 ps | sign-off |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.6 ps | +11.3 ps | sign-off |
 | shift mode at 10 ns | slack >= 0 | passes | passes | sign-off |
 | port budgets (west 400 and 450 ps, east 400, 450 and 550 ps, APB 45%) | as stated | sdc check passes | sdc check passes | sign-off |
-| skew at port registers | within 30 ps | 23.6 ps at SS (20.6 TT, 19.4 FF) | 24.2 ps at SS (21.4 TT, 19.4 FF) | own checks |
-| SLVT share | at most 25% of cells | 3.6% of 43,502 cells | 10.9% of 50,029 cells | own checks |
+| skew at port registers | within 30 ps | 24.5 ps at SS (18.5 TT, 15.9 FF) | 25.4 ps at SS | own checks |
+| SLVT share | at most 25% of cells | 7.0% of 45,413 cells, spares included | 22.6% of 50,914 cells, spares included | own checks |
 | lookup rate | one every 2 cycles | 2.000 cycles | 2.000 cycles, one resolution in 128 a range | bench workload run |
 | resolution rate | one every 4 cycles | 4.000 cycles | 4.000 cycles | bench workload run |
 | fault record latency | at most 7 cycles | 6 cycles | 6 cycles | bench workload run |
 | forward latency | at most 7 cycles | 2 cycles | 2 cycles | bench workload run |
 | range resolutions alone | one every 96 cycles (derived in the specification) | | one every 77.4 cycles | bench workload run |
-| utilization | 50% base, near 54% range | 49.5% | 53.4% | own checks |
-| static IR drop | at most 3% per rail | 2.51% (17.5 mV) | 2.52% (17.7 mV) | sign-off |
+| utilization | 50% base, near 54% range | 50.0% with the spares (49.5% without) | 53.8% with the spares | own checks |
+| spare cells | about 1% of the placed cells, every cell within about 25 um of a group | 448 in 14 groups; every cell outside the pin channels and the gap within 21.5 um | the base's 448 at the same places; 21.6 um | own checks |
+| static IR drop | at most 3% per rail | 2.51% (17.5 mV) | 2.53% (17.7 mV) | sign-off |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
-| cells | 46,000 and 50,000 estimated, 92,000 ceiling | 32,312 synthesized (32,328 in synthesis's own report) | 36,173 synthesized (36,189 in synthesis's own report; goal 36,400) | sign-off |
+| cells | 46,000 and 50,000 estimated, 92,000 ceiling | 32,312 synthesized; 44,965 placed and 448 spares | 36,173 synthesized; 50,466 placed and 448 spares | sign-off, final DEF |
 | outline | about 1.6:1, west to east, frozen at RTL freeze | die 193.968 x 120.960 um (23,462 um2) | the base's, with its pins and macros (frozen check) | sign-off |
-| global route overflow, against the capacity after the 25% adjustment | none before detailed routing (the team's rule) | 160 tracks on 147 gcell edges (at most 2 on one), 146 edges at the 5 um gap between residency and table macros; 1.1% of the die above what detailed routing can place | 290 tracks on 274 edges (at most 2 on one), 216 tracks at the gap; 0.4% of the die | router log, run `release_1_0` |
-| power on the workload | | 81.3 mW, of which 75.2 mW macros and 6.1 mW logic (see below) | 82.1 mW, of which 75.2 mW macros and 6.9 mW logic | sign-off |
+| global route overflow, against the capacity after the 25% adjustment | none before detailed routing (the team's rule) | 223 tracks on 197 gcell edges (at most 2 on one), 213 tracks in and beside the 5 um gap between residency and table macros; 1.1% of the die above what detailed routing can place | 256 tracks on 243 edges, 203 tracks in and beside the gap; 0.3% of the die | router log |
+| power on the workload | | 81.3 mW, of which 75.2 mW macros and 6.1 mW logic (see below) | 82.3 mW, of which 75.2 mW macros and 7.1 mW logic | sign-off |
 
 Macro timing rests on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate, and so are the macros' power and the IR drop.
 
-Most of the power does not follow activity. Of each revision's figure, 75.2 mW is macro power: 45.2 mW that the macros' Liberty views give the 16 macros whatever the access (2.82 mW each, the nearly idle fault queue halves included, of which 2.69 mW is charged at every clock edge and the rest is leakage), and 30 mW that the sign-off adds from its configuration, which states it for the IR analysis (2 mW for each 256-word macro and 1 mW for each 128-word one). The logic itself takes 6.1 mW in the base and 6.9 mW in the range: 2.1 and 2.3 mW in the clock network, 2.5 and 2.7 mW in the registers, and 1.5 and 1.9 mW in the other logic, including under 0.15 mW of cell leakage. These are read from the power report of run `release_1_0`.
+Most of the power does not follow activity. Of each revision's figure, 75.2 mW is macro power: 45.2 mW that the macros' Liberty views give the 16 macros whatever the access (2.82 mW each, the nearly idle fault queue halves included, of which 2.69 mW is charged at every clock edge and the rest is leakage), and 30 mW that the sign-off adds from its configuration, which states it for the IR analysis (2 mW for each 256-word macro and 1 mW for each 128-word one). The logic itself takes 6.1 mW in the base and 7.1 mW in the range: 2.0 and 2.5 mW in the clock network, 2.5 and 2.7 mW in the registers, and 1.6 and 2.0 mW in the other logic, by the sign-off's own power figures of run `record_1_1`. In release 1.0 the range's logic took 6.9 mW, and the rise is mostly its clock network (0.16 mW more) and the leakage of its larger SLVT share (0.07 mW more). [runs/release_1_0_review.rst](runs/release_1_0_review.rst) has the breakdown and how it was read.
 
-The overflow is counted on each gcell edge against the capacity left after the platform's 25% cut, and every overflowing edge still has free tracks. Nearly all the base's overflowing edges, and most of the range's, lie at the gap between the residency and table macros. The router's tightest areas lie elsewhere, at (181.3, 41.0) um in the egress column (base) and at (57.0, 99.2) um north of the residency macros (range), because they rate a 2.3 um square on all layers against what detailed routing can place, not a single edge against the reduced capacity. [runs/release_1_0_review.rst](runs/release_1_0_review.rst) has both breakdowns.
+The overflow is counted on each gcell edge against the capacity left after the platform's 25% cut, and every overflowing edge still has free tracks. Nearly all of it lies in and beside the gap between the residency and table macros, where no spare group stands. The base's rose from release 1.0's 160 tracks on 147 edges with the timing repair's buffering, and the range's fell from 290 on 274. The router's tightest areas lie elsewhere, at (181.3, 42.2) um in the egress column (base) and at (57.0, 99.2) um north of the residency macros (range), because they rate a 2.3 um square on all layers against what detailed routing can place, not a single edge against the reduced capacity. [runs/spare_cells.rst](runs/spare_cells.rst) and [runs/release_1_0_review.rst](runs/release_1_0_review.rst) have the breakdowns by region.
 
 ## Status
 
@@ -44,7 +45,8 @@ Closed:
 - The specification, interface description, design review table (R1 to R29, S1 to S6, and for the range C1 to C5 and T1 to T9), the reference model with its pytest cases, and the Murphi models of both revisions.
 - The base RTL at tracker depth 24, frozen at commit `5c36cb0`, and the range revision as the patch `eco/range.patch` on a copy of it, which adds range resolution by 32 release steps over the eight home pages and four ways of a range, behind page releases, with masked compares off the decision path.
 - The self-checking testbench of both revisions: the base's twelve runs, and the range's twelve sign-off entries, which chain the base's runs with seven range runs, pass in Verilator, which the sign-off command uses. The simulator ran every run of both lists on the benches that release 1.0 holds (the base's at commit `74ed513`, the range's in run `bench_range_share`), and all passed. Coverage passes in both, and the mutant check catches 26 of 30 (19 of 20 in control logic) in the base and 27 of 30 (18 of 20) in the range.
-- The flow from synthesis to GDS on the designed floorplan, and the range's layout as an ECO that reads the base's outline, rows, pins, macro places and supply grid from its final database and redoes scan, placement, the clock tree and routing.
+- The flow from synthesis to GDS on the designed floorplan, and the range's layout as an ECO that reads the base's outline, rows, pins, macro places, supply grid and spare cells from its final database and redoes scan, placement, the clock tree and routing.
+- Spare cells for metal-only changes in both revisions: 14 groups of one mix (25 gates, three scan flip-flops, a clock gate and three ties), placed by `flow/spares.tcl` after global placement and copied into the range, checked by `make check-spares` and the range's macro check, with the scan, SLVT and utilization checks counting them as the specification says. The sign-off command needed no entry for them. The metal-only procedure and its base-layer check (`make check-base-layers`) are in [doc/integration.rst](doc/integration.rst). Both routed netlists with the spares are proved equal to their RTL (`make equivalence-routed`, `make range-equivalence-routed`).
 
 Each release is named by its commit:
 
@@ -56,7 +58,7 @@ Each release is named by its commit:
 
 Open:
 
-- Nothing of either revision is open. The commits after `96ea16c` add records and documents only, and are not part of release 1.0.
+- Release 1.1: the release run, one clean `make signoff` with the release bars on both revisions, every own check and `make views`, has not been made yet. The spare cells, their checks and the record of their figures (run `record_1_1`) are done.
 
 The pending list is empty.
 
@@ -68,8 +70,10 @@ The pending list is empty.
 - The tracker indexes its 24-entry slot arrays with 5-bit slot numbers, and the waiter queue holds one answer that arrives while its macros read, which relies on answers arriving at most every other cycle. Assertions of the bench check both in every run, which is simulated and not proved.
 - At twice the range share that the specification derives as sustainable (one range in 64 answers instead of 128, `+range_every=64`), the release engine can fall behind, and two draws of the range bench miss the resolution rate: `workload +seed=41` (4.086 cycles) and the chain `sharers.workload` (4.069). In the phase of ranges alone the bench wants exactly one lookup every two cycles, which is stricter than the release scheduler's skip rule, and `sharers.workload +pclk_ns=10.12` at that share fails it by one lookup (2399 in 4800 cycles). All pass at the default share of one in 128. These stay listed misses (run `bench_range_share`, [runs/bench_range_share.rst](runs/bench_range_share.rst)).
 - The range's sign-off bench chains the smaller runs into twelve entries, and a chain takes its `pclk` draw from the whole list, so its traffic differs from that of its tests alone. (`sharers.merge`, which failed before, failed on a bench fault: the sharers run could draw its round's own page or a mapped page as another page of the set. The bench now draws only pages that no miss or resolution names.)
-- Global routing overflows 160 tracks on 147 gcell edges in the base and 290 tracks on 274 edges in the range (run `release_1_0`), against the capacity left after the platform's 25% cut. That is one or two routes over on each edge, every edge with free tracks, and 1.1% and 0.4% of the die above what detailed routing can place. In the base all but one edge lie in the 5 um gap between the residency and table macros, which the frozen macros and outline fix, and over the macro edges beside it. In the range 216 of the 290 tracks lie there, and the rest in the residency channels (48), the decision band (17) and the north strip (9). See [runs/range_congestion.rst](runs/range_congestion.rst) and [runs/release_1_0_review.rst](runs/release_1_0_review.rst). The detailed router routes both revisions with no violation.
-- The routed-netlist equivalence proofs run on the base layout of run `signoff_base` (`make equivalence-routed`) and on the range layout of runs `release_candidate` and `release_1_0`, which are byte-identical (`make range-equivalence-routed`, equivalent), each with scan held off. Sign-off's own `equiv` and `rtl` checks passed on both revisions, and rest 5 compare points of the APB read data on random cycles rather than a proof.
+- Global routing overflows 223 tracks on 197 gcell edges in the base and 256 tracks on 243 edges in the range (run `record_1_1`), against the capacity left after the platform's 25% cut. That is one or two routes over on each edge, every edge with free tracks, and 1.1% and 0.3% of the die above what detailed routing can place. In the base all but 8 edges lie in the 5 um gap between the residency and table macros, which the frozen macros and outline fix, and over the macro edges beside it. In the range 203 of the 256 tracks lie there, and the rest in the residency channels (39), the decision band (11) and the north strip (3). The base's overflow is higher than release 1.0's (160 tracks on 147 edges), and it moves by up to 50 tracks in the gap with the timing repair's buffering between layouts of one placement. See [runs/spare_cells.rst](runs/spare_cells.rst), [runs/range_congestion.rst](runs/range_congestion.rst) and [runs/release_1_0_review.rst](runs/release_1_0_review.rst). The detailed router routes both revisions with no violation.
+- The cells in the pin channels and the 5 um gap (6,284 in the base) lie up to 62 um from a spare group, because no group may stand there. A fix there takes a spare with a longer wire.
+- The range's SLVT share rose from 10.9% in release 1.0 to 22.6% with the spares (limit 25%), and the base's from 3.6% to 7.0%. The timing repair of the new layouts swapped more cells to SLVT, and setup came out at +47 ps in both, more than it needs. The cause in the repair was not traced.
+- The routed-netlist equivalence proofs (`make equivalence-routed`, `make range-equivalence-routed`, both equivalent with the spares in) hold scan off. Sign-off's own `equiv` and `rtl` checks passed on both revisions, and rest 5 compare points of the APB read data on random cycles rather than a proof.
 - The macros have typical-only timing views, so every figure through a macro is an estimate.
 
 ## Building
@@ -88,7 +92,8 @@ The make targets build each stage into `build/`, which may be a link to a cache 
 | `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, the whole sign-off run of each with the release bars (`--release`, which holds the figures to runs/signoff.csv; `SIGNOFF_ARGS=--record` writes them there instead), the project's own checks of each, and then `make views` |
 | `make range-gds`, `make range-slack`, `make range-own-checks`, `make range-equivalence-routed` | the range revision's flow, timing checks, own checks and routed-netlist equivalence |
 | `make floorplan-picture` | the small floorplan picture of the README |
-| `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization and clock arrivals, and their failing cases |
+| `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization, clock arrivals and spare cells, and their failing cases |
+| `make check-base-layers TAPED_OUT_GDS=... ECO_GDS=...`, `make check-base-layers-bad` | after a metal-only change, the base layers, cells and supply shapes held to the taped-out GDS, and the check's passing and failing cases |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Yosys, KLayout, Python 3 with pytest, and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
