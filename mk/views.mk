@@ -19,11 +19,12 @@ VIEW_FILES = pfu.gds pfu.lef pfu.v pfu_placed.v runs.csv $(foreach corner,$(VIEW
 VIEWS_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 
 # port slacks of the hand-off constraints may differ from sign-off's by the distance between
-# the mean arrival at the port registers and sign-off's reference register, about 2 ps. The
-# resets carry no budget of their own. In shift their worst path runs to an output under the
-# reset bound, which ignores clock latency, so there the plain output figure reads looser
+# the mean arrival at the port registers and sign-off's reference register, which the
+# comparison measures at each corner (2.5 to 3.7 ps in release 1.1), and by this much more.
+# The resets carry no budget of their own. In shift their worst path runs to an output under
+# the reset bound, which ignores clock latency, so there the plain output figure reads looser
 # than sign-off's by the mean arrival.
-VIEWS_SLACK_TOLERANCE = 3
+VIEWS_SLACK_TOLERANCE = 1
 VIEWS_UNCOMPARED = rst_n presetn
 
 .PHONY: views views-revision views-base views-range check-views check-views-pair check-views-bad
@@ -126,7 +127,8 @@ check-views: $(VIEWS_ODB) $(VIEWS)/pfu.lef $(addprefix $(VIEWS)/,$(addsuffix .li
 	cat $(VIEWS_WORK)/ports.txt > $(VIEWS_WORK)/check.txt; \
 	for view in $(subst pfu_,,$(VIEW_TIMING)); do \
 	  tclsh flow/views/compare_slacks.tcl $(VIEWS_WORK)/slacks_$${view}_signoff.tsv $(VIEWS_WORK)/slacks_$${view}_handoff.tsv \
-	    "$$(echo $$view | tr _ ' ')" $(VIEWS_SLACK_TOLERANCE) "$(VIEWS_UNCOMPARED)" >> $(VIEWS_WORK)/check.txt || status=1; \
+	    "$$(echo $$view | tr _ ' ')" $(VIEWS_SLACK_TOLERANCE) "$(VIEWS_UNCOMPARED)" $(VIEWS_WORK)/arrival_$${view}.tsv \
+	    >> $(VIEWS_WORK)/check.txt || status=1; \
 	done; \
 	cat $(VIEWS_WORK)/check.txt; exit $$status
 
@@ -151,7 +153,7 @@ check-views-bad: $(VIEWS_ODB) $(VIEWS)/pfu.lef $(VIEWS)/pfu_func_SS.lib $(VIEWS)
 	VIEWS_CORNER=SS VIEWS_SDC=$(VIEWS_BAD)/pfu_func_SS.sdc VIEWS_SLACKS=$(VIEWS_BAD)/slacks.tsv $(views_session_files) \
 	  $(call views_session,flow/views/slacks.tcl,$(VIEWS_BAD)/slacks.log)
 	! tclsh flow/views/compare_slacks.tcl $(VIEWS_WORK)/slacks_func_SS_signoff.tsv $(VIEWS_BAD)/slacks.tsv \
-	  "func SS" $(VIEWS_SLACK_TOLERANCE) "$(VIEWS_UNCOMPARED)" > $(VIEWS_BAD)/slacks.txt
+	  "func SS" $(VIEWS_SLACK_TOLERANCE) "$(VIEWS_UNCOMPARED)" $(VIEWS_WORK)/arrival_func_SS.tsv > $(VIEWS_BAD)/slacks.txt
 	grep -q -E '^FAIL  func SS: 1 of [0-9]+ port slacks .*\(invalidate_ready setup -[0-9.]+ ps\)' $(VIEWS_BAD)/slacks.txt
 	tclsh flow/views/move_pin.tcl build/views/range/pfu.lef fault_active 0 0.288 $(VIEWS_BAD)/range.lef
 	! tclsh flow/views/compare_abstracts.tcl build/views/base/pfu.lef $(VIEWS_BAD)/range.lef > $(VIEWS_BAD)/pair.txt

@@ -17,8 +17,25 @@ foreach crpr {1 0} {
     }
 }
 
+# the register that the constraints count port delays from, for each clock that has one
+# (sign-off's constraints pick one near the mean arrival of all registers), with its arrival
+set written $::env(VIEWS_SLACKS).sdc
+write_sdc $written
+set channel [open $written]
+set text [read $channel]
+close $channel
+file delete $written
+set references {}
+foreach {match clock pin} [regexp -all -inline -- {-clock \[get_clocks \{(\w+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set references $clock $pin
+}
+
 set table [open $::env(VIEWS_SLACKS) w]
 puts $table "# $::env(VIEWS_CORNER): port, direction, setup and hold slack, then both without the common clock path credit (ps)"
+dict for {clock pin} $references {
+    set object [get_pins $pin]
+    puts $table [join [list "# reference" $clock $pin [get_property $object arrival_max_rise] [get_property $object arrival_min_rise]] \t]
+}
 dict for {port values} $slacks {
     puts $table [join [list $port [get_property [get_ports $port] direction] {*}$values] \t]
 }
