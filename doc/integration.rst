@@ -82,7 +82,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Its grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 that connects to the chip's bumps. The bumps are 50 um apart for each rail, and each feeds the mesh at points along the M9 straps under its 16 um pad. The block's static drop limit of 3% on each rail covers the block's own grid from the bump down. The drop of the package, the bumps and any chip grid above the block adds to it and must be budgeted separately at the chip level. The block's analysis takes the macros' Liberty power, adds 2 mW for each 256-word macro and 1 mW for each 128-word macro, and takes the cells' power from the activity of the workload run.
 
-The block's power on the workload at TT is 81.3 mW in ``base`` and 82.1 mW in ``range`` (run ``release_1_0``). It is not a figure that follows activity, because 75.2 mW of each is macro power. Of that, 45.2 mW is what the macros' Liberty views charge whatever the access: 2.82 mW for each of the 16 macros, the nearly idle fault queue halves included, of which 2.69 mW is charged at every clock edge and 0.13 mW is leakage. The other 30 mW is the per-macro figure above, added in. The logic takes 6.1 mW in ``base`` and 6.9 mW in ``range``: 2.1 and 2.3 mW in the clock network (tree buffers and clock gates), 2.5 and 2.7 mW in the registers, and 1.5 and 1.9 mW in the other logic, including under 0.15 mW of cell leakage. The chip's power budget should take the logic's share from these figures and the macros' from the SRAM supplier's views, since the kit's macro views are placeholders. The static drop above was met with the full figure. The record Release 1.0 review, section Power, gives the breakdown and how it was read from the release run's power report.
+The block's power on the workload at TT is 81.3 mW in ``base`` and 82.1 mW in ``range`` (run ``release_1_0``). It is not a figure that follows activity, because 75.2 mW of each is macro power. Of that, 45.2 mW is what the macros' Liberty views charge whatever the access: 2.82 mW for each of the 16 macros, the nearly idle fault queue halves included, of which 2.69 mW is charged at every clock edge and 0.13 mW is leakage. The other 30 mW is the per-macro figure above, added in. The logic takes 6.1 mW in ``base`` and 6.9 mW in ``range``: 2.1 and 2.3 mW in the clock network (tree buffers and clock gates), 2.5 and 2.7 mW in the registers, and 1.5 and 1.9 mW in the other logic, including under 0.15 mW of cell leakage. In release 1.1 (run ``record_1_1``) the totals are 81.3 and 82.3 mW with the same macro power, and the logic takes 6.1 mW in ``base`` and 7.1 mW in ``range`` (2.0 and 2.5 mW clock network, 2.5 and 2.7 mW registers, 1.6 and 2.0 mW other logic, by the sign-off's own figures). The chip's power budget should take the logic's share from these figures and the macros' from the SRAM supplier's views, since the kit's macro views are placeholders. The static drop above was met with the full figure. The record Release 1.0 review, section Power, gives the breakdown and how it was read from the release run's power report.
 
 Revisions
 ---------
@@ -103,7 +103,7 @@ resolution with the size bit set     resolves the named page alone              
 
 A page resolution behaves exactly as in ``base``. A range takes 32 release steps in the block, so a stream of ranges alone is sustained at one every 96 cycles while lookups run at one every two cycles, and in the throughput targets' traffic one resolution in 128 may be a range. The lookup rate and the 7-cycle latency of an uncontended miss are those of ``base``.
 
-The two revisions have the same outline, pins, pin layers and shapes, obstructions and macro positions, so one revision is swapped for the other without touching the chip's floorplan, power connection or routing to the block. Everything inside the outline differs: the GDS, the netlists, the parasitics and the Liberty views must be taken together from the same revision's folder, and the chip timed again with them. The constraints differ only in the resolved clock arrivals (by 2.8 ps at most at any corner), because both revisions are signed off with the same constraints.
+The two revisions have the same outline, pins, pin layers and shapes, obstructions and macro positions, so one revision is swapped for the other without touching the chip's floorplan, power connection or routing to the block. Everything inside the outline differs: the GDS, the netlists, the parasitics and the Liberty views must be taken together from the same revision's folder, and the chip timed again with them. The constraints differ only in the resolved clock arrivals, because both revisions are signed off with the same constraints. In release 1.1 the range's arrivals are about 40 ps later than the base's at SS (see Constraints below), where release 1.0 had them within 2.8 ps, so the chip's clock tree must be balanced again for the revision that is placed.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -140,7 +140,7 @@ The base layers are held to the taped-out ones by ``make check-base-layers TAPED
 Views
 -----
 
-``make views`` writes the hand-off views of both revisions into ``build/views/base`` and ``build/views/range`` from their routed databases (the flow's results and those of ``make range-gds``), checks each revision's views and then compares the two abstracts. ``make views-base`` and ``make views-range`` build one revision with its own check. The routed databases are taken as they stand and are never rebuilt by ``make views``, so a missing database stops it. The views are build outputs and are not kept in the repository. The state below is that of ``make views`` in the release run ``release_1_0`` (commit ``96ea16c``), where it took about 5 minutes for both revisions. Every figure equals that of its first run at commit ``19d1dd1``.
+``make views`` writes the hand-off views of both revisions into ``build/views/base`` and ``build/views/range`` from their routed databases (the flow's results and those of ``make range-gds``), checks each revision's views and then compares the two abstracts. ``make views-base`` and ``make views-range`` build one revision with its own check. The routed databases are taken as they stand and are never rebuilt by ``make views``, so a missing database stops it. The views are build outputs and are not kept in the repository. The state below is that of ``make views`` on the release 1.1 layouts (run ``release_1_1_first``, commit ``ecb3082``, with the views made again at ``34f720b`` after the port-slack comparison was corrected), where it took about 5 minutes for both revisions.
 
 =================== =========================== =========== =========== ====================================================================
 view                file                        ``base``    ``range``   contents
@@ -167,17 +167,19 @@ The hand-off constraints stand alone. They are written from ``constraints/pfu_fu
 ============ ============ ========================== ==========================
 revision     corner       ``clk``, late and early    ``pclk``, late and early
 ============ ============ ========================== ==========================
-``base``     SS           284.7 and 243.5 ps         163.4 and 138.9 ps
-``base``     TT           209.3 and 180.0 ps         117.2 and 100.3 ps
-``base``     FF           167.0 and 144.4 ps         91.3 and 78.5 ps
-``range``    SS           284.2 and 243.2 ps         163.3 and 138.7 ps
-``range``    TT           208.0 and 179.1 ps         119.2 and 101.9 ps
-``range``    FF           165.5 and 143.2 ps         94.1 and 80.7 ps
+``base``     SS           273.1 and 232.7 ps         150.9 and 128.7 ps
+``base``     TT           202.1 and 173.2 ps         111.3 and 95.5 ps
+``base``     FF           162.4 and 139.9 ps         88.7 and 76.4 ps
+``range``    SS           313.4 and 270.6 ps         166.2 and 140.9 ps
+``range``    TT           230.2 and 199.4 ps         121.7 and 103.8 ps
+``range``    FF           182.5 and 158.8 ps         96.3 and 82.5 ps
 ============ ============ ========================== ==========================
+
+These are the arrivals of release 1.1 (the layouts of run ``release_1_1_first``). In release 1.0 the two revisions lay within 2.8 ps of each other. In release 1.1 the range's tree is about 40 ps later than the base's at SS (20 ps at FF), so the chip's clock tree must be balanced again when one revision replaces the other.
 
 The figures are those of the ``func`` mode. In ``shift`` they differ by less than 0.02 ps, because with ``scan_en`` and ``test_mode`` held high one register fewer is reached from a data port. Each corner has its own file because the arrival at FF is about 40% below that at SS, so the SS figures would misread port slacks at FF by up to 117 ps. The first two lines of each file name the revision, the corner, the commit and the arrivals.
 
-The sign-off credits the common part of the clock tree between a launching register and the reference register of an output delay. A plain figure cannot hold that credit, so output ports read up to 20.8 ps (``base``) and 24.8 ps (``range``) less setup and hold slack at SS with the hand-off constraints than at sign-off. Inputs get no such credit at sign-off.
+The sign-off credits the common part of the clock tree between a launching register and the reference register of an output delay. A plain figure cannot hold that credit, so output ports read up to 20.9 ps (``base``) and 24.7 ps (``range``) less setup and hold slack at SS with the hand-off constraints than at sign-off. Inputs get no such credit at sign-off.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -192,15 +194,15 @@ Checks
 ``make views`` fails unless every check below passes on both revisions.
 
 ====================================== ===============================================================================================
-check                                  result in run ``release_1_0``
+check                                  result on the release 1.1 layouts (run ``release_1_1_first``, views made again at ``34f720b``)
 ====================================== ===============================================================================================
 every port in the LEF                  903 of 903 in each revision
 every signal port in each Liberty view 901 of 901 in each of the six views of each revision
-port slacks, hand-off against sign-off setup and hold of 899 ports within 3 ps at every mode and corner, largest 2.04 ps (``base``) and 1.48 ps (``range``)
+port slacks, hand-off against sign-off setup and hold of 899 ports within the measured distance and 1 ps at every mode and corner, largest 2.19 ps (``base``) and 3.67 ps (``range``), each equal to the distance
 abstracts of the two revisions         same outline (193.968 x 120.96 um), the same 903 pins with the same layers and shapes, the same 13 obstructions
 ====================================== ===============================================================================================
 
-The slack check times the routed block at each corner twice in sessions of its own, once with the sign-off constraints and once with the hand-off constraints of that corner, and compares the worst setup and hold slack through every port with the common clock path credit turned off on both sides. The difference that remains is the distance between the mean arrival at the port registers and the sign-off's reference register, which is the register nearest the mean of all the block's registers. The reset pins are not compared, because they carry no budget. In ``shift`` a reset pin's worst path runs to an output under the reset bound, which ignores clock latency, so there the hand-off constraints read the output's arrival as slack (243.5 ps at SS in ``base``).
+The slack check times the routed block at each corner twice in sessions of its own, once with the sign-off constraints and once with the hand-off constraints of that corner, and compares the worst setup and hold slack through every port with the common clock path credit turned off on both sides. The difference that remains is the distance between the mean arrival at the port registers and the sign-off's reference register, which is a register near the mean of all the block's registers. The check reads that register from the sign-off constraints, measures the distance at each corner, and allows it and 1 ps more. The reset pins are not compared, because they carry no budget. In ``shift`` a reset pin's worst path runs to an output under the reset bound, which ignores clock latency, so there the hand-off constraints read the output's arrival as slack (243.5 ps at SS in ``base``).
 
 ``make check-views-bad`` passes only when each check fails on a bad input, and it does:
 

@@ -11,32 +11,36 @@ check here repeats them.
 Results
 -------
 
-The results are those of run ``signoff_skew`` (``make signoff`` from a clean checkout of
-commit ``736125e``), 43,502 placed cells, with parasitics extracted by the check itself
-with the kit's rules. They predate the spare cells of release 1.1, and no sign-off run
-has been made with the spares yet.
+The results are those of the layouts with the spare cells (run ``record_1_1``, flow at
+commit ``6b30fa7``), 44,965 placed cells and 448 spares, with the parasitics of that run's
+sign-off.
 
 ================  ============================  =============================  ==========================================
 Check             Reads                         Limit                          Result
 ================  ============================  =============================  ==========================================
 Scan shift        netlist written from the      each scan output repeats its   pass: 8 chains, 6,590 flops (929 or 930
                   final DEF, cells from the     input after the chain length,  on chains 0 to 6, 84 on chain 7), no bit
-                  slow Liberty                  inverted once for each         wrong
+                  slow Liberty                  inverted once for each         wrong; 42 spare flops left out
                                                 inversion; chains 0 to 6 on
                                                 ``clk``, chain 7 on ``pclk``
 Reset             RTL, four states              no control output unknown      pass
-SLVT share        routed netlist                at most 25% of cells           pass: 3.6% of 43,502 cells
-Utilization       floorplan DEF of the base     50%, within 2 for rows and     pass: 49.5%
-                  netlist                       tracks
-Clock arrivals    final DEF with parasitics,    port registers within 30 ps    pass: 22.2 ps at SS (18.3 at TT, 17.2 at
+SLVT share        routed netlist                at most 25% of cells           pass: 7.0% of 45,413 cells, 448 spares
+                                                                               among them
+Utilization       floorplan DEF of the base     50%, within 2 for rows and     pass: 50.0% with the spares' 52.7 um2
+                  netlist, spares from the      tracks                         (49.5% without)
+                  final DEF
+Clock arrivals    final DEF with parasitics,    port registers within 30 ps    pass: 24.5 ps at SS (18.5 at TT, 15.9 at
                   one corner a session          of each other                  FF)
+Spare cells       final DEF, LEFs, flow         see Spare cells below          pass: 14 groups, 448 cells, reach 21.53
+                  settings                                                     um outside the channels
 ================  ============================  =============================  ==========================================
 
-Insertion delay of ``clk`` at the registers is 274 to 300 ps at SS (mean 286), 199 to 221 ps
-at TT and 157 to 177 ps at FF, and its 16 macro clock pins lie within 167 to 305 ps at SS.
-``pclk`` reaches its 86 registers within 3 ps of each other at every corner. The run before
-the clock tree got its skew bound (``signoff_base``) missed the port-register limit with
-41.3 ps at SS.
+Insertion delay of ``clk`` at the registers is 262 to 288 ps at SS (mean 274), 194 to 214 ps
+at TT and 155 to 173 ps at FF, and its 16 macro clock pins lie within 135 to 304 ps at SS.
+``pclk`` reaches its 86 registers within 5 ps of each other at every corner. Release 1.0
+(run ``release_1_0``) gave 23.6 ps at SS. The first layout with the spares gave 37.1 ps,
+until the macros' clock buffers were moved (``runs/spare_cells.rst``), and the run before
+the clock tree got its skew bound (``signoff_base``) missed the limit with 41.3 ps.
 
 Scan shift
 ----------
@@ -190,9 +194,9 @@ Failing cases
 ===================  ================================================  ==============================================
 Check                Case in ``tests/cases``                           Seen to fail
 ===================  ================================================  ==============================================
-Scan shift           ``scan_chain_cut.json``: the scan input of flop   the trace stops at flop 400, 470 flops lie on
-                     400 of chain 3 tied low                           no chain, and 348 of 725 bits of chain 3 are
-                                                                       wrong
+Scan shift           ``scan_chain_cut.json``: the scan input of flop   the trace stops at flop 400, 529 flops lie on
+                     400 of chain 3 tied low                           no chain, and 408 of 785 bits of chain 3 are
+                                                                       wrong (run ``record_1_1``)
 Reset                ``reset_fault_valid_removed.patch``               ``fault_valid`` unknown in 22 samples
 SLVT share           ``slvt_over.v``, two of four cells SLVT           50.0%
 Utilization          ``utilization_over.def``                          62.5%
@@ -219,14 +223,15 @@ The macro check (``scripts/compare_macros.py``) compares every macro's instance 
 
 ``make range-own-checks-bad`` runs two cases. The first is ``tests/cases/macro_moved.def``, the base's macros with the tag macro of way 1 moved one site east and 2.16 um north. It holds no spares, so it is compared on the macros alone and must fail exactly once. The second moves ``eco_spare_g07_BUFx2_1`` one site east in a copy of the base's DEF written under ``build/range/checks/bad`` by ``tests/cases/spares_faults.py``, and must fail exactly once, on that spare. It starts from the base's final DEF, or in CI from the base's global-placement DEF, which holds the same fixed spares.
 
-The results on the range layout built by ``make signoff`` at commit ``4cd16b3`` (run ``signoff_both``, checks run on the byte-identical layout of the working checkout), which predate the spares:
+The results on the range layout with the spares (run ``record_1_1``):
 
 ================  ==============================================
 Check             Result
 ================  ==============================================
-Scan shift        pass: 8 chains, 6,831 flops
-SLVT share        pass: 10.9% of 50,029 cells
-Utilization       pass: 53.4%, target 54 +- 2%
-Clock arrivals    pass: 24.2 ps at SS (21.4 at TT, 19.4 at FF), with sign-off's extraction
-Macros            pass: all 16 macros as in the base
+Scan shift        pass: 8 chains, 6,831 flops, 42 spare flops left out
+SLVT share        pass: 22.6% of 50,914 cells, 448 spares among them (10.9% in release 1.0)
+Utilization       pass: 53.8% with the spares, target 54 +- 2%
+Clock arrivals    pass: 25.4 ps at SS, with sign-off's extraction
+Macros            pass: all 16 macros and all 448 spares as in the base
+Spare cells       pass: 14 groups, reach 21.63 um outside the channels
 ================  ==============================================

@@ -8,7 +8,7 @@ The picture is drawn from the routed base revision by `make floorplan-picture`: 
 
 ## Targets and results
 
-Release 1.1 adds 448 spare cells in 14 groups to both revisions, so that a fault found late can be mended in metal only, and changes nothing else that the chip sees. The figures below come from run `record_1_1`, the whole sign-off of each revision with `--record` on the layouts that the flow at commit `6b30fa7` builds, which wrote them to [runs/signoff.csv](runs/signoff.csv): SIGNOFF PASS for `pfu` (28 checks passed) and for `pfu-range` (29 passed). Release 1.1 itself is not made yet: it needs the release run, one clean `make signoff` with the release bars. Release 1.0's figures, from its run `release_1_0`, are in [runs/release_1_0.rst](runs/release_1_0.rst), and [runs/spare_cells.rst](runs/spare_cells.rst) tells what the spares moved and why.
+Release 1.1 adds 448 spare cells in 14 groups to both revisions, so that a fault found late can be mended in metal only, and changes nothing else that the chip sees. The figures below come from run `record_1_1`, the whole sign-off of each revision with `--record` on the layouts that the flow at commit `6b30fa7` builds, which wrote them to [runs/signoff.csv](runs/signoff.csv): SIGNOFF PASS for `pfu` (28 checks passed) and for `pfu-range` (29 passed). Release 1.1 itself is not made yet (see Status). Release 1.0's figures, from its run `release_1_0`, are in [runs/release_1_0.rst](runs/release_1_0.rst), and [runs/spare_cells.rst](runs/spare_cells.rst) tells what the spares moved and why.
 
 | target | specification | base (run `record_1_1`, commit `6b30fa7`) | range (run `record_1_1`, commit `6b30fa7`) | source |
 |---|---|---|---|---|
@@ -58,7 +58,7 @@ Each release is named by its commit:
 
 Open:
 
-- Release 1.1: the release run, one clean `make signoff` with the release bars on both revisions, every own check and `make views`, has not been made yet. The spare cells, their checks and the record of their figures (run `record_1_1`) are done.
+- Release 1.1. The first release run (`release_1_1_first`, a clean `make signoff` at commit `ecb3082`) gave SIGNOFF PASS for `pfu` (28 passed) and `pfu-range` (29 passed) with the release bars, and every own check of both passed, but `make views` failed its port-slack comparison on the range at SS: the hand-off and sign-off slacks differed by 3.66 ps against a fixed tolerance of 3 ps. The difference is exactly the distance between the port registers' mean arrival and sign-off's reference register, which the comparison now measures and allows with 1 ps more (commit `34f720b`), and `make views` passes on the same layouts. The release run is to be repeated from that commit. See [runs/release_1_1.rst](runs/release_1_1.rst).
 
 The pending list is empty.
 
@@ -71,6 +71,7 @@ The pending list is empty.
 - At twice the range share that the specification derives as sustainable (one range in 64 answers instead of 128, `+range_every=64`), the release engine can fall behind, and two draws of the range bench miss the resolution rate: `workload +seed=41` (4.086 cycles) and the chain `sharers.workload` (4.069). In the phase of ranges alone the bench wants exactly one lookup every two cycles, which is stricter than the release scheduler's skip rule, and `sharers.workload +pclk_ns=10.12` at that share fails it by one lookup (2399 in 4800 cycles). All pass at the default share of one in 128. These stay listed misses (run `bench_range_share`, [runs/bench_range_share.rst](runs/bench_range_share.rst)).
 - The range's sign-off bench chains the smaller runs into twelve entries, and a chain takes its `pclk` draw from the whole list, so its traffic differs from that of its tests alone. (`sharers.merge`, which failed before, failed on a bench fault: the sharers run could draw its round's own page or a mapped page as another page of the set. The bench now draws only pages that no miss or resolution names.)
 - Global routing overflows 223 tracks on 197 gcell edges in the base and 256 tracks on 243 edges in the range (run `record_1_1`), against the capacity left after the platform's 25% cut. That is one or two routes over on each edge, every edge with free tracks, and 1.1% and 0.3% of the die above what detailed routing can place. In the base all but 8 edges lie in the 5 um gap between the residency and table macros, which the frozen macros and outline fix, and over the macro edges beside it. In the range 203 of the 256 tracks lie there, and the rest in the residency channels (39), the decision band (11) and the north strip (3). The base's overflow is higher than release 1.0's (160 tracks on 147 edges), and it moves by up to 50 tracks in the gap with the timing repair's buffering between layouts of one placement. See [runs/spare_cells.rst](runs/spare_cells.rst), [runs/range_congestion.rst](runs/range_congestion.rst) and [runs/release_1_0_review.rst](runs/release_1_0_review.rst). The detailed router routes both revisions with no violation.
+- The range's clock tree is about 40 ps later than the base's at SS in release 1.1 (313 against 273 ps mean arrival at the port registers; within 2.8 ps in release 1.0), so the chip's clock tree must be balanced again when one revision replaces the other ([doc/integration.rst](doc/integration.rst), Constraints).
 - The cells in the pin channels and the 5 um gap (6,284 in the base) lie up to 62 um from a spare group, because no group may stand there. A fix there takes a spare with a longer wire.
 - The range's SLVT share rose from 10.9% in release 1.0 to 22.6% with the spares (limit 25%), and the base's from 3.6% to 7.0%. The timing repair of the new layouts swapped more cells to SLVT, and setup came out at +47 ps in both, more than it needs. The cause in the repair was not traced.
 - The routed-netlist equivalence proofs (`make equivalence-routed`, `make range-equivalence-routed`, both equivalent with the spares in) hold scan off. Sign-off's own `equiv` and `rtl` checks passed on both revisions, and rest 5 compare points of the APB read data on random cycles rather than a proof.
