@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 holds release 1.0 with 448 spare cells for metal-only changes in both revisions: 14 groups of one mix, placed by ``flow/spares.tcl`` after the base's global placement and copied by name, cell, place and orientation into the range. The base RTL, the range patch, the testbench, the constraints, the pins and their order, the outline and the macro places are those of release 1.0. The flow also moves each macro's clock buffer beside the leaf buffer that feeds it (``runs/spare_cells.rst``). The figures were recorded by run ``record_1_1`` (commit ``6b30fa7``, the whole sign-off of each revision with ``--record`` on the same layouts), and the release bars hold them to that record.
+Release 1.1 is commit ``34f720b``. It holds release 1.0 with 448 spare cells for metal-only changes in both revisions: 14 groups of one mix, placed by ``flow/spares.tcl`` after the base's global placement and copied by name, cell, place and orientation into the range. The base RTL, the range patch, the testbench, the constraints, the pins and their order, the outline and the macro places are those of release 1.0. The flow also moves each macro's clock buffer beside the leaf buffer that feeds it (``runs/spare_cells.rst``). The figures were recorded by run ``record_1_1`` (commit ``6b30fa7``, the whole sign-off of each revision with ``--record`` on the same layouts), and the release bars hold them to that record.
 
 First release run
 -----------------
@@ -18,6 +18,16 @@ Run ``release_1_1_first``: ``make signoff`` from a clean checkout of commit ``ec
 The hand-off constraints count the port budgets from the mean arrival at the port registers, and sign-off's constraints from one reference register near the mean arrival of all registers. The slacks differ by the distance between the two, which was about 2 ps in release 1.0 and is 3.66 ps in the range's new clock tree at SS. The comparison now measures that distance at each corner, from the reference register that the sign-off constraints name, and allows it and 1 ps more (commit ``34f720b``). Run again with ``make views`` on the layouts of this run, every slack difference equals the measured distance, all twelve comparisons pass, and the failing case (an input budget 10 ps longer, 7.52 ps off against 4.66 ps allowed) still fails.
 
 ``lock`` was not applicable because the clean checkout stood in a folder without the locked limits beside it. ``signoff run --only lock`` on both configurations at the same commit in the project's own folder passed.
+
+Release run
+-----------
+
+Run ``release_1_1``: ``make signoff`` from a clean checkout of commit ``34f720b`` with an empty build folder, in a folder beside the locked limits, exited 0 after 87 minutes. The layouts came out byte-identical to those of runs ``record_1_1`` and ``release_1_1_first``, ``record`` held 19 figures of the base and 20 of the range to the record, every own check of both revisions passed with the lines below, and ``make views`` passed every check with the figures given under Hand-off views.
+
+::
+
+    SIGNOFF PASS pfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pfu-range: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Own checks
 ----------
@@ -36,7 +46,7 @@ Own checks
     PASS  spare reach 21.53 um from a cell outside the    PASS  spare checks as for the base; reach 21.63 um
           channels to the nearest group (at most 25 um)
 
-These are the lines of the first release run. The floorplan check of the base (11 items) passed as well.
+These are the lines of both release runs, which were the same. The floorplan check of the base (11 items) passed as well.
 
 Before and after
 ----------------

@@ -24,3 +24,5 @@ release_1_0_base,route,25.3,0.0,9.8,147,0,6203,43502,96ea16c
 release_1_0_range,route,30.2,0.0,11.5,274,0,6832,50029,96ea16c
 record_1_1_base,route,47.4,0.0,11.6,197,0,6338,44965,6b30fa7
 record_1_1_range,route,46.7,0.0,11.3,243,0,6893,50466,6b30fa7
+release_1_1_base,route,47.4,0.0,11.6,197,0,6338,44965,34f720b
+release_1_1_range,route,46.7,0.0,11.3,243,0,6893,50466,34f720b

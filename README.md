@@ -8,7 +8,7 @@ The picture is drawn from the routed base revision by `make floorplan-picture`: 
 
 ## Targets and results
 
-Release 1.1 adds 448 spare cells in 14 groups to both revisions, so that a fault found late can be mended in metal only, and changes nothing else that the chip sees. The figures below come from run `record_1_1`, the whole sign-off of each revision with `--record` on the layouts that the flow at commit `6b30fa7` builds, which wrote them to [runs/signoff.csv](runs/signoff.csv): SIGNOFF PASS for `pfu` (28 checks passed) and for `pfu-range` (29 passed). Release 1.1 itself is not made yet (see Status). Release 1.0's figures, from its run `release_1_0`, are in [runs/release_1_0.rst](runs/release_1_0.rst), and [runs/spare_cells.rst](runs/spare_cells.rst) tells what the spares moved and why.
+Release 1.1 adds 448 spare cells in 14 groups to both revisions, so that a fault found late can be mended in metal only, and changes nothing else that the chip sees. The figures below come from run `record_1_1`, the whole sign-off of each revision with `--record` on the layouts that the flow at commit `6b30fa7` builds, which wrote them to [runs/signoff.csv](runs/signoff.csv): SIGNOFF PASS for `pfu` (28 checks passed) and for `pfu-range` (29 passed). Release 1.1 is commit `34f720b`: its release run `release_1_1`, a clean `make signoff` of that commit, gave SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check of both passed and `make views` passed, on layouts byte-identical to those of `record_1_1`, so the figures below are those of the release. Release 1.0's figures, from its run `release_1_0`, are in [runs/release_1_0.rst](runs/release_1_0.rst), and [runs/spare_cells.rst](runs/spare_cells.rst) tells what the spares moved and why.
 
 | target | specification | base (run `record_1_1`, commit `6b30fa7`) | range (run `record_1_1`, commit `6b30fa7`) | source |
 |---|---|---|---|---|
@@ -53,12 +53,13 @@ Each release is named by its commit:
 | release | commit | what it holds | release run |
 |---|---|---|---|
 | 1.0 | `96ea16c` | both revisions (the base RTL frozen at `5c36cb0` and the range patch) with their constraints, layout scripts and settings, sign-off configurations and own checks, from which `make views` builds the hand-off views; SIGNOFF PASS for `pfu` and `pfu-range` with the release bars, and every own check and view check passing, in one clean `make signoff` | `release_1_0` ([runs/release_1_0.rst](runs/release_1_0.rst)) |
+| 1.1 | `34f720b` | release 1.0 with 448 spare cells in both revisions, their checks, the metal-only procedure and its base-layer check, and the macro clock buffers moved beside their leaf buffers; SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check and view check passing, in one clean `make signoff` (the first release run at `ecb3082` failed only its views' fixed port-slack tolerance) | `release_1_1` ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 
 - The hand-off views of both revisions by `make views` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against the sign-off constraints, and on identical abstracts. [doc/integration.rst](doc/integration.rst) tells how one revision is swapped for the other.
 
 Open:
 
-- Release 1.1. The first release run (`release_1_1_first`, a clean `make signoff` at commit `ecb3082`) gave SIGNOFF PASS for `pfu` (28 passed) and `pfu-range` (29 passed) with the release bars, and every own check of both passed, but `make views` failed its port-slack comparison on the range at SS: the hand-off and sign-off slacks differed by 3.66 ps against a fixed tolerance of 3 ps. The difference is exactly the distance between the port registers' mean arrival and sign-off's reference register, which the comparison now measures and allows with 1 ps more (commit `34f720b`), and `make views` passes on the same layouts. The release run is to be repeated from that commit. See [runs/release_1_1.rst](runs/release_1_1.rst).
+- Nothing of either revision is open. Release 1.1 is made (see the release table).
 
 The pending list is empty.
 
