@@ -64,7 +64,7 @@ setup at SS                               +25.3 ps        +47.4 ps        +30.2 
 hold at FF                                +9.8 ps         +11.6 ps        +11.5 ps        +11.3 ps
 global-route overflow, tracks on edges    160 on 147      223 on 197      290 on 274      256 on 243
 die above what detailed routing can fill  1.1%            1.1%            0.4%            0.3%
-wire length (sign-off)                    454,775 um      466,433 um      515,996 um          512,540 um
+wire length (sign-off)                    454,775 um      466,433 um      515,996 um      512,544 um
 power on the workload at TT               81.31 mW        81.31 mW        82.05 mW        82.29 mW
 static IR drop, worst rail                2.51%           2.51%           2.52%           2.53%
 port-register skew at SS (own check)      23.6 ps         24.5 ps         24.2 ps         25.4 ps
@@ -93,6 +93,27 @@ shift   SS        2.19 ps, 2.18 ps                            3.67 ps, 3.66 ps
 shift   TT        1.86 ps, 1.86 ps                            2.45 ps, 2.46 ps
 shift   FF        0.59 ps, 0.59 ps                            0.73 ps, 0.73 ps
 ======  ========  ==========================================  ==========================================
+
+Run again on a replacement machine
+----------------------------------
+
+Run ``release_1_1_repro``: ``make signoff`` from a clean checkout of commit ``1315534`` (which differs from ``34f720b`` in records and documents only) with an empty build folder, on a replacement machine of the same kind with Debian 13 and the tool versions that ``tools/README.rst`` gives, exited 0 after 95 minutes with the same lines as run ``release_1_1``:
+
+::
+
+    SIGNOFF PASS pfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pfu-range: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` held 19 figures of the base and 20 of the range to run ``record_1_1`` within the release bars, and every figure of this record's tables that the sign-off reports give (setup +47.4 and +46.7 ps, hold +11.6 and +11.3 ps, 81.31 and 82.29 mW, 2.51% and 2.53%, cell areas and wire lengths) came out the same. Every own check of both revisions passed with the lines above (skew 24.5 ps at SS, spare reach 21.53 um, SLVT 7.0% and 22.6%, utilization 50.0% and 53.8%), and ``make views`` passed every check with the differences of the table above. The earlier runs kept no checksums of their layouts, so byte identity with them was not checked. The layouts of this run, for later runs to compare with:
+
+::
+
+    a4b3ab0183aecb8beaf44427f03c442f30c5923fcba4d2c790d57d0481c10188  base 6_final.def
+    1c6a40c56b9e1c05095bb6556cc018b71cbe45dd53edbaf85aae8dc8a9805e8e  base 6_final.gds
+    ec4f9f6eff36ac527b9f0b2d92a0144c9cf69c9226db4088223bb252052ad4d9  range 6_final.def
+    d4d4d658182b88f5c920db9e8ad16a8e4e6f3fe59b4a2d8e17aba525ab36f524  range 6_final.gds
+
+On the same machine, CI (``.ci/run`` on a fresh clone of ``1315534`` with an empty home folder) passed 12 checks and failed none in 725 s.
 
 Not run or not met
 ------------------

@@ -26,3 +26,5 @@ record_1_1_base,route,47.4,0.0,11.6,197,0,6338,44965,6b30fa7
 record_1_1_range,route,46.7,0.0,11.3,243,0,6893,50466,6b30fa7
 release_1_1_base,route,47.4,0.0,11.6,197,0,6338,44965,34f720b
 release_1_1_range,route,46.7,0.0,11.3,243,0,6893,50466,34f720b
+release_1_1_repro_base,route,47.4,0.0,11.6,197,0,6338,44965,1315534
+release_1_1_repro_range,route,46.7,0.0,11.3,243,0,6893,50466,1315534

@@ -8,7 +8,7 @@ The picture is drawn from the routed base revision by `make floorplan-picture`: 
 
 ## Targets and results
 
-Release 1.1 adds 448 spare cells in 14 groups to both revisions, so that a fault found late can be mended in metal only, and changes nothing else that the chip sees. The figures below come from run `record_1_1`, the whole sign-off of each revision with `--record` on the layouts that the flow at commit `6b30fa7` builds, which wrote them to [runs/signoff.csv](runs/signoff.csv): SIGNOFF PASS for `pfu` (28 checks passed) and for `pfu-range` (29 passed). Release 1.1 is commit `34f720b`: its release run `release_1_1`, a clean `make signoff` of that commit, gave SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check of both passed and `make views` passed, on layouts byte-identical to those of `record_1_1`, so the figures below are those of the release. Release 1.0's figures, from its run `release_1_0`, are in [runs/release_1_0.rst](runs/release_1_0.rst), and [runs/spare_cells.rst](runs/spare_cells.rst) tells what the spares moved and why.
+Release 1.1 adds 448 spare cells in 14 groups to both revisions, so that a fault found late can be mended in metal only, and changes nothing else that the chip sees. The figures below come from run `record_1_1`, the whole sign-off of each revision with `--record` on the layouts that the flow at commit `6b30fa7` builds, which wrote them to [runs/signoff.csv](runs/signoff.csv): SIGNOFF PASS for `pfu` (28 checks passed) and for `pfu-range` (29 passed). Release 1.1 is commit `34f720b`: its release run `release_1_1`, a clean `make signoff` of that commit, gave SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check of both passed and `make views` passed, on layouts byte-identical to those of `record_1_1`, so the figures below are those of the release. Run `release_1_1_repro`, the same clean `make signoff` on a replacement machine at commit `1315534`, passed again with every figure the same (its layout checksums are in [runs/release_1_1.rst](runs/release_1_1.rst)), and CI passed there in 725 s. Release 1.0's figures, from its run `release_1_0`, are in [runs/release_1_0.rst](runs/release_1_0.rst), and [runs/spare_cells.rst](runs/spare_cells.rst) tells what the spares moved and why.
 
 | target | specification | base (run `record_1_1`, commit `6b30fa7`) | range (run `record_1_1`, commit `6b30fa7`) | source |
 |---|---|---|---|---|
