@@ -76,21 +76,25 @@ module pfu_fault_queue (
   assign address = write ? write_pointer : read_pointer;
 
   pfu_sram_128x64 u_half0 (
-    .clk   (clk),
-    .ce    (write | read),
-    .we    (write),
-    .addr  (address),
-    .wdata (push_data[63:0]),
-    .rdata (read_low)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (write | read),
+    .ce           (write | read),
+    .we           (write),
+    .addr         (address),
+    .wdata        (push_data[63:0]),
+    .rdata        (read_low)
   );
 
   pfu_sram_128x64 u_half1 (
-    .clk   (clk),
-    .ce    (write | read),
-    .we    (write),
-    .addr  (address),
-    .wdata (push_data[127:64]),
-    .rdata (read_high)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (write | read),
+    .ce           (write | read),
+    .we           (write),
+    .addr         (address),
+    .wdata        (push_data[127:64]),
+    .rdata        (read_high)
   );
 
   // east output register

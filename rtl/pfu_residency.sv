@@ -63,39 +63,47 @@ module pfu_residency (
 
   // residency map
   pfu_sram_256x128 u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata[0]),
-    .rdata (bank_rdata[0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_ce[0]),
+    .ce           (bank_ce[0]),
+    .we           (bank_we[0]),
+    .addr         (bank_addr[0]),
+    .wdata        (bank_wdata[0]),
+    .rdata        (bank_rdata[0])
   );
 
   pfu_sram_256x128 u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata[1]),
-    .rdata (bank_rdata[1])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_ce[1]),
+    .ce           (bank_ce[1]),
+    .we           (bank_we[1]),
+    .addr         (bank_addr[1]),
+    .wdata        (bank_wdata[1]),
+    .rdata        (bank_rdata[1])
   );
 
   pfu_sram_256x128 u_bank2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata (bank_wdata[2]),
-    .rdata (bank_rdata[2])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_ce[2]),
+    .ce           (bank_ce[2]),
+    .we           (bank_we[2]),
+    .addr         (bank_addr[2]),
+    .wdata        (bank_wdata[2]),
+    .rdata        (bank_rdata[2])
   );
 
   pfu_sram_256x128 u_bank3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata (bank_wdata[3]),
-    .rdata (bank_rdata[3])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_ce[3]),
+    .ce           (bank_ce[3]),
+    .we           (bank_we[3]),
+    .addr         (bank_addr[3]),
+    .wdata        (bank_wdata[3]),
+    .rdata        (bank_rdata[3])
   );
 
   // read capture

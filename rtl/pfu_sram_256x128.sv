@@ -1,5 +1,7 @@
 module pfu_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
+  input  logic         clock_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -7,13 +9,22 @@ module pfu_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic macro_clock;
+
+  pfu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clock)
+  );
+
   fakeram_256x128 u_ram (
     .rd_out  (rdata),
     .wd_in   (wdata),
     .addr_in (addr),
     .we_in   (we),
     .ce_in   (ce),
-    .clk     (clk)
+    .clk     (macro_clock)
   );
 
 endmodule

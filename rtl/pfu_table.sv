@@ -91,75 +91,91 @@ module pfu_table (
 
   // tag and state, sharers
   pfu_sram_256x34 u_tag_way0 (
-    .clk   (clk),
-    .ce    (tag_ce[0]),
-    .we    (tag_we[0]),
-    .addr  (tag_addr[0]),
-    .wdata (tag_wdata[0]),
-    .rdata (tag_rdata[0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (tag_ce[0]),
+    .ce           (tag_ce[0]),
+    .we           (tag_we[0]),
+    .addr         (tag_addr[0]),
+    .wdata        (tag_wdata[0]),
+    .rdata        (tag_rdata[0])
   );
 
   pfu_sram_256x34 u_tag_way1 (
-    .clk   (clk),
-    .ce    (tag_ce[1]),
-    .we    (tag_we[1]),
-    .addr  (tag_addr[1]),
-    .wdata (tag_wdata[1]),
-    .rdata (tag_rdata[1])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (tag_ce[1]),
+    .ce           (tag_ce[1]),
+    .we           (tag_we[1]),
+    .addr         (tag_addr[1]),
+    .wdata        (tag_wdata[1]),
+    .rdata        (tag_rdata[1])
   );
 
   pfu_sram_256x34 u_tag_way2 (
-    .clk   (clk),
-    .ce    (tag_ce[2]),
-    .we    (tag_we[2]),
-    .addr  (tag_addr[2]),
-    .wdata (tag_wdata[2]),
-    .rdata (tag_rdata[2])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (tag_ce[2]),
+    .ce           (tag_ce[2]),
+    .we           (tag_we[2]),
+    .addr         (tag_addr[2]),
+    .wdata        (tag_wdata[2]),
+    .rdata        (tag_rdata[2])
   );
 
   pfu_sram_256x34 u_tag_way3 (
-    .clk   (clk),
-    .ce    (tag_ce[3]),
-    .we    (tag_we[3]),
-    .addr  (tag_addr[3]),
-    .wdata (tag_wdata[3]),
-    .rdata (tag_rdata[3])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (tag_ce[3]),
+    .ce           (tag_ce[3]),
+    .we           (tag_we[3]),
+    .addr         (tag_addr[3]),
+    .wdata        (tag_wdata[3]),
+    .rdata        (tag_rdata[3])
   );
 
   pfu_sram_256x64 u_sharer_way0 (
-    .clk   (clk),
-    .ce    (sharer_ce[0]),
-    .we    (sharer_we[0]),
-    .addr  (sharer_addr[0]),
-    .wdata (lookup_write_sharer_word),
-    .rdata (sharer_rdata[0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (sharer_ce[0]),
+    .ce           (sharer_ce[0]),
+    .we           (sharer_we[0]),
+    .addr         (sharer_addr[0]),
+    .wdata        (lookup_write_sharer_word),
+    .rdata        (sharer_rdata[0])
   );
 
   pfu_sram_256x64 u_sharer_way1 (
-    .clk   (clk),
-    .ce    (sharer_ce[1]),
-    .we    (sharer_we[1]),
-    .addr  (sharer_addr[1]),
-    .wdata (lookup_write_sharer_word),
-    .rdata (sharer_rdata[1])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (sharer_ce[1]),
+    .ce           (sharer_ce[1]),
+    .we           (sharer_we[1]),
+    .addr         (sharer_addr[1]),
+    .wdata        (lookup_write_sharer_word),
+    .rdata        (sharer_rdata[1])
   );
 
   pfu_sram_256x64 u_sharer_way2 (
-    .clk   (clk),
-    .ce    (sharer_ce[2]),
-    .we    (sharer_we[2]),
-    .addr  (sharer_addr[2]),
-    .wdata (lookup_write_sharer_word),
-    .rdata (sharer_rdata[2])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (sharer_ce[2]),
+    .ce           (sharer_ce[2]),
+    .we           (sharer_we[2]),
+    .addr         (sharer_addr[2]),
+    .wdata        (lookup_write_sharer_word),
+    .rdata        (sharer_rdata[2])
   );
 
   pfu_sram_256x64 u_sharer_way3 (
-    .clk   (clk),
-    .ce    (sharer_ce[3]),
-    .we    (sharer_we[3]),
-    .addr  (sharer_addr[3]),
-    .wdata (lookup_write_sharer_word),
-    .rdata (sharer_rdata[3])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (sharer_ce[3]),
+    .ce           (sharer_ce[3]),
+    .we           (sharer_we[3]),
+    .addr         (sharer_addr[3]),
+    .wdata        (lookup_write_sharer_word),
+    .rdata        (sharer_rdata[3])
   );
 
   for (genvar w = 0; w < 4; w++) begin : g_way

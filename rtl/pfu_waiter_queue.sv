@@ -188,25 +188,34 @@ module pfu_waiter_queue (
 
   // record store, one record across both banks at one address
   logic [7:0] address;
+  logic       bank_clock_enable;
 
   assign address = write ? write_pointer : read_pointer;
 
+  // the banks' clock opens on every edge that could write or read. Their ce waits for
+  // replay_ready, a port of the same cycle, which comes too late for the gate.
+  assign bank_clock_enable = hold_valid | new_valid | ~stored_empty;
+
   pfu_sram_256x32 u_bank0 (
-    .clk   (clk),
-    .ce    (write | read),
-    .we    (write),
-    .addr  (address),
-    .wdata (write_record[31:0]),
-    .rdata (read_record[31:0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock_enable),
+    .ce           (write | read),
+    .we           (write),
+    .addr         (address),
+    .wdata        (write_record[31:0]),
+    .rdata        (read_record[31:0])
   );
 
   pfu_sram_256x32 u_bank1 (
-    .clk   (clk),
-    .ce    (write | read),
-    .we    (write),
-    .addr  (address),
-    .wdata (write_record[63:32]),
-    .rdata (read_record[63:32])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock_enable),
+    .ce           (write | read),
+    .we           (write),
+    .addr         (address),
+    .wdata        (write_record[63:32]),
+    .rdata        (read_record[63:32])
   );
 
   // output register and its spare
