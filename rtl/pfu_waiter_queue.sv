@@ -193,8 +193,10 @@ module pfu_waiter_queue (
   assign address = write ? write_pointer : read_pointer;
 
   // the banks' clock opens on every edge that could write or read. Their ce waits for
-  // replay_ready, a port of the same cycle, which comes too late for the gate.
-  assign bank_clock_enable = hold_valid | new_valid | ~stored_empty;
+  // replay_ready, a port of the same cycle, which comes too late for the gate. With the
+  // queue empty a new record can only be written while a read is in flight or both
+  // output registers are full; otherwise it passes the macros.
+  assign bank_clock_enable = hold_valid | ~stored_empty | (new_valid & (read_busy | (replay_valid & spare_valid)));
 
   pfu_sram_256x32 u_bank0 (
     .clk          (clk),
