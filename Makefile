@@ -48,7 +48,7 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.sum
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=2_floorplan
 
 # placement: first placement and scan stitching, global placement, repair, detailed placement
-place_inputs = $(RESULTS)/2_floorplan.def flow/config.mk flow/scan_stitch.tcl flow/spares.tcl
+place_inputs = $(RESULTS)/2_floorplan.def flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/channel_density.tcl flow/after_global_place.tcl
 $(STAMPS)/place.sum: $(place_inputs)
 
 place: $(RESULTS)/3_place.def
@@ -108,7 +108,7 @@ equivalence-routed: $(RESULTS)/6_final.gds
 
 # clock tree: the tree without the macros, the macros on its leaves, the trunk rule and
 # the repair against the propagated clocks
-cts_inputs = $(RESULTS)/3_place.def flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl constraints/pfu_func.sdc
+cts_inputs = $(RESULTS)/3_place.def flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl constraints/pfu_func.sdc
 $(STAMPS)/cts.sum: $(cts_inputs)
 
 cts: $(RESULTS)/4_cts.def
@@ -117,7 +117,7 @@ $(RESULTS)/4_cts.def: $(STAMPS)/cts.sum
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=4_cts
 
 # routing: global route and its repair, detailed route, filler cells
-route_inputs = $(RESULTS)/4_cts.def flow/config.mk
+route_inputs = $(RESULTS)/4_cts.def flow/config.mk flow/vt_recovery.tcl
 $(STAMPS)/route.sum: $(route_inputs)
 
 route: $(RESULTS)/5_route.def

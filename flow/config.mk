@@ -47,12 +47,21 @@ export POST_PDN_TCL = $(FLOW_DIR)scan_swap.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
 export PLACE_DENSITY = 0.62
+# channel between the residency macros and the table rows
+# every net between the north strip and the table band passes the 5 um channel, and over
+# the macros on either side only M6 runs east to west, so global placement holds the
+# channel to half density and swells cells sooner in congested bins, as the range does
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)channel_density.tcl
+export PFU_TABLE_CHANNEL_DENSITY = 25
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.95 -routability_inflation_ratio_coef 4 \
+                               -routability_max_inflation_ratio 4
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # spare cells for metal-only changes, placed fixed once global placement has spread the
 # cells (see the specification's floorplan section for the mix, the tiles and the reach)
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)after_global_place.tcl
+export PFU_SPARES_TCL = $(FLOW_DIR)spares.tcl
 export PFU_SPARE_PREFIX = eco_spare_
 export PFU_SPARE_MIX = INVx1_ASAP7_75t_L:4 INVx4_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:3 BUFx4_ASAP7_75t_L:2 \
                        NAND2xp67_ASAP7_75t_L:3 NOR2xp67_ASAP7_75t_L:3 AO21x1_ASAP7_75t_L:2 AO22x1_ASAP7_75t_L:1 \
@@ -70,13 +79,23 @@ export PFU_SPARE_GROUP_WIDTH = 5.4
 # trunk a double rule. The repair after the tree runs there too, once the constraints
 # are read again.
 export PRE_CTS_TCL = $(FLOW_DIR)cts_prepare.tcl
+# each macro's clock gate is sized for the 25 fF pin, whose slew at SS the macro views hold
+# to 227 ps, and stands within a few rows of it
+export PFU_MACRO_GATE_CELL = ICGx4_ASAP7_75t_L
+export PFU_MACRO_GATE_REACH = 6.0
 export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
+export PFU_SCAN_REORDER_TCL = $(FLOW_DIR)scan_reorder.tcl
 # the tree builder may otherwise spend up to a tenth of the period on skew for timing,
 # which spread the port registers over 41 ps at SS against the specification's 30 ps
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 20 -may_skew 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PFU_FUNC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+
+# threshold recovery after the last repair
+# the margin covers the step from global-route estimates to the extraction of sign-off
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)vt_recovery.tcl
+export PFU_VT_RECOVERY_MARGIN = 25
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

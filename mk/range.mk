@@ -116,7 +116,7 @@ range-early: $(RANGE_RESULTS)/3_3_place_gp.def
 	signoff run signoff/pfu_range.toml --early $< --out build/signoff_range_early
 
 # clock tree
-range_cts_inputs = $(RANGE_RESULTS)/3_place.def $(RANGE_CONFIG) flow/cts_prepare.tcl flow/cts_finish.tcl constraints/pfu_func.sdc
+range_cts_inputs = $(RANGE_RESULTS)/3_place.def $(RANGE_CONFIG) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl constraints/pfu_func.sdc
 $(RANGE_STAMPS)/cts.sum: $(range_cts_inputs)
 
 range-cts: $(RANGE_RESULTS)/4_cts.def
@@ -125,7 +125,7 @@ $(RANGE_RESULTS)/4_cts.def: $(RANGE_STAMPS)/cts.sum
 	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=4_cts
 
 # routing
-range_route_inputs = $(RANGE_RESULTS)/4_cts.def $(RANGE_CONFIG)
+range_route_inputs = $(RANGE_RESULTS)/4_cts.def $(RANGE_CONFIG) flow/vt_recovery.tcl
 $(RANGE_STAMPS)/route.sum: $(range_route_inputs)
 
 range-route: $(RANGE_RESULTS)/5_route.def
