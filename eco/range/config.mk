@@ -39,5 +39,5 @@ export HOLD_SLACK_MARGIN = 15
 # the tree builder's bound alone is used up by its reserve for routing, so the base's
 # 20 ps and 10 ps give the same tree, whose port registers spread over 30.0 ps at SS after
 # routing and reach them 12.5 ps later than the base's. Without a bound the repair leaves
-# the tree as built: 26.2 ps at SS, and within 3.1 ps of the base's mean arrival.
+# the tree as built: 24.7 ps at SS, and within 3.1 ps of the base's mean arrival.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 0 -may_skew 0
