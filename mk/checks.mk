@@ -14,8 +14,9 @@ SPARE_PREFIX := $(shell sed -n 's/^export PFU_SPARE_PREFIX = //p' flow/config.mk
 # the clock arrival script)
 SIGNOFF_PARASITICS = build/{signoff/pfu,signoff_slack}/parasitics
 
-OWN_CHECKS = check-scan check-reset check-cells check-clocks check-spares
-OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-slvt-bad check-utilization-bad check-clocks-bad check-spares-bad
+OWN_CHECKS = check-scan check-reset check-cells check-clocks check-spares check-macro-duty report-enable-paths report-hold-buffers
+OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-slvt-bad check-utilization-bad check-clocks-bad check-clocks-other-bad \
+                 check-spares-bad check-macro-duty-bad
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
@@ -50,6 +51,14 @@ $(CHECKS)/cells/cells.v: $(CELL_LIBERTY)
 	yosys -q -p "$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
 	  > $(@D)/yosys.log 2>&1 || { tail -20 $(@D)/yosys.log; exit 1; }
 
+# the macro clock gates are a larger size of the same cell, so their model is the bench's
+# small gate renamed
+MACRO_GATE_CELL := $(shell sed -n 's/^export PFU_MACRO_GATE_CELL = //p' flow/config.mk)
+$(CHECKS)/cells/$(MACRO_GATE_CELL).v: tb/cells/ICGx1_ASAP7_75t_L.v flow/config.mk
+	mkdir -p $(@D)
+	test -n "$(MACRO_GATE_CELL)"
+	sed 's/ICGx1_ASAP7_75t_L/$(MACRO_GATE_CELL)/' $< > $@
+
 # scan shift: trace the chains, shift random bits through all eight, and compare each
 # scan output with its input delayed by the chain length, inverted once for each
 # inversion on the way. The trace may fail and the simulation still runs.
@@ -59,7 +68,7 @@ define scan_shift
 	-python3 scripts/scan_chains.py --netlist $(1) --chains $(2)/chains.json --bench $(2)/scan_tb.sv \
 	  --spare-prefix $(SPARE_PREFIX) > $(2)/trace.txt
 	cat $(2)/trace.txt
-	$(call check_verilate,scan_tb,$(2),$(abspath $(CHECKS)/cells/cells.v tb/cells/ICGx1_ASAP7_75t_L.v \
+	$(call check_verilate,scan_tb,$(2),$(abspath $(CHECKS)/cells/cells.v tb/cells/ICGx1_ASAP7_75t_L.v $(CHECKS)/cells/$(MACRO_GATE_CELL).v \
 	  $(wildcard tb/macros/*.v) $(1) $(2)/scan_tb.sv))
 	timeout 300 $(2)/obj/Vscan_tb +cycles=$$(python3 -c 'import json; print(json.load(open("$(2)/chains.json"))["cycles"])') \
 	  $(check_verilate_run) > $(2)/shift.log 2>&1
@@ -67,7 +76,7 @@ define scan_shift
 	  > $(3); status=$$?; tail -n 12 $(3); exit $$status
 endef
 
-check-scan: $(CHECKS)/pfu_final.v $(CHECKS)/cells/cells.v
+check-scan: $(CHECKS)/pfu_final.v $(CHECKS)/cells/cells.v $(CHECKS)/cells/$(MACRO_GATE_CELL).v
 	$(call scan_shift,$(CHECKS)/pfu_final.v,$(CHECKS)/scan,$(CHECKS)/scan.txt)
 
 # reset: both domains reset in four states, every control output known from the time
@@ -107,8 +116,42 @@ clock_arrivals = CHECK_CORNER=$(1) CHECK_DEF=$(FINAL_DEF) CHECK_MACROS="$(MACROS
 check-clocks: $(FINAL_DEF)
 	rm -rf $(CHECKS)/clocks && mkdir -p $(CHECKS)/clocks
 	$(foreach corner,$(CORNER_NAMES),$(call clock_arrivals,$(corner),$(CHECKS)/clocks,);)
-	python3 scripts/clock_skew.py $(foreach corner,$(CORNER_NAMES),$(CHECKS)/clocks/$(corner).tsv) \
+	python3 scripts/clock_skew.py $(foreach corner,$(CORNER_NAMES),$(CHECKS)/clocks/$(corner).tsv) $(CLOCK_OTHER) \
 	  > $(CHECKS)/clocks.txt; status=$$?; cat $(CHECKS)/clocks.txt; exit $$status
+
+# enable paths of the macros and their clock gates at SS, with the tree on placed wires and
+# on the routed layout
+CTS_DEF = $(RESULTS)/4_cts.def
+enable_paths = CHECK_CORNER=SS CHECK_DEF=$(1) CHECK_WIRES=$(2) CHECK_MACROS="$(MACROS)" CHECK_SDC=constraints/pfu_func.sdc \
+               CHECK_TABLE=$(CHECKS)/enable/$(2).tsv $(call check_layout,scripts/enable_paths.tcl,$(CHECKS)/enable/$(2).log)
+
+report-enable-paths: $(FINAL_DEF)
+	rm -rf $(CHECKS)/enable && mkdir -p $(CHECKS)/enable
+	$(call enable_paths,$(CTS_DEF),placed)
+	$(call enable_paths,$(FINAL_DEF),routed)
+	cat $(CHECKS)/enable/placed.tsv $(CHECKS)/enable/routed.tsv
+
+# hold buffers by class at FF, where every one of them binds
+HOLD_LOGS = $(LOGS)
+
+report-hold-buffers: $(FINAL_DEF)
+	rm -rf $(CHECKS)/hold && mkdir -p $(CHECKS)/hold
+	CHECK_CORNER=FF CHECK_DEF=$(FINAL_DEF) CHECK_MACROS="$(MACROS)" CHECK_SDC=constraints/pfu_func.sdc \
+	  CHECK_TABLE=$(CHECKS)/hold/FF.tsv $(call check_layout,scripts/hold_buffers.tcl,$(CHECKS)/hold/FF.log)
+	python3 scripts/hold_buffers.py $(CHECKS)/hold/FF.tsv --logs $(HOLD_LOGS) > $(CHECKS)/hold_buffers.txt; \
+	  status=$$?; cat $(CHECKS)/hold_buffers.txt; exit $$status
+
+# each macro's power against the edges on which its gate opens, from sign-off's power run
+SIGNOFF_POWER = build/signoff/pfu
+
+check-macro-duty:
+	python3 scripts/macro_duty.py $(SIGNOFF_POWER) > $(CHECKS)/macro_duty.txt; status=$$?; cat $(CHECKS)/macro_duty.txt; exit $$status
+
+check-macro-duty-bad:
+	mkdir -p $(CHECKS)/bad
+	sh tests/cases/macro_duty_enable_lost.sh $(SIGNOFF_POWER) $(CHECKS)/bad/enable_lost.tcl
+	! python3 scripts/macro_duty.py $(SIGNOFF_POWER) --activity $(CHECKS)/bad/enable_lost.tcl > $(CHECKS)/bad/macro_duty.txt 2>&1
+	grep -q 'u_waiter_queue.u_bank0.u_clock_gate.u_icg.ENA has no activity' $(CHECKS)/bad/macro_duty.txt
 
 # spare cells
 # $(call spare_check,def,report)
@@ -119,7 +162,7 @@ check-spares: $(FINAL_DEF)
 	$(call spare_check,$(FINAL_DEF),$(CHECKS)/spares.txt); status=$$?; cat $(CHECKS)/spares.txt; exit $$status
 
 # failing cases
-check-scan-bad: $(CHECKS)/pfu_final.v $(CHECKS)/cells/cells.v
+check-scan-bad: $(CHECKS)/pfu_final.v $(CHECKS)/cells/cells.v $(CHECKS)/cells/$(MACRO_GATE_CELL).v
 	mkdir -p $(CHECKS)/bad
 	python3 scripts/scan_chains.py --netlist $(CHECKS)/pfu_final.v --chains /dev/null \
 	  --cut tests/cases/scan_chain_cut.json --write $(CHECKS)/bad/pfu_cut.v --spare-prefix $(SPARE_PREFIX)
@@ -160,6 +203,16 @@ check-clocks-bad: $(FINAL_DEF)
 	! python3 scripts/clock_skew.py $(CHECKS)/bad/clocks/SS.tsv --corners SS > $(CHECKS)/bad/clocks.txt
 	pin=$$(sed -n 's/^late clock pin: //p' $(CHECKS)/bad/clocks/SS.log); \
 	test -n "$$pin" && grep -q -F "latest $$pin" $(CHECKS)/bad/clocks.txt
+
+# the core clock 10 ps later at its source than in the other revision's table, which is
+# the same layout timed as it stands
+check-clocks-other-bad: $(FINAL_DEF)
+	rm -rf $(CHECKS)/bad/clocks_other && mkdir -p $(CHECKS)/bad/clocks_other/as_built $(CHECKS)/bad/clocks_other/late
+	$(call clock_arrivals,SS,$(CHECKS)/bad/clocks_other/as_built,)
+	$(call clock_arrivals,SS,$(CHECKS)/bad/clocks_other/late,tests/cases/clock_source_late.tcl)
+	! python3 scripts/clock_skew.py $(CHECKS)/bad/clocks_other/late/SS.tsv --corners SS \
+	  --other $(CHECKS)/bad/clocks_other/as_built/SS.tsv > $(CHECKS)/bad/clocks_other.txt
+	grep -q 'FAIL  SS clk: port registers.* mean arrival +10.0 ps from the other revision' $(CHECKS)/bad/clocks_other.txt
 
 # a floating spare input, and a whole group removed
 check-spares-bad: $(FINAL_DEF)

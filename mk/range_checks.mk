@@ -1,9 +1,11 @@
 RANGE_CHECKS = $(RANGE)/checks
-RANGE_OWN_CHECKS = range-check-scan range-check-cells range-check-clocks range-check-macros range-check-spares
+RANGE_OWN_CHECKS = range-check-scan range-check-cells range-check-clocks range-check-macros range-check-spares \
+                   range-check-macro-duty range-report-enable-paths range-report-hold-buffers
 RANGE_OWN_CHECKS_BAD = range-check-macros-bad range-check-spares-moved-bad
 
 # the base's recipes, given the range's layout, report folder and sign-off extraction
-RANGE_CHECK_FILES = FINAL_DEF=$(RANGE_FINAL_DEF) CHECKS=$(RANGE_CHECKS) SIGNOFF_PARASITICS='build/{signoff/pfu-range,signoff_range_slack}/parasitics'
+RANGE_CHECK_FILES = FINAL_DEF=$(RANGE_FINAL_DEF) CHECKS=$(RANGE_CHECKS) SIGNOFF_PARASITICS='build/{signoff/pfu-range,signoff_range_slack}/parasitics' \
+                    CTS_DEF=$(RANGE_RESULTS)/4_cts.def HOLD_LOGS=$(RANGE_LOGS) SIGNOFF_POWER=build/signoff/pfu-range
 
 .PHONY: range-own-checks range-own-checks-bad $(RANGE_OWN_CHECKS) $(RANGE_OWN_CHECKS_BAD)
 
@@ -24,13 +26,27 @@ range-own-checks-bad:
 	done; \
 	test $$failed -eq 0
 
+range-check-macro-duty:
+	mkdir -p $(RANGE_CHECKS)
+	$(MAKE) --no-print-directory check-macro-duty $(RANGE_CHECK_FILES)
+
+range-report-enable-paths: $(RANGE_FINAL_DEF)
+	$(MAKE) --no-print-directory report-enable-paths $(RANGE_CHECK_FILES)
+
+range-report-hold-buffers: $(RANGE_FINAL_DEF)
+	$(MAKE) --no-print-directory report-hold-buffers $(RANGE_CHECK_FILES)
+
 range-check-scan: $(RANGE_FINAL_DEF)
 	rm -f $(RANGE_CHECKS)/scan.txt
 	$(MAKE) --no-print-directory check-scan $(RANGE_CHECK_FILES)
 
+# the range's mean arrival at the port registers is held to the base's, whose tables are
+# written first. A base that fails its own skew check still gives its tables.
 range-check-clocks: $(RANGE_FINAL_DEF)
 	rm -f $(RANGE_CHECKS)/clocks.txt
-	$(MAKE) --no-print-directory check-clocks $(RANGE_CHECK_FILES)
+	-$(MAKE) --no-print-directory check-clocks
+	$(MAKE) --no-print-directory check-clocks $(RANGE_CHECK_FILES) \
+	  CLOCK_OTHER="--other $(foreach corner,$(CORNER_NAMES),$(CHECKS)/clocks/$(corner).tsv)"
 
 # SLVT share of the routed netlist, and utilization of the range netlist as the floorplan
 # takes it with the spares of the final DEF, against the 54% at which the requirements

@@ -108,4 +108,23 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -fi
         puts $table "$corner\t[get_name $clock]\tmacro\t[get_full_name $pin]\t[get_property $pin arrival_max_rise]"
     }
 }
+
+# registers around each macro: those that launch into its inputs and those that capture
+# its read data, one row each with the macro's clock pin
+foreach macro [get_cells -filter "ref_name =~ fakeram*"] {
+    set name [get_full_name $macro]
+    set inputs [get_pins -of_objects $macro -filter "direction == input && name != clk"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set launching [get_fanin -to $inputs -startpoints_only -only_cells]
+    set capturing [get_fanout -from $outputs -endpoints_only -only_cells]
+    foreach {kind cells} [list launch $launching capture $capturing] {
+        foreach cell $cells {
+            if {![get_property $cell is_sequential] || [get_property $cell is_macro]} continue
+            foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+                if {[lsearch -exact [get_name [get_property $pin clocks]] clk] < 0} continue
+                puts $table "$corner\tclk\tmacro_$kind\t$name/clk [get_full_name $pin]\t[get_property $pin arrival_max_rise]"
+            }
+        }
+    }
+}
 close $table
