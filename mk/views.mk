@@ -21,9 +21,10 @@ VIEWS_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 # port slacks of the hand-off constraints may differ from sign-off's by the distance between
 # the mean arrival at the port registers and sign-off's reference register, which the
 # comparison measures at each corner (2.5 to 3.7 ps in release 1.1), and by this much more.
-# The resets carry no budget of their own. In shift their worst path runs to an output under
-# the reset bound, which ignores clock latency, so there the plain output figure reads looser
-# than sign-off's by the mean arrival.
+# The resets carry no budget of their own. In shift their paths run to the west readies under
+# the reset bound, which ignores clock latency, so a plain output figure reads them looser
+# than sign-off's by the mean arrival. They are compared on neither side, and their paths to
+# the outputs are left out of both slack sessions.
 VIEWS_SLACK_TOLERANCE = 1
 VIEWS_UNCOMPARED = rst_n presetn
 
@@ -102,11 +103,11 @@ $(VIEWS)/pfu_%_$(1).lib: $(VIEWS_WORK)/pfu_%_$(1)_model.sdc flow/views/timing.tc
 	  $$(call views_session,flow/views/timing.tcl,$(VIEWS_WORK)/timing_$$*_$(1).log)
 
 $(VIEWS_WORK)/slacks_%_$(1)_signoff.tsv: constraints/pfu_%.sdc flow/views/slacks.tcl $(views_timing_scripts)
-	VIEWS_CORNER=$(1) VIEWS_SDC=$$< VIEWS_SLACKS=$$@ $(views_session_files) \
+	VIEWS_CORNER=$(1) VIEWS_SDC=$$< VIEWS_SLACKS=$$@ VIEWS_UNCOMPARED="$(VIEWS_UNCOMPARED)" $(views_session_files) \
 	  $$(call views_session,flow/views/slacks.tcl,$(VIEWS_WORK)/slacks_$$*_$(1)_signoff.log)
 
 $(VIEWS_WORK)/slacks_%_$(1)_handoff.tsv: $(VIEWS)/pfu_%_$(1).sdc flow/views/slacks.tcl $(views_timing_scripts)
-	VIEWS_CORNER=$(1) VIEWS_SDC=$$< VIEWS_SLACKS=$$@ $(views_session_files) \
+	VIEWS_CORNER=$(1) VIEWS_SDC=$$< VIEWS_SLACKS=$$@ VIEWS_UNCOMPARED="$(VIEWS_UNCOMPARED)" $(views_session_files) \
 	  $$(call views_session,flow/views/slacks.tcl,$(VIEWS_WORK)/slacks_$$*_$(1)_handoff.log)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
@@ -150,7 +151,7 @@ check-views-bad: $(VIEWS_ODB) $(VIEWS)/pfu.lef $(VIEWS)/pfu_func_SS.lib $(VIEWS)
 	grep -q 'FAIL  pfu.lef: 1 of [0-9]* ports missing (fault_active)' $(VIEWS_BAD)/ports.txt
 	grep -q 'FAIL  pfu_func_SS.lib: 1 of [0-9]* ports missing (pslverr)' $(VIEWS_BAD)/ports.txt
 	tclsh flow/views/change_delay.tcl $(VIEWS)/pfu_func_SS.sdc set_input_delay invalidate_ready 10 $(VIEWS_BAD)/pfu_func_SS.sdc
-	VIEWS_CORNER=SS VIEWS_SDC=$(VIEWS_BAD)/pfu_func_SS.sdc VIEWS_SLACKS=$(VIEWS_BAD)/slacks.tsv $(views_session_files) \
+	VIEWS_CORNER=SS VIEWS_SDC=$(VIEWS_BAD)/pfu_func_SS.sdc VIEWS_SLACKS=$(VIEWS_BAD)/slacks.tsv VIEWS_UNCOMPARED="$(VIEWS_UNCOMPARED)" $(views_session_files) \
 	  $(call views_session,flow/views/slacks.tcl,$(VIEWS_BAD)/slacks.log)
 	! tclsh flow/views/compare_slacks.tcl $(VIEWS_WORK)/slacks_func_SS_signoff.tsv $(VIEWS_BAD)/slacks.tsv \
 	  "func SS" $(VIEWS_SLACK_TOLERANCE) "$(VIEWS_UNCOMPARED)" $(VIEWS_WORK)/arrival_func_SS.tsv > $(VIEWS_BAD)/slacks.txt

@@ -7,6 +7,12 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)
 
+# the resets carry no budget of their own and are bound by a delay that ignores clock
+# latency, which a plain output figure reads differently, so their paths to the outputs
+# are left out in both sets of constraints
+set resets [get_ports -quiet $::env(VIEWS_UNCOMPARED)]
+if {[llength $resets]} { set_false_path -from $resets -to [all_outputs] }
+
 # worst setup and hold slack through every port, with the common clock path credited and without
 set ports [lsort [lmap port [get_ports *] { get_name $port }]]
 foreach crpr {1 0} {
