@@ -325,3 +325,49 @@ The range revision was reviewed in the same way once its specification was writt
      - Fixed. The specification now gives the measured size of the range: 36,189 cells and 2.5% more area than the base, with the cell goal at the base's count plus the requirements' 4,000.
      - synthesis of the range patch
      - measured on the range patch of ``0256b3f``
+
+Release 1.2, macro clock gating and recovery
+--------------------------------------------
+
+The plan for release 1.2 was reviewed against the requirements, the released wrappers and the modules that instantiate them, the clock-tree hooks, the constraints, the records of release 1.1 and the macro Liberty views. Nothing was run for the review. Rows P1 to P5 are its findings, each fixed before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 28 28 18 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - P1
+     - serious
+     - The RTL gate is an ``ICGx1``. Driving the 25 fF macro clock pin it gives about 134 ps of delay and 268 ps of slew at SS against the views' 227 ps limit, and the tree builder does not buffer a net of one sink, so all 16 macro pins fail slew and lag about 140 ps. Sizing in RTL needs a cell model that the locked bench lacks.
+     - Fixed. The clock-tree preparation sizes each macro gate to ``ICGx4`` and places it fixed on the nearest free site beside its macro's clock pin. The gated nets are left out of the tree, and the tree builder balances the gate's input with the gate's delay behind it.
+     - sign-off's electrical check (slew at every macro clock pin), the clock-arrival check (each macro pin against its launching and capturing registers at SS, TT and FF)
+     - pass in run ``record_1_2``: electrical passes in both revisions; the macro pins lie from 10.7 ps before to 11.8 ps after their registers' mean in the base, and 3.8 to 17.3 ps before it in the range, at SS, TT and FF
+   * - P2
+     - medium
+     - Counting each macro's enabled edges in the workload run would not describe the power figure: the bench is locked, ``ce`` is inside the wrappers, and the bench draws its ``pclk`` period while sign-off's power run uses 10 ns.
+     - Fixed. ``scripts/macro_duty.py`` reads the activity of sign-off's own power run for each gate enable and ``ce``, and checks each macro's power against its gated duty.
+     - ``make check-macro-duty`` (failing case: one gate enable's activity removed, ``make check-macro-duty-bad``)
+     - pass in run ``record_1_2``, both revisions
+   * - P3
+     - medium
+     - The gate needs ``scan_en``, which the wrappers lack, so the instantiating modules change too. ``flow/cts_prepare.tcl`` took every macro clock pin off its net, which is now the gate's output, and ``flow/cts_finish.tcl`` searched that net for a leaf, found only the gate, and stopped with FLW 931 in both revisions.
+     - Fixed. ``pfu_table``, ``pfu_residency``, ``pfu_waiter_queue`` and ``pfu_fault_queue``, which carry ``scan_en``, connect it. Both hooks lost the take-off and the buffer hookup. ``pfu.sv`` and the range patch are unchanged.
+     - both revisions through the clock tree and routing, the range patch applied with no offset
+     - pass: the patch applies with no offset, both revisions routed in run ``record_1_2``
+   * - P4
+     - medium
+     - The only repair allowed for a late ``ce`` was to compute it a stage earlier. The waiter banks' ``ce`` depends on ``replay_ready`` in the same cycle, and sampling it a cycle early breaks the rule that a receiver may drop ready at any time. The tracker's release write enable would put the release choice on the 684 ps macro read path.
+     - Fixed. A gate enable may be a superset of ``ce`` from register outputs, without ports of the same cycle or read data, and low on a quiet block. The waiter banks use one, the other macros their ``ce``, which meets the gate's setup. The macro pin keeps the exact ``ce``.
+     - worst ``ce`` and gate-enable paths of each macro at SS on placed and routed wires (``make report-enable-paths``), edges opened for nothing in the power record, the bench's quiet-block gate check
+     - pass in run ``record_1_2``: every gate enable meets setup at SS with at least 42.7 ps after routing (52.4 ps in the base); the bench passes in both revisions
+   * - P5
+     - low
+     - The bad case that ties a waiter bank's ``ce`` high also opens that bank's gate, so the bench's gate check can fire first on the same edge, and ``mk/bench.mk`` accepted only the macro check's message, so the case read as not caught.
+     - Fixed. The bad case ties the bank's gate enable and ``ce`` high and accepts either message.
+     - ``make -f mk/bench.mk bench-bad-macro``
+     - pass: the gate check's message comes first

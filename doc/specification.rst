@@ -342,10 +342,31 @@ macro                        count   use
 
 Each macro sits behind a wrapper (``pfu_sram_256x34`` and so on) that holds the macro instance ``u_ram``. The Liberty views of the macros are typical only, so timing that rests on them is an estimate and is derated by 10%.
 
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The macro views charge 1.345 pJ on the clock pin at every edge of either polarity, whatever the chip enable, which is 2.69 mW a macro at 1 GHz, and most macros are idle on most edges. Each wrapper therefore clocks its macro through a clock gate ``u_clock_gate`` (``pfu_clock_gate``) whose enable is the wrapper's ``clock_enable`` and whose test enable is ``scan_en``. The macro's ``ce_in`` keeps its exact term, so a macro does nothing new on an edge on which its gate opens for nothing. The gate enable is low whenever the block is quiet.
+
+================================= =========================================================== =======================================
+macros                            gate enable                                                 edges opened with ``ce`` low
+================================= =========================================================== =======================================
+tag and sharer macros of a way    the macro's ``ce``: sweep, lookup read, lookup write of     none
+                                  the way, release read or release write of the way
+residency banks                   the bank's ``ce``: sweep, lookup read, release read or      none
+                                  release write of the bank
+fault queue halves                ``ce`` (a write or a read of the queue)                     none
+waiter banks                      ``hold_valid``, or a stored record, or a new record while   a new record that the output registers
+                                  a read is in flight or both output registers are full       take after all, because ``replay`` moved
+================================= =========================================================== =======================================
+
+The waiter banks' ``ce`` depends on ``replay_ready`` in the same cycle, through the pop of the output register. A receiver may drop ready at any time, so that term cannot be taken a cycle earlier, and it reaches the gate too late. Their enable is a superset of ``ce`` built from the queue's own registers and the decided answer, with no port of the same cycle and no macro read data. With the queue empty and nothing held, a new record is written only while a read is in flight or both output registers are full, since otherwise it passes the macros, and a pop can only make room. Every other ``ce`` comes from registers and meets the gate's setup (see Timing budgets).
+
+The gates do not take the synchronized reset in their enable. The reset sweep of the tag and residency macros drives ``ce`` itself, and no macro holds state that a reset must reach. In the ``shift`` mode ``scan_en`` opens every gate.
+
 Test
 ----
 
-Full scan uses 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after the first global placement. Chain 7 holds the ``pclk`` domain and chains 0 to 6 hold the ``clk`` domain, balanced within 10%. The reset synchronizers stay off the chains. In RTL ``scan_out`` is tied low. ``scan_en`` is the test enable of every clock gate. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high, and every port is held to 45% of the shift period.
+Full scan uses 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after the first global placement. Once the clock tree stands, each chain keeps its flops, its first link and its last flop and is ordered again leaf by leaf, so that most links join flops of one clock leaf and need no hold padding for skew between leaves. Chain 7 holds the ``pclk`` domain and chains 0 to 6 hold the ``clk`` domain, balanced within 10%. The reset synchronizers stay off the chains. In RTL ``scan_out`` is tied low. ``scan_en`` is the test enable of every clock gate. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high, and every port is held to 45% of the shift period.
 
 Floorplan
 ---------
@@ -390,6 +411,8 @@ east   ``fault_``, ``forward_``, ``replay_``,          313    M4, M6
        ``invalidate_``
 north  APB, clocks, resets, scan and test              103    M5, M7
 ====== =============================================== ====== =========
+
+The 5 um channel between the residency macros and the table rows carries every net between the north strip and the decision band, and over the macros on either side only M6 runs west to east. Global placement holds it to 25% cell density in the base and 50% in the range, and swells cells sooner in congested bins.
 
 Each interface is contiguous and in bit order, and ``clk`` sits near the middle of the north edge. The 485 west pins over 121 um need a pin every 0.5 um on each of the two layers, about ten M4 or eight M6 tracks. Signals are routed on M1 to M7. M8 and M9 carry power only.
 
@@ -457,7 +480,11 @@ The table part is taken as the east 80 um of the core over its full height. Beca
 Clock tree
 ----------
 
-``clk`` enters near the middle of the north edge. Its tree is built on M5 to M7, with a non-default rule of double width and double spacing on the trunk. The clock pins of the macros are balanced with the flops that capture their read data, because the macro read path has the shortest budget of any internal path (see Timing budgets). The port registers stand in the ingress and egress columns, 194 um apart, and their clock arrivals are held within 30 ps of each other, since every port budget is counted from the mean arrival. The tree passes through the integrated clock gates of the register banks.
+``clk`` enters near the middle of the north edge. Its tree is built on M5 to M7, with a non-default rule of double width and double spacing on the trunk. The port registers stand in the ingress and egress columns, 194 um apart, and their clock arrivals are held within 30 ps of each other, since every port budget is counted from the mean arrival. The tree passes through the integrated clock gates of the register banks.
+
+The macro clock pins are balanced with the registers that launch into the macros and capture their read data. Hold at the macro inputs (50 ps in the views, derated) is the cost of a late macro clock, and the macro read path has the shortest budget of any internal path (see Timing budgets). Each macro's gate is an ``ICGx1`` in RTL, which would drive the 25 fF pin with about 270 ps of slew at SS against the views' 227 ps, and a one-sink net gets no buffer from the tree builder. Before the tree is built, each gate is therefore sized to ``ICGx4`` and placed fixed on the nearest free site beside its macro's clock pin, within the soft blockages of the north channels where the pin lies there. The gated nets are left out of the tree, and the tree builder balances each gate's clock input with the gate's delay behind it. The arrival at each macro pin is reported against the mean arrival of its launching and capturing registers at SS, TT and FF.
+
+The chip balances its own tree once against the mean arrival at the port registers, so both revisions give it alike: the range's mean lies within 5 ps of the base's at SS, TT and FF, and the clock-arrival check holds it there. The base's tree is built with a skew bound of 20 ps, which the tree builder's reserve for routing uses up. The range's is built without a bound, so that the repair keeps the tree as built. Its larger tree otherwise came out 12.5 ps later at SS, with 30.0 ps of skew at the port registers.
 
 ``pclk`` enters on the north edge beside the APB pins and has its own small tree for the APB slave and its synchronizers. It is not balanced with ``clk``, because the two clocks are asynchronous.
 
@@ -465,6 +492,8 @@ Timing budgets
 --------------
 
 Setup is signed off at SS with a period of 1,000 ps, 30 ps of uncertainty and a 5% derate on every path, so a register-to-register path (clock to output, logic, wire and setup) has about 970 / 1.05 = 924 ps. The macros' Liberty views are typical only, so their clock-to-output of about 218 ps is derated by 10% to 240 ps, or 252 ps with the 5% derate. That leaves about 684 ps for the wire and logic between a macro's outputs and the capturing register, which is why read data is captured beside the macros and compared there. Paths into the macros see a setup of 55 ps (50 ps derated by 10%) and keep about 871 ps. The macro figures rest on typical-only views and are estimates.
+
+A macro clock gate latches its enable before the edge at the gate, which comes one gate delay before the edge at the macro pin. A gate enable that equals ``ce`` therefore has 50 to 60 ps less than the ``ce`` path at SS, the gate's delay and the difference between the latch's setup and the macro's. Every ``ce`` of release 1.1 had at least 102 ps at SS after routing, and every gate enable of release 1.2 has at least 42 ps (run ``record_1_2``).
 
 A port budget is the part of the period that the outside uses. What remains inside is the period less the budget and the uncertainty, and then the 5% derate.
 
@@ -482,6 +511,11 @@ APB (in and out)                               4,500 ps  5,470 ps  5,210 ps     
 ============================================== ========= ========= ============ ======================================================
 
 The skew at the port registers comes out of the inside figures, so up to 30 ps of each is spent on the clock. Every port is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF. Hold is signed off at SS and FF with 8 ps of uncertainty and a minimum external delay of zero, so the input wire and buffer must cover the hold time of each port register. In the ``shift`` mode every port uses 4,500 ps of the 10 ns period.
+
+Threshold voltage
+-----------------
+
+Cells are LVT, with SLVT where timing needs it, at most 25% of the cells. The repairs before routing swap cells to SLVT along the paths that fail at that moment, and as soon as one end fails they size every cell of the design together, which also swaps cells of paths that meet. After the last repair, a recovery step returns each SLVT cell to LVT, the cell with the most slack first, and keeps the swap only where every path through the cell still has 25 ps of setup slack on the global routes. Clock-tree cells keep their threshold. Sign-off measured 3 to 9 ps more than the global-route figure on the layouts of release 1.2, so the 25 ps are not used up by routing, and they stay as room for later changes of metal only. The share counts the spare cells.
 
 Sizing
 ------
