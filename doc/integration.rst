@@ -82,7 +82,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Its grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 that connects to the chip's bumps. The bumps are 50 um apart for each rail, and each feeds the mesh at points along the M9 straps under its 16 um pad. The block's static drop limit of 3% on each rail covers the block's own grid from the bump down. The drop of the package, the bumps and any chip grid above the block adds to it and must be budgeted separately at the chip level. The block's analysis takes the macros' Liberty power, adds 2 mW for each 256-word macro and 1 mW for each 128-word macro, and takes the cells' power from the activity of the workload run.
 
-The block's power on the workload at TT is 81.3 mW in ``base`` and 82.1 mW in ``range`` (run ``release_1_0``). It is not a figure that follows activity, because 75.2 mW of each is macro power. Of that, 45.2 mW is what the macros' Liberty views charge whatever the access: 2.82 mW for each of the 16 macros, the nearly idle fault queue halves included, of which 2.69 mW is charged at every clock edge and 0.13 mW is leakage. The other 30 mW is the per-macro figure above, added in. The logic takes 6.1 mW in ``base`` and 6.9 mW in ``range``: 2.1 and 2.3 mW in the clock network (tree buffers and clock gates), 2.5 and 2.7 mW in the registers, and 1.5 and 1.9 mW in the other logic, including under 0.15 mW of cell leakage. In release 1.1 (run ``record_1_1``) the totals are 81.3 and 82.3 mW with the same macro power, and the logic takes 6.1 mW in ``base`` and 7.1 mW in ``range`` (2.0 and 2.5 mW clock network, 2.5 and 2.7 mW registers, 1.6 and 2.0 mW other logic, by the sign-off's own figures). The chip's power budget should take the logic's share from these figures and the macros' from the SRAM supplier's views, since the kit's macro views are placeholders. The static drop above was met with the full figure. The record Release 1.0 review, section Power, gives the breakdown and how it was read from the release run's power report.
+The block's power on the workload at TT is 47.0 mW in ``base`` and 47.9 mW in ``range`` (run ``record_1_2``). Each macro's clock passes a clock gate that opens only on the edges on which the macro can be accessed, so the macros' power follows their accesses: the views give 11.1 mW (``base``) and 11.6 mW (``range``) for the 16 macros, against 45.2 mW in releases 1.0 and 1.1, when each macro drew 2.82 mW whatever the access. The other 30 mW of macro power is the per-macro figure above, added in, which does not follow activity. The logic takes 6.0 mW in ``base`` and 6.3 mW in ``range``. In release 1.1 (run ``record_1_1``) the totals were 81.3 and 82.3 mW, of which 75.2 mW macros. The chip's power budget should take the logic's share from these figures and the macros' from the SRAM supplier's views with the gated duty of each macro, since the kit's macro views are placeholders. On the workload the tag macros are clocked on 36 to 39% of the edges, the sharer macros on 32 to 37%, the residency banks on 12 to 16%, and the waiter and fault queue macros almost never (the record Release 1.2, section Power). The static drop above was met with these figures, and with the release 1.1 figures before them.
 
 Revisions
 ---------
@@ -103,7 +103,7 @@ resolution with the size bit set     resolves the named page alone              
 
 A page resolution behaves exactly as in ``base``. A range takes 32 release steps in the block, so a stream of ranges alone is sustained at one every 96 cycles while lookups run at one every two cycles, and in the throughput targets' traffic one resolution in 128 may be a range. The lookup rate and the 7-cycle latency of an uncontended miss are those of ``base``.
 
-The two revisions have the same outline, pins, pin layers and shapes, obstructions and macro positions, so one revision is swapped for the other without touching the chip's floorplan, power connection or routing to the block. Everything inside the outline differs: the GDS, the netlists, the parasitics and the Liberty views must be taken together from the same revision's folder, and the chip timed again with them. The constraints differ only in the resolved clock arrivals, because both revisions are signed off with the same constraints. In release 1.1 the range's arrivals are about 40 ps later than the base's at SS (see Constraints below), where release 1.0 had them within 2.8 ps, so the chip's clock tree must be balanced again for the revision that is placed.
+The two revisions have the same outline, pins, pin layers and shapes, obstructions and macro positions, so one revision is swapped for the other without touching the chip's floorplan, power connection or routing to the block. Everything inside the outline differs: the GDS, the netlists, the parasitics and the Liberty views must be taken together from the same revision's folder, and the chip timed again with them. The constraints differ only in the resolved clock arrivals, because both revisions are signed off with the same constraints. In release 1.2 the mean arrival of ``clk`` at the port registers of the two revisions lies within 5 ps at SS, TT and FF (see Constraints below), so one revision replaces the other without the chip's clock tree being balanced again. Release 1.1 had the range's about 40 ps later at SS.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -137,6 +137,17 @@ A metal-only change may alter the vias V1 to V6 and the signal wiring on M2 to M
 
 The base layers are held to the taped-out ones by ``make check-base-layers TAPED_OUT_GDS=... ECO_GDS=...``. It compares the changed GDS with the taped-out GDS and fails on any difference in the library cells, in the cell instances (name, cell, place and orientation), in the top-level shapes of every layer up to M1 and of M8 and M9 with their vias, in the M2 rails, in the straps of M3 to M7 and in the supply vias, and on any M1 change under a changed V1 via. ``make check-base-layers-bad`` shows it pass on a copy of the base's final GDS with signal wires and vias on M3, V2, V1 and M4 changed, and fail on copies with one cell moved by one site, one M1 rail shape removed and one M5 strap shortened. The M2 rails are drawn at the minimum M2 width, so the check tells them from signal wires by their overlap with the M1 rails.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new set of base layers for both revisions, not a metal-only change of release 1.1: every layer inside the outline was laid out again, and the GDS, netlists, parasitics, Liberty views and constraints of release 1.2 replace those of release 1.1 as a set. For the chip the pins with their order, layers and shapes, the outline, the obstructions, the macro positions, the supply grid and bump points are those of release 1.1. The 448 spare cells keep their names, mix and tiles, and stand at the same places in both revisions. Since each group goes to the free spot nearest its tile's placed cells, 8 of the 14 groups stand up to 3.0 um (in x and y together) from their places in release 1.1. The function and the register map do not change.
+
+Inside, each SRAM macro is now clocked through a clock gate of its own, which opens only on the edges on which the macro can be accessed, and the clock pins of the macros are balanced with the registers around them. The logic's threshold voltages, hold buffers and scan chain order were recovered from what release 1.1's repair had spent. What the chip sees:
+
+* Power. The macros' power on the workload follows the edges on which each macro is accessed, so the block's power on the workload at TT falls from 81.3 mW (``base``) and 82.3 mW (``range``) to the figures under Power above. The macro views are typical only, so these are estimates.
+* Clock arrival. Both revisions give the chip the same mean clock arrival at the port registers within 5 ps at SS, TT and FF, so one revision replaces the other without the chip's clock tree being balanced again (see Constraints).
+* Spare cells. A metal-only change of release 1.2 follows the procedure above on release 1.2's final database. The spare flip-flops and clock gate still take their clock from the nearest leaf of the register tree, not from a macro gate.
+
 Views
 -----
 
@@ -167,19 +178,19 @@ The hand-off constraints stand alone. They are written from ``constraints/pfu_fu
 ============ ============ ========================== ==========================
 revision     corner       ``clk``, late and early    ``pclk``, late and early
 ============ ============ ========================== ==========================
-``base``     SS           273.1 and 232.7 ps         150.9 and 128.7 ps
-``base``     TT           202.1 and 173.2 ps         111.3 and 95.5 ps
-``base``     FF           162.4 and 139.9 ps         88.7 and 76.4 ps
-``range``    SS           313.4 and 270.6 ps         166.2 and 140.9 ps
-``range``    TT           230.2 and 199.4 ps         121.7 and 103.8 ps
-``range``    FF           182.5 and 158.8 ps         96.3 and 82.5 ps
+``base``     SS           278.1 and 236.7 ps         163.9 and 139.1 ps
+``base``     TT           207.0 and 177.1 ps         119.4 and 101.9 ps
+``base``     FF           167.2 and 143.7 ps         94.2 and 80.8 ps
+``range``    SS           279.2 and 236.6 ps         147.6 and 123.1 ps
+``range``    TT           205.4 and 175.1 ps         103.3 and 86.7 ps
+``range``    FF           164.1 and 140.6 ps         78.4 and 66.1 ps
 ============ ============ ========================== ==========================
 
-These are the arrivals of release 1.1 (the layouts of run ``release_1_1_first``). In release 1.0 the two revisions lay within 2.8 ps of each other. In release 1.1 the range's tree is about 40 ps later than the base's at SS (20 ps at FF), so the chip's clock tree must be balanced again when one revision replaces the other.
+These are the arrivals of release 1.2 (the layouts of run ``record_1_2``). The ``clk`` arrivals of the two revisions lie within 3.1 ps of each other at every corner, so one revision replaces the other without the chip's tree being balanced again for ``clk``. ``pclk`` reaches the range's APB registers about 16 ps before the base's at every corner (in release 1.1 it reached them 15 ps after the base's at SS). The APB budgets are 45% of a 10 ns period, so the chip may leave its ``pclk`` tree as it is, but a chip that balances ``pclk`` to the block must take the placed revision's figure. In release 1.1 the range's ``clk`` tree was about 40 ps later than the base's at SS.
 
 The figures are those of the ``func`` mode. In ``shift`` they differ by less than 0.02 ps, because with ``scan_en`` and ``test_mode`` held high one register fewer is reached from a data port. Each corner has its own file because the arrival at FF is about 40% below that at SS, so the SS figures would misread port slacks at FF by up to 117 ps. The first two lines of each file name the revision, the corner, the commit and the arrivals.
 
-The sign-off credits the common part of the clock tree between a launching register and the reference register of an output delay. A plain figure cannot hold that credit, so output ports read up to 20.9 ps (``base``) and 24.7 ps (``range``) less setup and hold slack at SS with the hand-off constraints than at sign-off. Inputs get no such credit at sign-off.
+The sign-off credits the common part of the clock tree between a launching register and the reference register of an output delay. A plain figure cannot hold that credit, so output ports read up to 27.0 ps (``base``) and 24.4 ps (``range``) less setup and hold slack at SS with the hand-off constraints than at sign-off. Inputs get no such credit at sign-off.
 
 Liberty views
 ~~~~~~~~~~~~~

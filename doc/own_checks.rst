@@ -11,9 +11,7 @@ check here repeats them.
 Results
 -------
 
-The results are those of the layouts with the spare cells (run ``record_1_1``, flow at
-commit ``6b30fa7``), 44,965 placed cells and 448 spares, with the parasitics of that run's
-sign-off.
+The results are those of release 1.2 (run ``record_1_2``, flow at commit ``18ff20a``), 41,828 placed cells and 448 spares, with the parasitics of that run's sign-off.
 
 ================  ============================  =============================  ==========================================
 Check             Reads                         Limit                          Result
@@ -24,23 +22,24 @@ Scan shift        netlist written from the      each scan output repeats its   p
                                                 inversion; chains 0 to 6 on
                                                 ``clk``, chain 7 on ``pclk``
 Reset             RTL, four states              no control output unknown      pass
-SLVT share        routed netlist                at most 25% of cells           pass: 7.0% of 45,413 cells, 448 spares
+SLVT share        routed netlist                at most 25% of cells           pass: 2.7% of 42,276 cells, 448 spares
                                                                                among them
-Utilization       floorplan DEF of the base     50%, within 2 for rows and     pass: 50.0% with the spares' 52.7 um2
-                  netlist, spares from the      tracks                         (49.5% without)
+Utilization       floorplan DEF of the base     50%, within 2 for rows and     pass: 50.0% with the spares
+                  netlist, spares from the      tracks
                   final DEF
-Clock arrivals    final DEF with parasitics,    port registers within 30 ps    pass: 24.5 ps at SS (18.5 at TT, 15.9 at
-                  one corner a session          of each other                  FF)
-Spare cells       final DEF, LEFs, flow         see Spare cells below          pass: 14 groups, 448 cells, reach 21.53
+Clock arrivals    final DEF with parasitics,    port registers within 30 ps    pass: 22.3 ps at SS (19.4 at TT, 18.3 at
+                  one corner a session          of each other                  FF); macro pins -10.7 to +11.8 ps from
+                                                                               their registers' mean
+Spare cells       final DEF, LEFs, flow         see Spare cells below          pass: 14 groups, 448 cells, reach 21.83
                   settings                                                     um outside the channels
+Macro duty        activity and power report of  each macro within 10% of its   pass: every macro within 0.9%, no edge
+                  sign-off's power run, macro   gated duty x per-edge energy   opened for nothing, 11.05 mW from the
+                  views                         + leakage                      views
+Enable paths      tree on placed wires and      report                         least gate-enable slack 85.5 ps placed,
+                  routed layout, SS                                            52.4 ps routed
+Hold buffers      final DEF with extraction,    report                         3,521: 1,279 input ports, 1,040 macro
+                  FF                                                           inputs, 903 scan paths, 299 other
 ================  ============================  =============================  ==========================================
-
-Insertion delay of ``clk`` at the registers is 262 to 288 ps at SS (mean 274), 194 to 214 ps
-at TT and 155 to 173 ps at FF, and its 16 macro clock pins lie within 135 to 304 ps at SS.
-``pclk`` reaches its 86 registers within 5 ps of each other at every corner. Release 1.0
-(run ``release_1_0``) gave 23.6 ps at SS. The first layout with the spares gave 37.1 ps,
-until the macros' clock buffers were moved (``runs/spare_cells.rst``), and the run before
-the clock tree got its skew bound (``signoff_base``) missed the limit with 41.3 ps.
 
 Scan shift
 ----------
@@ -111,26 +110,24 @@ Clock tree section holds the port registers within 30 ps of each other.
 ======  =====  ====================  =====  ==========  =========  =========
 Corner  Clock  Pins                  Count  Least (ps)  Most (ps)  Skew (ps)
 ======  =====  ====================  =====  ==========  =========  =========
-SS      clk    registers             6,091  245.6       278.1      32.5
-SS      clk    port registers        3,054  245.6       277.5      31.9
-SS      clk    macro clock pins      16     186.6       289.0      102.4
-SS      pclk   registers             86     117.7       121.2      3.5
-SS      pclk   port registers        81     117.7       121.2      3.5
-TT      clk    registers             6,091  179.8       206.6      26.9
-TT      clk    port registers        3,054  180.4       204.5      24.1
-TT      clk    macro clock pins      16     137.6       213.4      75.9
-TT      pclk   registers             86     82.6        86.0       3.4
-TT      pclk   port registers        81     82.6        86.0       3.4
-FF      clk    registers             6,091  141.9       166.6      24.7
-FF      clk    port registers        3,054  142.6       164.0      21.4
-FF      clk    macro clock pins      16     109.6       170.5      60.9
-FF      pclk   registers             86     62.8        66.8       4.0
-FF      pclk   port registers        81     62.8        66.8       4.0
+SS      clk    registers             6,508  265.6       292.8      27.2
+SS      clk    port registers        1,202  269.1       291.5      22.3
+SS      clk    macro clock pins      16     275.8       291.1      15.3
+SS      pclk   registers             86     163.7       166.1      2.4
+SS      pclk   port registers        81     163.7       165.9      2.2
+TT      clk    registers             6,508  192.5       218.8      26.3
+TT      clk    port registers        1,202  199.4       218.8      19.4
+TT      clk    macro clock pins      16     200.8       217.1      16.3
+TT      pclk   registers             86     118.9       122.2      3.3
+TT      pclk   port registers        81     118.9       121.3      2.4
+FF      clk    registers             6,508  150.8       179.2      28.3
+FF      clk    port registers        1,202  159.8       178.1      18.3
+FF      clk    macro clock pins      16     158.5       175.6      17.1
+FF      pclk   registers             86     93.6        96.5       2.9
+FF      pclk   port registers        81     93.6        96.2       2.6
 ======  =====  ====================  =====  ==========  =========  =========
 
-At SS the earliest port register is ``u_tracker.offer[24]`` and the latest
-``u_tracker.g_slot[20].way[0]``. The macro clock pins are reported without a
-limit.
+The figures are those of run ``record_1_2``. At SS the earliest port register is ``u_ingress.g_port[4].tail_data[31]`` and the latest ``u_tracker.slot_state[18][2]``. Each macro clock pin is also reported against the mean arrival of the registers that launch into it and capture from it, without a limit. The range's check holds the mean arrival of its port registers within 5 ps of the base's at SS, TT and FF, from the base's tables of the same run.
 
 Spare cells
 -----------
@@ -188,6 +185,16 @@ box, cell count and number of kinds. The waiter queue's registers named
 ``spare_*`` do not carry the prefix and are counted in the report as namesakes,
 never as spares.
 
+Macro duty
+----------
+
+``scripts/macro_duty.py`` reads the activity that sign-off's power run simulated (the workload at ``pclk`` 10 ns, TT) for each macro's gate enable and ``ce_in``, and the power report of that run. The gated duty is the share of ``clk`` edges with the enable high, the access duty that with ``ce_in`` high, and an edge opened for nothing one with the enable high and ``ce_in`` low. Each macro's power must lie within 10% of its gated duty times the per-edge clock-pin energy of its Liberty view plus the view's leakage, both read from the view that the power run read. The check fails on a missing file, an unparsed line, a missing macro, an enable, ``ce_in`` or gated clock net without activity, or a gated clock net that the power run took without simulated activity.
+
+Enable paths and hold buffers
+-----------------------------
+
+``make report-enable-paths`` reports the worst setup path into each macro's ``ce_in`` and into the enable of its clock gate at SS, on the layout with the clock tree and placed wires and on the routed layout. ``make report-hold-buffers`` classes each of the hold repair's buffers (named ``hold<N>``) by the worst hold path through it at FF: input port, macro input, scan input, other register. It reconciles the count with the repair's log lines stage by stage, and gives for each class the clock data that tells its cause. Both are reports without a limit, and fail only when they cannot run.
+
 Failing cases
 -------------
 
@@ -203,6 +210,11 @@ Utilization          ``utilization_over.def``                          62.5%
 Clock arrivals       ``clock_port_register_late.tcl``: 60 ps on the    76.5 ps at SS, with that register the latest
                      clock wire of a register that ``miss0_valid``
                      reaches
+Clock arrivals       ``clock_source_late.tcl``: the core clock 10 ps   mean arrival +10.0 ps from the other table's
+                     late at its source, against the same layout
+                     timed as it stands
+Macro duty           ``macro_duty_enable_lost.sh``: the power run's    the enable of waiter bank 0's gate named as
+                     activity without one gate enable                  without activity
 Spare cells          ``spares_faults.py`` on the final DEF: input B    the tie line names that pin, on no net, and
                      of ``eco_spare_g05_NAND2xp67_1`` taken off its    nothing else fails
                      tie net
@@ -217,21 +229,24 @@ kept in the repository.
 Range revision
 --------------
 
-``make range-own-checks`` runs the scan shift, SLVT share, utilization, clock arrival and spare checks on the range's routed layout with the same scripts, and one more check of its own. The reset check is not repeated, because the range changes no reset and no control output. Utilization is held to 54% within 2, the figure at which the requirements expect the drop in the base's outline, with the spares of the range's final DEF counted as in the base. The spare check reads the base's settings, since the range copies the base's spares.
+``make range-own-checks`` runs the scan shift, SLVT share, utilization, clock arrival, spare and macro duty checks and the two reports on the range's routed layout with the same scripts, and one more check of its own. The reset check is not repeated, because the range changes no reset and no control output. Utilization is held to 54% within 2, the figure at which the requirements expect the drop in the base's outline, with the spares of the range's final DEF counted as in the base. The spare check reads the base's settings, since the range copies the base's spares.
 
 The macro check (``scripts/compare_macros.py``) compares every macro's instance name, location and orientation in the base's and the range's final DEFs and fails on any difference. When the base's DEF holds spares, it compares every spare's instance name, cell, location and orientation the same way, and a DEF without any spare fails once against such a base. A base without spares (a floorplan DEF) leaves them out.
 
 ``make range-own-checks-bad`` runs two cases. The first is ``tests/cases/macro_moved.def``, the base's macros with the tag macro of way 1 moved one site east and 2.16 um north. It holds no spares, so it is compared on the macros alone and must fail exactly once. The second moves ``eco_spare_g07_BUFx2_1`` one site east in a copy of the base's DEF written under ``build/range/checks/bad`` by ``tests/cases/spares_faults.py``, and must fail exactly once, on that spare. It starts from the base's final DEF, or in CI from the base's global-placement DEF, which holds the same fixed spares.
 
-The results on the range layout with the spares (run ``record_1_1``):
+The results on the range layout of release 1.2 (run ``record_1_2``):
 
 ================  ==============================================
 Check             Result
 ================  ==============================================
 Scan shift        pass: 8 chains, 6,831 flops, 42 spare flops left out
-SLVT share        pass: 22.6% of 50,914 cells, 448 spares among them (10.9% in release 1.0)
-Utilization       pass: 53.8% with the spares, target 54 +- 2%
-Clock arrivals    pass: 25.4 ps at SS, with sign-off's extraction
+SLVT share        pass: 3.5% of 46,711 cells, 448 spares among them (22.6% in release 1.1)
+Utilization       pass: 54.0% with the spares, target 54 +- 2%
+Clock arrivals    pass: 24.7 ps at SS, with sign-off's extraction; mean arrival +1.5, -1.5 and -3.1 ps from the base's at SS, TT and FF
 Macros            pass: all 16 macros and all 448 spares as in the base
-Spare cells       pass: 14 groups, reach 21.63 um outside the channels
+Spare cells       pass: 14 groups, reach 21.85 um outside the channels
+Macro duty        pass: every macro within 0.9%, no edge opened for nothing, 11.60 mW from the views
+Enable paths      least gate-enable slack 60.3 ps placed, 42.7 ps routed
+Hold buffers      3,303: 1,316 input ports, 570 macro inputs, 790 scan paths, 627 other
 ================  ==============================================

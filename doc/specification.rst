@@ -515,7 +515,7 @@ The skew at the port registers comes out of the inside figures, so up to 30 ps o
 Threshold voltage
 -----------------
 
-Cells are LVT, with SLVT where timing needs it, at most 25% of the cells. The repairs before routing swap cells to SLVT along the paths that fail at that moment, and as soon as one end fails they size every cell of the design together, which also swaps cells of paths that meet. After the last repair, a recovery step returns each SLVT cell to LVT, the cell with the most slack first, and keeps the swap only where every path through the cell still has 25 ps of setup slack on the global routes. Clock-tree cells keep their threshold. Sign-off measured 3 to 9 ps more than the global-route figure on the layouts of release 1.2, so the 25 ps are not used up by routing, and they stay as room for later changes of metal only. The share counts the spare cells.
+Cells are LVT, with SLVT where timing needs it, at most 25% of the cells. The repairs before routing swap cells to SLVT along the paths that fail at that moment, and as soon as one end fails they size every cell of the design together, which also swaps cells of paths that meet. After the last repair, a recovery step returns each SLVT cell to LVT, the cell with the most slack first, and keeps the swap only where every path through the cell still has 25 ps of setup slack on the global routes. Clock-tree cells keep their threshold. Sign-off measured 6 to 8 ps more than the global-route figure on the layouts of release 1.2, so the 25 ps are not used up by routing, and they stay as room for later changes of metal only. The share counts the spare cells.
 
 Sizing
 ------

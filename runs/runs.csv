@@ -28,3 +28,12 @@ release_1_1_base,route,47.4,0.0,11.6,197,0,6338,44965,34f720b
 release_1_1_range,route,46.7,0.0,11.3,243,0,6893,50466,34f720b
 release_1_1_repro_base,route,47.4,0.0,11.6,197,0,6338,44965,1315534
 release_1_1_repro_range,route,46.7,0.0,11.3,243,0,6893,50466,1315534
+release_1_2_base_channel_open,global route,,,,303,,,,uncommitted
+release_1_2_base_channel_half,global route,,,,227,,,,uncommitted
+release_1_2_range_skew_bound,route,18.4,0.0,9.6,353,0,,,uncommitted
+release_1_2_range_clusters_32,global route,,,,336,,,,uncommitted
+release_1_2_range_diameter_20,global route,,,,313,,,,uncommitted
+record_1_2_base,route,28.9,0.0,12.3,208,0,6085,41828,18ff20a
+record_1_2_range,route,17.8,0.0,7.5,291,0,6570,46263,18ff20a
+release_1_2_base,route,28.9,0.0,12.3,208,0,6085,41828,725bde5
+release_1_2_range,route,17.8,0.0,7.5,291,0,6570,46263,725bde5

@@ -8,44 +8,47 @@ The picture is drawn from the routed base revision by `make floorplan-picture`: 
 
 ## Targets and results
 
-Release 1.1 adds 448 spare cells in 14 groups to both revisions, so that a fault found late can be mended in metal only, and changes nothing else that the chip sees. The figures below come from run `record_1_1`, the whole sign-off of each revision with `--record` on the layouts that the flow at commit `6b30fa7` builds, which wrote them to [runs/signoff.csv](runs/signoff.csv): SIGNOFF PASS for `pfu` (28 checks passed) and for `pfu-range` (29 passed). Release 1.1 is commit `34f720b`: its release run `release_1_1`, a clean `make signoff` of that commit, gave SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check of both passed and `make views` passed, on layouts byte-identical to those of `record_1_1`, so the figures below are those of the release. Run `release_1_1_repro`, the same clean `make signoff` on a replacement machine at commit `1315534`, passed again with every figure the same (its layout checksums are in [runs/release_1_1.rst](runs/release_1_1.rst)), and CI passed there in 725 s. Release 1.0's figures, from its run `release_1_0`, are in [runs/release_1_0.rst](runs/release_1_0.rst), and [runs/spare_cells.rst](runs/spare_cells.rst) tells what the spares moved and why.
+Release 1.2 clocks each SRAM macro through a clock gate of its own, which opens only on edges on which the macro can be accessed, and recovers threshold voltages, hold buffers and clock arrival in both revisions. The figures below come from run `record_1_2`, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `18ff20a`, which wrote them to [runs/signoff.csv](runs/signoff.csv): SIGNOFF PASS for `pfu` (28 checks passed) and `pfu-range` (29 passed), and every own check of both passed. Release 1.2 is commit `725bde5`: its release run `release_1_2`, a clean `make signoff` of that commit, gave SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check of both passed and `make views` passed, on layouts identical to those of `record_1_2`, so the figures below are those of the release. [runs/release_1_2.rst](runs/release_1_2.rst) has the before-and-after table against release 1.1. The figures of release 1.1 (run `release_1_1`) and 1.0 (run `release_1_0`) are in their own records.
 
-| target | specification | base (run `record_1_1`, commit `6b30fa7`) | range (run `record_1_1`, commit `6b30fa7`) | source |
+| target | specification | base (run `record_1_2`, commit `18ff20a`) | range (run `record_1_2`, commit `18ff20a`) | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps | +47.4 ps | +46.7 ps | sign-off |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.6 ps | +11.3 ps | sign-off |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps | +28.9 ps | +17.8 ps | sign-off |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +12.3 ps | +7.5 ps | sign-off |
 | shift mode at 10 ns | slack >= 0 | passes | passes | sign-off |
 | port budgets (west 400 and 450 ps, east 400, 450 and 550 ps, APB 45%) | as stated | sdc check passes | sdc check passes | sign-off |
-| skew at port registers | within 30 ps | 24.5 ps at SS (18.5 TT, 15.9 FF) | 25.4 ps at SS | own checks |
-| SLVT share | at most 25% of cells | 7.0% of 45,413 cells, spares included | 22.6% of 50,914 cells, spares included | own checks |
+| skew at port registers | within 30 ps | 22.3 ps at SS (19.4 TT, 18.3 FF) | 24.7 ps at SS (21.4 TT, 23.0 FF) | own checks |
+| mean clock arrival at the port registers, range against base | within 5 ps at SS, TT and FF (release 1.2 plan) | 276.3, 206.3 and 167.1 ps | +1.5, -1.5 and -3.1 ps from the base's | own checks |
+| SLVT share | at most 25% of cells (release 1.2 plan: no more than release 1.0's 3.6% and 10.9%) | 2.7% of 42,276 cells, spares included | 3.5% of 46,711 cells, spares included | own checks |
 | lookup rate | one every 2 cycles | 2.000 cycles | 2.000 cycles, one resolution in 128 a range | bench workload run |
 | resolution rate | one every 4 cycles | 4.000 cycles | 4.000 cycles | bench workload run |
 | fault record latency | at most 7 cycles | 6 cycles | 6 cycles | bench workload run |
 | forward latency | at most 7 cycles | 2 cycles | 2 cycles | bench workload run |
 | range resolutions alone | one every 96 cycles (derived in the specification) | | one every 77.4 cycles | bench workload run |
-| utilization | 50% base, near 54% range | 50.0% with the spares (49.5% without) | 53.8% with the spares | own checks |
-| spare cells | about 1% of the placed cells, every cell within about 25 um of a group | 448 in 14 groups; every cell outside the pin channels and the gap within 21.5 um | the base's 448 at the same places; 21.6 um | own checks |
-| static IR drop | at most 3% per rail | 2.51% (17.5 mV) | 2.53% (17.7 mV) | sign-off |
+| utilization | 50% base, near 54% range | 50.0% with the spares | 54.0% with the spares | own checks |
+| spare cells | about 1% of the placed cells, every cell within about 25 um of a group | 448 in 14 groups; every cell outside the pin channels and the gap within 21.8 um | the base's 448 at the same places | own checks |
+| static IR drop | at most 3% per rail | 1.34% (9.4 mV) | 1.38% (9.7 mV) | sign-off |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
-| cells | 46,000 and 50,000 estimated, 92,000 ceiling | 32,312 synthesized; 44,965 placed and 448 spares | 36,173 synthesized; 50,466 placed and 448 spares | sign-off, final DEF |
+| cells | 46,000 and 50,000 estimated, 92,000 ceiling | 32,423 synthesized; 41,828 placed and 448 spares | 36,223 synthesized; 46,263 placed and 448 spares | sign-off, final DEF |
+| hold buffers | fewer than release 1.1's 6,531 and 6,587 (release 1.2 plan) | 3,521 | 3,303 | own checks |
 | outline | about 1.6:1, west to east, frozen at RTL freeze | die 193.968 x 120.960 um (23,462 um2) | the base's, with its pins and macros (frozen check) | sign-off |
-| global route overflow, against the capacity after the 25% adjustment | none before detailed routing (the team's rule) | 223 tracks on 197 gcell edges (at most 2 on one), 213 tracks in and beside the 5 um gap between residency and table macros; 1.1% of the die above what detailed routing can place | 256 tracks on 243 edges, 203 tracks in and beside the gap; 0.3% of the die | router log |
-| power on the workload | | 81.3 mW, of which 75.2 mW macros and 6.1 mW logic (see below) | 82.3 mW, of which 75.2 mW macros and 7.1 mW logic | sign-off |
+| global route overflow, against the capacity after the 25% adjustment | none before detailed routing (the team's rule); release 1.2 plan: base at most release 1.0's 160 tracks, range at most release 1.1's 256 | 218 tracks on 208 gcell edges at the first global route, 142 after the repairs: missed | 317 tracks on 291 edges, 261 after the repairs: missed | router log |
+| power on the workload | | 47.0 mW, of which 41.1 mW macros and 6.0 mW logic (see below) | 47.9 mW, of which 41.6 mW macros and 6.3 mW logic | sign-off |
 
 Macro timing rests on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate, and so are the macros' power and the IR drop.
 
-Most of the power does not follow activity. Of each revision's figure, 75.2 mW is macro power: 45.2 mW that the macros' Liberty views give the 16 macros whatever the access (2.82 mW each, the nearly idle fault queue halves included, of which 2.69 mW is charged at every clock edge and the rest is leakage), and 30 mW that the sign-off adds from its configuration, which states it for the IR analysis (2 mW for each 256-word macro and 1 mW for each 128-word one). The logic itself takes 6.1 mW in the base and 7.1 mW in the range: 2.0 and 2.5 mW in the clock network, 2.5 and 2.7 mW in the registers, and 1.6 and 2.0 mW in the other logic, by the sign-off's own power figures of run `record_1_1`. In release 1.0 the range's logic took 6.9 mW, and the rise is mostly its clock network (0.16 mW more) and the leakage of its larger SLVT share (0.07 mW more). [runs/release_1_0_review.rst](runs/release_1_0_review.rst) has the breakdown and how it was read.
+The macros' power now follows their accesses. In release 1.1 each of the 16 macros drew 2.82 mW from its Liberty view whatever the access, 2.69 mW of it charged on the clock pin at every edge, and the macros took 75.2 mW of each revision's 81.3 and 82.3 mW. Each macro's clock now passes a gate that opens on the edges on which the macro's chip enable can be high. On the workload the tag macros open on 36 to 39% of the edges, the sharer macros on 32 to 37%, the residency banks on 12 to 16%, and the waiter and fault queue macros almost never, so the views give 11.1 mW (base) and 11.6 mW (range) in place of 45.2 mW. `make check-macro-duty` holds each macro's power to its gated duty from sign-off's own power run, and every gated clock net had simulated activity there. The 30 mW that the sign-off configuration states for the IR analysis (2 mW for each 256-word macro and 1 mW for each 128-word one) is still in each total. The logic takes 6.0 mW in the base and 6.3 mW in the range. These figures rest on typical-only macro views and are estimates.
 
-The overflow is counted on each gcell edge against the capacity left after the platform's 25% cut, and every overflowing edge still has free tracks. Nearly all of it lies in and beside the gap between the residency and table macros, where no spare group stands. The base's rose from release 1.0's 160 tracks on 147 edges with the timing repair's buffering, and the range's fell from 290 on 274. The router's tightest areas lie elsewhere, at (181.3, 42.2) um in the egress column (base) and at (57.0, 99.2) um north of the residency macros (range), because they rate a 2.3 um square on all layers against what detailed routing can place, not a single edge against the reduced capacity. [runs/spare_cells.rst](runs/spare_cells.rst) and [runs/release_1_0_review.rst](runs/release_1_0_review.rst) have the breakdowns by region.
+The overflow is counted on each gcell edge against the capacity left after the platform's 25% cut, at the first global route as in releases 1.0 and 1.1, and every overflowing edge has free tracks. In the base it lies in and beside the 5 um channel between the residency and table macros and in the residency channels. Holding the channel to a quarter density during global placement took the base from 331 to 218 tracks, above release 1.0's 160. The range's 317 tracks are above release 1.1's 256. [runs/release_1_2.rst](runs/release_1_2.rst) has the region table and the layouts tried. The detailed router routes both revisions with no violation.
 
 ## Status
 
 Closed:
 
-- The specification, interface description, design review table (R1 to R29, S1 to S6, and for the range C1 to C5 and T1 to T9), the reference model with its pytest cases, and the Murphi models of both revisions.
-- The base RTL at tracker depth 24, frozen at commit `5c36cb0`, and the range revision as the patch `eco/range.patch` on a copy of it, which adds range resolution by 32 release steps over the eight home pages and four ways of a range, behind page releases, with masked compares off the decision path.
-- The self-checking testbench of both revisions: the base's twelve runs, and the range's twelve sign-off entries, which chain the base's runs with seven range runs, pass in Verilator, which the sign-off command uses. The simulator ran every run of both lists on the benches that release 1.0 holds (the base's at commit `74ed513`, the range's in run `bench_range_share`), and all passed. Coverage passes in both, and the mutant check catches 26 of 30 (19 of 20 in control logic) in the base and 27 of 30 (18 of 20) in the range.
+- The specification, interface description, design review table (R1 to R29, S1 to S6, for the range C1 to C5 and T1 to T9, and for release 1.2 P1 to P5), the reference model with its pytest cases, and the Murphi models of both revisions.
+- The base RTL at tracker depth 24, frozen at commit `5c36cb0` and changed once after freeze for release 1.2 (a clock gate in each SRAM wrapper, commits `bbb5985` and `e1ffdc7`, because of release 1.1's power report), and the range revision as the patch `eco/range.patch` on a copy of it, which adds range resolution by 32 release steps over the eight home pages and four ways of a range, behind page releases, with masked compares off the decision path.
+- The self-checking testbench of both revisions: the base's twelve runs, and the range's twelve sign-off entries, which chain the base's runs with seven range runs, pass in Verilator, which the sign-off command uses. The simulator ran every run of both lists on the benches that release 1.0 holds (the base's at commit `74ed513`, the range's in run `bench_range_share`), and all passed. Coverage passes in both, and the mutant check catches 26 of 30 (19 of 20 in control logic) in the base and 27 of 30 (18 of 20) in the range, with the macro clock gates as in release 1.1.
 - The flow from synthesis to GDS on the designed floorplan, and the range's layout as an ECO that reads the base's outline, rows, pins, macro places, supply grid and spare cells from its final database and redoes scan, placement, the clock tree and routing.
+- Release 1.2 in both revisions: a clock gate before each macro's clock pin, sized and placed beside the pin by the clock-tree preparation and balanced by the tree builder; a threshold recovery step after the last repair (`flow/vt_recovery.tcl`); scan chains ordered by clock leaf after the tree (`flow/scan_reorder.tcl`); the base's table channel held to a quarter density during global placement; the range's tree built without a skew bound so that its clock arrival matches the base's. New own checks: each macro clock pin against its registers and the range's arrival against the base's (`make check-clocks`, `make range-check-clocks`), macro power against gated duty (`make check-macro-duty`), and the reports of enable paths and hold buffers by class (`make report-enable-paths`, `make report-hold-buffers`). All placed and routed netlists are proved equal to their RTL.
 - Spare cells for metal-only changes in both revisions: 14 groups of one mix (25 gates, three scan flip-flops, a clock gate and three ties), placed by `flow/spares.tcl` after global placement and copied into the range, checked by `make check-spares` and the range's macro check, with the scan, SLVT and utilization checks counting them as the specification says. The sign-off command needed no entry for them. The metal-only procedure and its base-layer check (`make check-base-layers`) are in [doc/integration.rst](doc/integration.rst). Both routed netlists with the spares are proved equal to their RTL (`make equivalence-routed`, `make range-equivalence-routed`).
 
 Each release is named by its commit:
@@ -54,27 +57,30 @@ Each release is named by its commit:
 |---|---|---|---|
 | 1.0 | `96ea16c` | both revisions (the base RTL frozen at `5c36cb0` and the range patch) with their constraints, layout scripts and settings, sign-off configurations and own checks, from which `make views` builds the hand-off views; SIGNOFF PASS for `pfu` and `pfu-range` with the release bars, and every own check and view check passing, in one clean `make signoff` | `release_1_0` ([runs/release_1_0.rst](runs/release_1_0.rst)) |
 | 1.1 | `34f720b` | release 1.0 with 448 spare cells in both revisions, their checks, the metal-only procedure and its base-layer check, and the macro clock buffers moved beside their leaf buffers; SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check and view check passing, in one clean `make signoff` (the first release run at `ecb3082` failed only its views' fixed port-slack tolerance) | `release_1_1` ([runs/release_1_1.rst](runs/release_1_1.rst)) |
+| 1.2 | `725bde5` | a clock gate before each macro's clock pin in both revisions (the one RTL change after freeze), gates sized and placed beside their pins, threshold recovery after the last repair, scan chains ordered by clock leaf, the range's clock arrival held within 5 ps of the base's, and the checks of gated duty, enable paths, hold buffers and arrivals; a new set of base layers, with pins, outline, macro places and spare cells as in 1.1; SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check and view check passing, in one clean `make signoff` of 45 minutes; the overflow targets of its plan missed | `release_1_2` ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 
 - The hand-off views of both revisions by `make views` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against the sign-off constraints, and on identical abstracts. [doc/integration.rst](doc/integration.rst) tells how one revision is swapped for the other.
 
 Open:
 
-- Nothing of either revision is open. Release 1.1 is made (see the release table).
+- Release 1.2 is made (see the release table). It missed two targets of its plan after the layouts tried, and the release went on with them listed: the base's global-route overflow (218 tracks at the first global route against release 1.0's 160) and the range's (317 against release 1.1's 256). [runs/release_1_2.rst](runs/release_1_2.rst) gives the layouts tried and the causes. Every target of the specification is met.
 
 The pending list is empty.
 
 ## Known weaknesses
 
 - Where the pins cannot show exact timing, the bench accepts any consistent outcome: a resolution that lands just after a miss of its page is checked against a cycle bound, a resident answer is allowed while a map of the page is in flight, `MERGES` and `PARKED` are checked as a sum, and the way choice only in the merge run. In the range runs, a miss deciding exactly while its page's steps run cannot be confirmed at the pins, so every edge around the steps is swept instead, and `RELEASES` is held to bounds in the scoreboard and checked exactly only in the directed cases.
-- Mutants that change nothing the pins show: in the base five of the sign-off draw (two macro read enables, a counter's clock-gate enable, the reset of one install-order entry, the reset value of the request synchronizer), and in the range also the lost reset of one slot's size bit. The bench's assertions inside the design catch four of the base's five on the RTL, but the sign-off command refuses a bench that binds inside the design, so its own bench, gate-level and mutant runs judge the pins only. [tb/README.rst](tb/README.rst) gives the reason for each.
+- Mutants that change nothing the pins show: in the base five of the sign-off draw (two macro read enables, a counter's clock-gate enable, the reset of one install-order entry, the reset value of the request synchronizer), and in the range also the lost reset of one slot's size bit. The bench's assertions inside the design catch three of the base's five on the RTL. Since release 1.2 the waiter bank's clock gate closes on a quiet block, so its chip enable stuck at 1 no longer shows to the quiet-macro rule. The sign-off command refuses a bench that binds inside the design, so its own bench, gate-level and mutant runs judge the pins only. [tb/README.rst](tb/README.rst) gives the reason for each.
+- The waiter banks' gate enable is a superset of their chip enable by the derivation in the specification, and the bench exercises it, but it is not proved. In the workload run the waiter and fault queue macros are almost never accessed, so their gates are barely exercised there.
 - When every pending entry sits in one way and every lookup writes a new sharer bit there, one lookup and one release every four cycles is the bound, because that way's sharer macro has one port. The same traffic holds back range steps of that way, and the skip rule then takes lookup slots. The specification states both.
 - The tracker indexes its 24-entry slot arrays with 5-bit slot numbers, and the waiter queue holds one answer that arrives while its macros read, which relies on answers arriving at most every other cycle. Assertions of the bench check both in every run, which is simulated and not proved.
 - At twice the range share that the specification derives as sustainable (one range in 64 answers instead of 128, `+range_every=64`), the release engine can fall behind, and two draws of the range bench miss the resolution rate: `workload +seed=41` (4.086 cycles) and the chain `sharers.workload` (4.069). In the phase of ranges alone the bench wants exactly one lookup every two cycles, which is stricter than the release scheduler's skip rule, and `sharers.workload +pclk_ns=10.12` at that share fails it by one lookup (2399 in 4800 cycles). All pass at the default share of one in 128. These stay listed misses (run `bench_range_share`, [runs/bench_range_share.rst](runs/bench_range_share.rst)).
 - The range's sign-off bench chains the smaller runs into twelve entries, and a chain takes its `pclk` draw from the whole list, so its traffic differs from that of its tests alone. (`sharers.merge`, which failed before, failed on a bench fault: the sharers run could draw its round's own page or a mapped page as another page of the set. The bench now draws only pages that no miss or resolution names.)
-- Global routing overflows 223 tracks on 197 gcell edges in the base and 256 tracks on 243 edges in the range (run `record_1_1`), against the capacity left after the platform's 25% cut. That is one or two routes over on each edge, every edge with free tracks, and 1.1% and 0.3% of the die above what detailed routing can place. In the base all but 8 edges lie in the 5 um gap between the residency and table macros, which the frozen macros and outline fix, and over the macro edges beside it. In the range 203 of the 256 tracks lie there, and the rest in the residency channels (39), the decision band (11) and the north strip (3). The base's overflow is higher than release 1.0's (160 tracks on 147 edges), and it moves by up to 50 tracks in the gap with the timing repair's buffering between layouts of one placement. See [runs/spare_cells.rst](runs/spare_cells.rst), [runs/range_congestion.rst](runs/range_congestion.rst) and [runs/release_1_0_review.rst](runs/release_1_0_review.rst). The detailed router routes both revisions with no violation.
-- The range's clock tree is about 40 ps later than the base's at SS in release 1.1 (313 against 273 ps mean arrival at the port registers; within 2.8 ps in release 1.0), so the chip's clock tree must be balanced again when one revision replaces the other ([doc/integration.rst](doc/integration.rst), Constraints).
-- The cells in the pin channels and the 5 um gap (6,284 in the base) lie up to 62 um from a spare group, because no group may stand there. A fix there takes a spare with a longer wire.
-- The range's SLVT share rose from 10.9% in release 1.0 to 22.6% with the spares (limit 25%), and the base's from 3.6% to 7.0%. The timing repair of the new layouts swapped more cells to SLVT, and setup came out at +47 ps in both, more than it needs. The cause in the repair was not traced.
+- Global routing overflows 218 tracks on 208 gcell edges in the base and 317 tracks on 291 edges in the range at the first global route, and 142 and 261 after the repairs (run `record_1_2`), against the capacity left after the platform's 25% cut, every edge with free tracks. Both are above release 1.2's targets (160 and 256) and the team's no-overflow rule. The base's lies in and beside the 5 um channel between the residency and table macros, which the frozen macros and outline fix, and in the residency channels, and the range's also in the decision band. See [runs/release_1_2.rst](runs/release_1_2.rst). The detailed router routes both revisions with no violation.
+- Hold buffers of two classes rose against release 1.1: those at input ports (1,279 and 1,316 against 1,189 and 1,034), whose cause is the constraints' minimum input delay of zero, and those of other register paths (299 and 627 against 244 and 201), which come from the repair's 15 ps margin and were not changed.
+- The range's macro clock pins come 4 to 17 ps before the mean of their registers, because its tree is built without a skew bound. `pclk` reaches the range's APB registers about 16 ps before the base's (15 ps after them in release 1.1), and only `clk` is held to the base's.
+- The cells in the pin channels and the 5 um gap (4,616 in the base) lie up to 62 um from a spare group, because no group may stand there. A fix there takes a spare with a longer wire. Release 1.2 is a new set of base layers, and 8 of the 14 spare groups stand up to 3.0 um from their places in release 1.1.
+- No metal-only change was made on the release layouts. The base-layer check (`make check-base-layers-bad`) was run on copies of release 1.2's base GDS: it passed on changed signal wires and vias and failed on a moved cell, a removed M1 rail and a shortened M5 strap.
 - The routed-netlist equivalence proofs (`make equivalence-routed`, `make range-equivalence-routed`, both equivalent with the spares in) hold scan off. Sign-off's own `equiv` and `rtl` checks passed on both revisions, and rest 5 compare points of the APB read data on random cycles rather than a proof.
 - The macros have typical-only timing views, so every figure through a macro is an estimate.
 
@@ -94,7 +100,7 @@ The make targets build each stage into `build/`, which may be a link to a cache 
 | `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, the whole sign-off run of each with the release bars (`--release`, which holds the figures to runs/signoff.csv; `SIGNOFF_ARGS=--record` writes them there instead), the project's own checks of each, and then `make views` |
 | `make range-gds`, `make range-slack`, `make range-own-checks`, `make range-equivalence-routed` | the range revision's flow, timing checks, own checks and routed-netlist equivalence |
 | `make floorplan-picture` | the small floorplan picture of the README |
-| `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization, clock arrivals and spare cells, and their failing cases |
+| `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization, clock arrivals (each macro clock pin against its registers, and for the range its mean arrival against the base's), spare cells, macro power against gated duty from sign-off's power run, and the reports of enable paths and hold buffers by class; and their failing cases |
 | `make check-base-layers TAPED_OUT_GDS=... ECO_GDS=...`, `make check-base-layers-bad` | after a metal-only change, the base layers, cells and supply shapes held to the taped-out GDS, and the check's passing and failing cases |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Yosys, KLayout, Python 3 with pytest, and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
