@@ -197,6 +197,8 @@ The final DEFs of both revisions are byte-identical to those of run ``record_1_2
     5fb00bfad3f731ed22050082f50c2cfb0f86ef62040ffdb961961ec51ded640d  range 6_final.def
     776e057097342ca9d82ad8bea59f7bace29bd9dc3bdb2a8d147828b43c1feead  range 6_final.gds
 
+CI (``.ci/run`` on a fresh clone of commit ``7934715`` with an empty home folder) passed 12 checks and failed none in 460 s, and on ``18ff20a`` in 661 s while run ``record_1_2`` ran beside it.
+
 Before and after
 ----------------
 
