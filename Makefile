@@ -213,3 +213,4 @@ include mk/bench.mk
 include mk/views.mk
 include mk/range.mk
 include mk/eco.mk
+include mk/formal.mk
