@@ -214,3 +214,4 @@ include mk/views.mk
 include mk/range.mk
 include mk/eco.mk
 include mk/formal.mk
+include mk/metal1.mk

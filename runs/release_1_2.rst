@@ -197,6 +197,13 @@ The final DEFs of both revisions are byte-identical to those of run ``record_1_2
     5fb00bfad3f731ed22050082f50c2cfb0f86ef62040ffdb961961ec51ded640d  range 6_final.def
     776e057097342ca9d82ad8bea59f7bace29bd9dc3bdb2a8d147828b43c1feead  range 6_final.gds
 
+The GDS checksums change with every rebuild, since a GDS stream carries the dates of its library and structures. The same files read with those dates set to zero (``scripts/gds_digest.py``, run on this run's files and on those of run ``record_1_2``, which gave the same digests):
+
+::
+
+    d9342147b280229a959145701607db35e852af9b5789d4ce6a927b90dc7b3f79  base 6_final.gds without dates
+    454149a5f2dc1c470ec97c154761dad80db31d9ad5694c4148a87c537a93eb29  range 6_final.gds without dates
+
 CI (``.ci/run`` on a fresh clone of commit ``7934715`` with an empty home folder) passed 12 checks and failed none in 460 s, and on ``18ff20a`` in 661 s while run ``record_1_2`` ran beside it.
 
 Before and after
