@@ -215,3 +215,4 @@ include mk/range.mk
 include mk/eco.mk
 include mk/formal.mk
 include mk/metal1.mk
+include mk/metal1_src.mk

@@ -77,12 +77,14 @@ define metal_stage
 	python3 scripts/splice_nets.py --patched $(1)/flow/results/asap7/pfu/$(2)/patched.def \
 	  --routed $(1)/flow/results/asap7/pfu/$(2)/routed.def --nets $(1)/flow/results/asap7/pfu/$(2)/changed_nets.txt \
 	  --out $(1)/flow/results/asap7/pfu/$(2)/6_final.def
+	$(call metal1_flow,$(1)/flow,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/metal/final.tcl RUN_LOG_NAME_STEM=metal_final
+	test -s $(1)/flow/results/asap7/pfu/$(2)/6_final.v
 	$(call metal1_flow,$(1)/flow,$(2)) do-gds
 	test -s $(1)/flow/results/asap7/pfu/$(2)/6_final.gds
 endef
 
 metal1_layout_inputs = $(RESULTS)/6_final.def $(RESULTS)/6_final.odb eco/metal1_base.list flow/config.mk \
-                       flow/metal/connect.tcl flow/metal/route.tcl scripts/splice_nets.py
+                       flow/metal/connect.tcl flow/metal/route.tcl flow/metal/final.tcl scripts/splice_nets.py
 $(METAL1)/stamps/layout-layout.sum: $(RESULTS)/6_final.gds
 
 metal1-layout metal1-gds: $(METAL1_RESULTS)/6_final.gds
@@ -91,10 +93,45 @@ $(METAL1_RESULTS)/6_final.gds: $(METAL1)/stamps/layout-layout.sum
 	$(call metal_stage,$(METAL1),metal1,$(RESULTS)/6_final.odb,eco/metal1_base.list)
 
 metal1_range_layout_inputs = $(RANGE_RESULTS)/6_final.def $(RANGE_RESULTS)/6_final.odb eco/metal1_range.list flow/config.mk \
-                             flow/metal/connect.tcl flow/metal/route.tcl scripts/splice_nets.py
+                             flow/metal/connect.tcl flow/metal/route.tcl flow/metal/final.tcl scripts/splice_nets.py
 $(METAL1)/stamps/layout-range_layout.sum: $(RANGE_RESULTS)/6_final.gds
 
 range-metal1-layout range-metal1-gds: $(RANGE_METAL1_RESULTS)/6_final.gds
 $(RANGE_METAL1_RESULTS)/6_final.gds: $(METAL1)/stamps/layout-range_layout.sum
 	$(MAKE) --no-print-directory range-metal1-release-1-2
 	$(call metal_stage,$(RANGE_METAL1),range-metal1,$(RANGE_RESULTS)/6_final.odb,eco/metal1_range.list)
+
+# the change's report: spares used and left by group, and for each net that the change
+# connects its length and the worst setup and hold path through it, at every corner
+# $(call metal_report,folder,final def,list)
+define metal_report
+	rm -rf $(1) && mkdir -p $(1)
+	python3 scripts/metal_spares.py --def $(2) --list $(3) --prefix $(SPARE_PREFIX) > $(1)/spares.txt
+	for corner in $(CORNER_NAMES); do \
+	  CHECK_CORNER=$$corner CHECK_DEF=$(2) CHECK_MACROS="$(MACROS)" CHECK_SDC=constraints/pfu_func.sdc CHECK_LIST=$(3) \
+	    CHECK_TABLE=$(1)/$$corner.tsv $(call check_layout,scripts/metal_report.tcl,$(1)/$$corner.log) || exit 1; \
+	done
+	cat $(1)/spares.txt $(addprefix $(1)/,$(addsuffix .tsv,$(CORNER_NAMES)))
+endef
+
+.PHONY: metal1-report range-metal1-report
+metal1-report: $(METAL1_RESULTS)/6_final.gds
+	$(call metal_report,$(METAL1)/report,$(METAL1_RESULTS)/6_final.def,eco/metal1_base.list)
+
+range-metal1-report: $(RANGE_METAL1_RESULTS)/6_final.gds
+	$(call metal_report,$(RANGE_METAL1)/report,$(RANGE_METAL1_RESULTS)/6_final.def,eco/metal1_range.list)
+
+# equivalence of each routed netlist with its patched RTL, scan held off
+metal1-equivalence-routed: $(METAL1_RESULTS)/6_final.gds $(METAL1)/synth/pfu.v
+	$(call prove_equal,$(METAL1)/equivalence_routed,$(METAL1_RTL),$(METAL1_RESULTS)/6_final_functional.v,$(METAL1)/synth/stages)
+
+range-metal1-equivalence-routed: $(RANGE_METAL1_RESULTS)/6_final.gds $(RANGE_METAL1)/synth/pfu.v
+	$(call prove_equal,$(RANGE_METAL1)/equivalence_routed,$(RANGE_METAL1_RTL),$(RANGE_METAL1_RESULTS)/6_final_functional.v,$(RANGE_METAL1)/synth/stages)
+
+# constraints of the metal revisions before any layout, on the patched RTL's netlist, for CI
+.PHONY: metal1-early range-metal1-early
+metal1-early: $(METAL1)/synth/pfu.v
+	signoff run signoff/pfu_metal1.toml --early $< --out build/signoff_metal1_early
+
+range-metal1-early: $(RANGE_METAL1)/synth/pfu.v
+	signoff run signoff/pfu_range_metal1.toml --early $< --out build/signoff_range_metal1_early
