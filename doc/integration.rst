@@ -127,15 +127,15 @@ placed cells, without spares    43,502 to 44,965        50,029 to 50,466
 
 The clock arrivals at the port registers moved with the new clock trees, so the hand-off constraints, which carry them, are those of release 1.1.
 
-A metal-only change may alter the vias V1 to V6 and the signal wiring on M2 to M7. Everything else stays as taped out: every layer up to and including M1, every cell instance with its place and orientation, the M1 and M2 rails, the straps on M3 to M7, and the M8 and M9 mesh with its vias. A change is made on the final database of the revision that was taped out, as follows.
+A metal-only change may alter the vias V1 to V6 and the signal wiring on M2 to M7. Everything else stays as taped out: every layer up to and including M1, every cell instance with its place and orientation, the M1 and M2 rails, the straps on M3 to M7, and the M8 and M9 mesh with its vias. A change is made on the final database of the revision that was taped out, and starts only when the rebuilt final DEF matches its checksum in the release record and the rebuilt GDS matches its digest with the record dates set to zero (``scripts/gds_digest.py``). It proceeds as follows.
 
 1. The group nearest the logic to be changed is chosen from the specification's table of groups. A fix larger than a group also takes cells of the nearest other group.
 2. Each spare input that the fix uses is disconnected from its tie net and connected to its new net, and the spare's output is connected to the loads that it takes over from the old driver. Inputs that the fix does not use stay on the tie. The high tie ``TIEHIx1`` provides a constant one.
-3. A spare flip-flop or clock gate takes its clock from the leaf net of the nearest clock-tree leaf buffer, so it is clocked with the registers around it. The scan enable and scan input of a spare flip-flop stay tied low, so a register made from a spare is on no scan chain and is not tested by scan.
-4. No instance is added, removed, moved or resized, and every other cell keeps its place (placement status fixed). The changed nets are routed again incrementally: their wires are removed, global routing runs in incremental mode, and the detailed router routes them.
-5. The changed layout is signed off again in full, and the routed netlist is proved equal to the changed RTL.
+3. A spare flip-flop or clock gate takes its clock from a leaf of the clock gate that clocks the registers whose function it joins, so that it loads on the same edges. The nearest leaf is often the wrong one. A counter gate is closed while the block is disabled, and on a free-running leaf a register loaded by the plain select takes the write data that the APB side still holds at the first edge after a core reset. A register made from a spare is on no scan chain and is not tested by scan. In ``shift`` it holds its value, with its output returned through its scan input and ``scan_en`` on its scan enable, so that no data of the other clock reaches it while the block shifts.
+4. No instance is added, removed, moved or resized, and every other cell keeps its place (placement status fixed). The changed nets are routed in a scratch session in which every other net is held as special wiring, so the router can neither move nor reroute it, and their wiring is then spliced into the final DEF (``flow/metal/``, ``mk/metal1.mk``). The number of nets rerouted must equal the number of nets on the change's list. The incremental router is not used, because it also moves neighbouring nets and clock trunks.
+5. The changed layout is signed off again in full at a level of its own, whose frozen table starts from the taped-out final DEF, and the routed netlist is proved equal to the changed RTL. Each new V1 via brings its M1 pad, which lies on the cell's M1 pin, so the M1 mask does not change. The frozen table counts those pads for each net, so the level's configuration excepts the rewired nets on M1.
 
-The base layers are held to the taped-out ones by ``make check-base-layers TAPED_OUT_GDS=... ECO_GDS=...``. It compares the changed GDS with the taped-out GDS and fails on any difference in the library cells, in the cell instances (name, cell, place and orientation), in the top-level shapes of every layer up to M1 and of M8 and M9 with their vias, in the M2 rails, in the straps of M3 to M7 and in the supply vias, and on any M1 change under a changed V1 via. ``make check-base-layers-bad`` shows it pass on a copy of the base's final GDS with signal wires and vias on M3, V2, V1 and M4 changed, and fail on copies with one cell moved by one site, one M1 rail shape removed and one M5 strap shortened. The M2 rails are drawn at the minimum M2 width, so the check tells them from signal wires by their overlap with the M1 rails.
+The base layers are held to the taped-out ones by ``make check-base-layers TAPED_OUT_GDS=... ECO_GDS=...``. It compares the changed GDS with the taped-out GDS and fails on any difference in the library cells, in the cell instances (name, cell, place and orientation), in the top-level shapes of every layer up to M1 and of M8 and M9 with their vias, in the M2 rails, in the straps of M3 to M7 and in the supply vias, and on any M1 change under a changed V1 via. ``make check-base-layers-bad`` shows it pass on a copy of the base's final GDS with signal wires and vias on M3, V2, V1 and M4 changed, and fail on copies with one cell moved by one site, one M1 rail shape removed and one M5 strap shortened. The M2 rails are drawn at the minimum M2 width, so the check tells them from signal wires by their overlap with the M1 rails. A change of release 1.2 is held by the reduced comparison of ``make metal1-check-base-layers`` and ``make range-metal1-check-base-layers`` (the M2 rails, the straps of M3 to M7, the supply vias and M1 under every changed via), because sign-off's frozen table compares the cells, their places and the layers M1, V7, M8, V8 and M9.
 
 Release 1.2
 -----------
@@ -146,7 +146,21 @@ Inside, each SRAM macro is now clocked through a clock gate of its own, which op
 
 * Power. The macros' power on the workload follows the edges on which each macro is accessed, so the block's power on the workload at TT falls from 81.3 mW (``base``) and 82.3 mW (``range``) to the figures under Power above. The macro views are typical only, so these are estimates.
 * Clock arrival. Both revisions give the chip the same mean clock arrival at the port registers within 5 ps at SS, TT and FF, so one revision replaces the other without the chip's clock tree being balanced again (see Constraints).
-* Spare cells. A metal-only change of release 1.2 follows the procedure above on release 1.2's final database. The spare flip-flops and clock gate still take their clock from the nearest leaf of the register tree, not from a macro gate.
+* Spare cells. A metal-only change of release 1.2 follows the procedure above on release 1.2's final database. A spare flip-flop or clock gate takes its clock from a leaf of the register tree as step 3 gives it, never from a macro gate.
+
+Release 1.3
+-----------
+
+Release 1.3 is metal revision 1 of release 1.2 (commit ``725bde5``) in both revisions, made by the procedure above on release 1.2's final databases. The chip keeps release 1.2's base layers and takes from release 1.3 the masks of V1 to V6 and M2 to M7 alone. The LEF is that of release 1.2, and the pins, the outline, the macros and the cells keep their places. The netlists, parasitics, Liberty views and constraints are new, and are taken with the GDS of the same revision as a set.
+
+Each revision is signed off at a level of its own, ``pfu-metal1`` and ``pfu-range-metal1``, with the locked limits of ``pfu`` and a frozen table that starts from that revision's final DEF of release 1.2 and keeps its base layers, pins, pin order, outline and the layers M1, V7, M8, V8 and M9. ``pfu`` and ``pfu-range`` still sign off release 1.2 unchanged. The change uses 8 spares of group ``g11`` in the base and 6 in the range (the specification's section Floorplan, subsection Spare cells). The new register is on no scan chain, so scan does not test it or its next-state logic.
+
+What software sees:
+
+* ``REVISION`` bits 23:16 read 1, against 0 in release 1.2, so software can tell whether ``CONTROL.resident_off`` is present.
+* ``CONTROL.resident_off`` (bit 1) turns the resident answer off. While it is set, a miss of a mapped home page in the window is decided as if the page were not mapped, so it merges into an open entry, sends a fault record, is answered retry or parks, and ``RESIDENT`` does not count it. Releases still write the residency map. The bit takes effect for lookups arbitrated after the write, and is cleared by a core reset but not by the APB reset.
+
+Software that moves ``WINDOW`` must set the bit, because only a core reset clears the residency map, and the old window's bits would otherwise answer pages of the new window as resident. It clears the enable with ``CONTROL`` = 0x2, writes ``WINDOW``, sets the enable with 0x3, and keeps bit 1 set in every write of ``CONTROL`` until the next core reset. A write of 0 to clear the enable would clear bit 1 as well, and a stale bit could then answer a miss still in the block's skid buffers. Until that reset no miss is answered resident, so every miss of a home page in the window that finds no entry and no slot sends a fault record, which the driver resolves as any other. Software written for release 1.2, which writes only 0 and 1 to ``CONTROL``, runs as before with the bit clear.
 
 Views
 -----

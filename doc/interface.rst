@@ -66,7 +66,7 @@ Every miss accepted on any of the five ports increments ``MISSES``. Its outcome 
    * - page held by a slot, no entry, no invalid way
      - one replay of kind retry
      - ``RETRIES``
-   * - home page in the window with its residency bit set
+   * - home page in the window with its residency bit set, ``CONTROL.resident_off`` clear
      - one replay of kind resident
      - ``RESIDENT``
    * - an entry holds the page
@@ -78,6 +78,8 @@ Every miss accepted on any of the five ports increments ``MISSES``. Its outcome 
    * - new page, no invalid way
      - one replay of kind retry
      - ``RETRIES``
+
+While ``CONTROL.resident_off`` is set, a home page in the window whose residency bit is set takes the rows below the resident row, as a page whose bit is clear, and releases still write its bit.
 
 A replay that answers one miss (kind resident or retry) carries the miss's page, ``group`` equal to client bits 5:3 and a single ``sharers`` bit for client bits 2:0. A miss that is answered at once or forwarded is never included in a later released replay. The request field of a miss is returned only in a forwarded miss and in a fault record. A client that misses twice on one page while its entry is pending has one sharer bit, so it receives one released replay.
 
@@ -161,6 +163,10 @@ Registers
      - ``prdata`` carries the value that the core loaded into its holding register at one core cycle, with no torn counter
    * - write of a read-write register
      - the register loads ``pwdata``. Bits outside its fields are ignored and read as zero.
+   * - write of ``CONTROL``
+     - ``enable`` and ``resident_off`` load together from ``pwdata[1:0]``, so every write sets both fields
+   * - read of ``REVISION``
+     - the revision in bits 7:0, ``TRACKER_DEPTH`` in 15:8, the metal revision (1) in 23:16 and zero in 31:24
    * - write of ``REVISION`` or ``STATUS``
      - ``pslverr``, nothing changes
    * - address not in the table, including any with ``paddr[1:0]`` not zero
@@ -170,7 +176,7 @@ Registers
    * - a request still high from before a core reset
      - ``pslverr``, and the access is not executed
 
-``prdata`` is zero with ``pslverr``. Writes of ``DIE``, ``WINDOW`` and ``EPOCH`` are taken at any time, but software changes them only while ``CONTROL.enable`` is clear, and changes ``EPOCH`` only while ``STATUS`` shows no busy slot. A slot that is waiting when ``EPOCH`` changes would otherwise see every acknowledgement dropped.
+``prdata`` is zero with ``pslverr``. Writes of ``DIE``, ``WINDOW`` and ``EPOCH`` are taken at any time, but software changes them only while ``CONTROL.enable`` is clear, and changes ``EPOCH`` only while ``STATUS`` shows no busy slot. A slot that is waiting when ``EPOCH`` changes would otherwise see every acknowledgement dropped. Software that moves ``WINDOW`` sets ``CONTROL.resident_off`` and keeps it set until the next core reset, as the specification's section Registers, subsection Moving the window, states.
 
 Requests that meet
 ------------------
@@ -209,6 +215,9 @@ Lookups
    * - a miss of P decides after the release of P has written the table
      - it sees the free entry and the new residency bit. A mapped home page in the window is answered resident, and otherwise the miss allocates and sends a fault record (or retry when the set is full).
      -
+   * - a write of ``CONTROL`` changes ``resident_off`` while lookups of mapped home pages in the window are in flight
+     - a lookup whose read edge follows the write decides by the new value. A lookup already past its read edge decides by the old one, so after the bit is set it may still be answered resident, and after it is cleared it may still merge, send a fault record or be answered retry.
+     - lookups arbitrated after the write see the new value
 
 A release never starts on the odd edge at which a lookup of its own page writes, and its table write waits while the lookup write of its edge allocates into the same way. Neither rule is visible at the pins except as latency.
 

@@ -3,7 +3,7 @@ Strakonice PFU specification
 
 The page-fault unit (PFU) is the page-fault sharer and residency unit of one compute die of a four-die GPU. Each die has one PFU, and each PFU is home for a quarter of the virtual tile pages. It takes translation misses from the die's translation caches and from the other dies, forwards misses whose page is homed elsewhere, and for its own pages keeps a shared fault table so that the driver sees one fault record for each page, however many clients miss on it. When the driver resolves a fault, the PFU shoots the page down in the die's 16 translation clients, waits for every acknowledgement, and then replays every client that waited on the page.
 
-The block is one flat level, ``pfu``, with the top module ``pfu``. It is built in two revisions from one floorplan: ``base``, and ``range``, which adds range resolution as a patch on the base RTL. Both have identical pins. This document describes ``base`` and marks what ``range`` adds.
+The block is one flat level, ``pfu``, with the top module ``pfu``. It is built in two revisions from one floorplan: ``base``, and ``range``, which adds range resolution as a patch on the base RTL. Both have identical pins. This document describes ``base`` and marks what ``range`` adds. It describes metal revision 1 (release 1.3), which adds ``CONTROL.resident_off`` and the metal revision field of ``REVISION`` to both revisions of release 1.2 by a change of the metal layers alone.
 
 Terms
 -----
@@ -207,12 +207,14 @@ Decision
 The decision applies the first rule that holds.
 
 1. A page that a tracker slot holds is parked. If an entry holds the page, the client's sharer bit is merged into it. If none does and a way of the set is invalid, an entry is allocated in state parked, with the client's bit alone as its sharers and no fault record, and the slot records its way. If the slot's release is already in progress, the client is added to the released set instead and the table is not written. A parked miss that finds no entry and no free way is answered with a retry replay.
-2. A resident page (home, in the window, residency bit set) is answered at once with a replay of kind resident.
+2. A resident page (home, in the window, residency bit set) is answered at once with a replay of kind resident, unless ``CONTROL.resident_off`` is set. With the bit set, the page is decided by rules 3 to 5 as if its residency bit were clear, and ``RESIDENT`` does not count it.
 3. A page that an entry holds is merged: the client's sharer bit is set in the entry's sharer word.
 4. A new page allocates an invalid way and emits one fault record. Ways are tried from a rotating start, which advances by one at every allocation, so that entries spread over the four ways. The allocation writes the tag, state pending and the whole sharer word (the requester's bit alone), because the sharer macros are not swept.
 5. A new page whose set has no invalid way is answered with a replay of kind retry.
 
 Nothing pending is ever evicted.
+
+``CONTROL.resident_off`` qualifies the window compare, which a lookup registers on its read edge (``read_window``), two edges ahead of its decision. The bit therefore takes effect for lookups arbitrated after the write, as the hash and the window do. A lookup that has passed its read edge when the write lands decides by the old value, and may still be answered resident. Releases write the residency map whatever the bit.
 
 Tracker
 ~~~~~~~
@@ -299,8 +301,9 @@ While the synchronized core reset is asserted, the ``pclk`` side answers every a
 ========= =================== ====== ========================================================
 address   name                access fields
 ========= =================== ====== ========================================================
-0x000     REVISION            RO     7:0 revision (0 base, 1 range), 15:8 ``TRACKER_DEPTH``
-0x004     CONTROL             RW     0 enable
+0x000     REVISION            RO     7:0 revision (0 base, 1 range), 15:8 ``TRACKER_DEPTH``,
+                                     23:16 metal revision (1, and 0 in release 1.2)
+0x004     CONTROL             RW     0 enable, 1 ``resident_off``
 0x008     DIE                 RW     1:0 die number
 0x00C     WINDOW              RW     20:0 base, page bits 39:19 of the residency window
 0x010     EPOCH               RW     1:0 epoch
@@ -324,6 +327,15 @@ address   name                access fields
 Each miss is counted once. ``PARKED`` counts misses parked by the first rule of the decision, including those added to a release in progress. A parked miss that finds no free way counts only in ``RETRIES``, and a relayed miss that is not home counts only in ``RELAY_MISROUTED``. ``RELEASES`` counts releases that freed an entry. Clearing ``CONTROL.enable`` closes the west ports and stops the credits, while lookups, invalidations and releases already under way go on.
 
 Every register resets to zero with the core. Counters are 32 bits and wrap. A write loads the written value. A counter increment in the same core cycle as a write of that counter is lost, so software that clears a counter under traffic reads either the written value or a later count. The configuration registers may be written at any time, but the hash and window take effect for lookups arbitrated after the write, and software changes ``DIE``, ``WINDOW`` and ``EPOCH`` only while ``CONTROL.enable`` is clear.
+
+Moving the window
+~~~~~~~~~~~~~~~~~
+
+The residency map is cleared only by the sweep of a core reset. A ``WINDOW`` moved while ``CONTROL.enable`` is clear therefore keeps the old window's bits, and each of them answers resident the page of the new window at the same index, however often its clients miss. Clearing them by resolutions would take an unmap, with its shootdown of the 16 clients, for every page that the old window mapped, which is up to 131,072 home pages (16,384 range resolutions in ``range``).
+
+Software that moves the window sets ``CONTROL.resident_off`` instead. It clears the enable by writing 0x2 to ``CONTROL``, writes ``WINDOW``, and sets the enable again with 0x3. Bit 1 must stay set in every later write of ``CONTROL`` until the next core reset, whose sweep clears the stale bits and whose reset clears bit 1. ``CONTROL`` is written as a whole word, so a write of 0 to clear the enable would clear bit 1 as well, and a stale bit could then answer a miss still in a skid buffer.
+
+``resident_off`` is a configuration register like ``enable``. It loads only on a write of ``CONTROL`` and during the core reset, which clears it, and the APB reset alone leaves it. It is clocked by the configuration clock gate (``u_registers.u_config_gate``), whose enable is a store to a configuration register or the reset.
 
 Memories
 --------
@@ -359,7 +371,7 @@ waiter banks                      ``hold_valid``, or a stored record, or a new r
                                   a read is in flight or both output registers are full       take after all, because ``replay`` moved
 ================================= =========================================================== =======================================
 
-The waiter banks' ``ce`` depends on ``replay_ready`` in the same cycle, through the pop of the output register. A receiver may drop ready at any time, so that term cannot be taken a cycle earlier, and it reaches the gate too late. Their enable is a superset of ``ce`` built from the queue's own registers and the decided answer, with no port of the same cycle and no macro read data. With the queue empty and nothing held, a new record is written only while a read is in flight or both output registers are full, since otherwise it passes the macros, and a pop can only make room. Every other ``ce`` comes from registers and meets the gate's setup (see Timing budgets).
+The waiter banks' ``ce`` depends on ``replay_ready`` in the same cycle, through the pop of the output register. A receiver may drop ready at any time, so that term cannot be taken a cycle earlier, and it reaches the gate too late. Their enable is a superset of ``ce`` built from the queue's own registers and the decided answer, with no port of the same cycle and no macro read data. With the queue empty and nothing held, a new record is written only while a read is in flight or both output registers are full, since otherwise it passes the macros, and a pop can only make room. Every other ``ce`` comes from registers and meets the gate's setup (see Timing budgets). That the waiter banks' gate enable is high on every edge on which their ``ce`` is high is proved by k-induction on the waiter queue, with the bank wrapper's gate and macro stubbed and the read data free (``make prove-waiter-enable``). With ``hold_valid`` taken out of the enable the proof fails with a counterexample at step 8 (``make prove-waiter-enable-bad``).
 
 The gates do not take the synchronized reset in their enable. The reset sweep of the tag and residency macros drives ``ce`` itself, and no macro holds state that a reset must reach. In the ``shift`` mode ``scan_en`` opens every gate.
 
@@ -367,6 +379,8 @@ Test
 ----
 
 Full scan uses 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after the first global placement. Once the clock tree stands, each chain keeps its flops, its first link and its last flop and is ordered again leaf by leaf, so that most links join flops of one clock leaf and need no hold padding for skew between leaves. Chain 7 holds the ``pclk`` domain and chains 0 to 6 hold the ``clk`` domain, balanced within 10%. The reset synchronizers stay off the chains. In RTL ``scan_out`` is tied low. ``scan_en`` is the test enable of every clock gate. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high, and every port is held to 45% of the shift period.
+
+In metal revision 1 the ``resident_off`` register is a spare flip-flop on no chain. In ``shift`` it holds its value, because its output returns through its scan input with ``scan_en`` as its scan enable, so no ``pclk`` data from the APB slave reaches a ``clk`` register while the block shifts. The flip-flop, its next-state logic (an ``AO22x1`` and an ``OA21x2``) and the inverter on its output are not tested by scan. This is a loss of scan coverage of metal revision 1.
 
 Floorplan
 ---------
@@ -459,6 +473,8 @@ Outside the excluded channels every cell of the base lies within 21.5 um of a gr
 Every spare input is tied to a tie cell of its own group. The gates' inputs share one low tie, and the flip-flops' and the clock gate's inputs (clock, data, scan input, scan enable and clock enable) share the other, so a fix that frees one set leaves the other tied. The high tie's output is open, as a constant for a fix. Every spare output is open. The spares are placed fixed after global placement, so the legalizer, the timing repairs, the clock tree and fill all work around them. The gates and ties are marked so that no repair may remove or resize them. The flip-flops are left unmarked, because the clock-tree builder stops at a register that it may not touch. Their clock is tied, so no tree reaches them.
 
 The spares are named ``eco_spare_g<group>_<cell>_<index>`` (for example ``eco_spare_g03_NAND2xp67_1``), and their tie nets ``eco_spare_g<group>_lo0`` and ``_lo1``. The prefix matches no instance, net or register of the design, whose waiter queue already has registers named ``spare_*``. The range revision copies every spare from the base's final layout by name, cell, location and orientation, as it copies the macros, and wires them by the same rule.
+
+Metal revision 1 takes its spares from group ``g11`` in the north strip. The base uses ten (an ``SDFHx1``, two ``INVx1``, an ``AO22x1``, two ``OA21x2``, an ``AO21x1`` and three ``NOR2xp67``) and the range eight (an ``SDFHx1``, an ``INVx1``, an ``AO22x1``, an ``OA21x2``, two ``AO21x1`` and two ``NOR2xp67``). The flip-flop is the ``resident_off`` register, clocked by a leaf of the configuration gate's tree. An ``SDFHx1`` has no reset, so the reset reaches it through its data input. The qualifier of the window compare drives the reset input of the compare's last gate, into which synthesis folded the synchronous reset, so the compare's own path is not lengthened. ``REVISION`` bit 16 is read data bit 12 on a read of address 0, ORed into read data bit 16, which works because the ``TRACKER_DEPTH`` of 24 sets bit 12. ``CONTROL`` bit 1 is the register's output on a read of ``CONTROL``, ORed into read data bit 1. ``eco/metal1_base.list`` and ``eco/metal1_range.list`` give every pin of every spare used, with its net before and after the change.
 
 Power grid
 ----------

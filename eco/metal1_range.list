@@ -17,10 +17,10 @@ eco_spare_g11_AO22x1_0      A2   eco_spare_g11_lo0  _14333_
 eco_spare_g11_AO22x1_0      B1   eco_spare_g11_lo0  _14017_
 eco_spare_g11_AO22x1_0      B2   eco_spare_g11_lo0  eco_metal1_resident_off
 eco_spare_g11_AO22x1_0      Y    -                  eco_metal1_control_bit1
-eco_spare_g11_AO21x1_0      A1   eco_spare_g11_lo0  eco_metal1_control_bit1
-eco_spare_g11_AO21x1_0      A2   eco_spare_g11_lo0  net4619
-eco_spare_g11_AO21x1_0      B    eco_spare_g11_lo0  eco_spare_g11_lo0
-eco_spare_g11_AO21x1_0      Y    -                  eco_metal1_resident_off_d
+eco_spare_g11_OA21x2_0      A1   eco_spare_g11_lo0  eco_metal1_control_bit1
+eco_spare_g11_OA21x2_0      A2   eco_spare_g11_lo0  eco_spare_g11_lo0
+eco_spare_g11_OA21x2_0      B    eco_spare_g11_lo0  net4619
+eco_spare_g11_OA21x2_0      Y    -                  eco_metal1_resident_off_d
 
 # read_window qualifier on the reset input of the window compare
 eco_spare_g11_NOR2xp67_0    A    eco_spare_g11_lo0  net5351
@@ -34,3 +34,13 @@ eco_spare_g11_AO21x1_1      A2   eco_spare_g11_lo0  _14134_
 eco_spare_g11_AO21x1_1      B    eco_spare_g11_lo0  _14194_
 eco_spare_g11_AO21x1_1      Y    -                  eco_metal1_rdata16_d
 u_registers.rdata_core[16]$_SDFF_PP0_  D  _14194_  eco_metal1_rdata16_d
+
+# CONTROL bit 1 read back: a read of CONTROL, out of reset, with the bit set
+eco_spare_g11_NOR2xp67_1    A    eco_spare_g11_lo0  _14017_
+eco_spare_g11_NOR2xp67_1    B    eco_spare_g11_lo0  _10919_
+eco_spare_g11_NOR2xp67_1    Y    -                  eco_metal1_control_read
+eco_spare_g11_AO21x1_0      A1   eco_spare_g11_lo0  eco_metal1_resident_off
+eco_spare_g11_AO21x1_0      A2   eco_spare_g11_lo0  eco_metal1_control_read
+eco_spare_g11_AO21x1_0      B    eco_spare_g11_lo0  _14038_
+eco_spare_g11_AO21x1_0      Y    -                  eco_metal1_rdata1_d
+u_registers.rdata_core[1]$_SDFF_PP0_  D  _14038_  eco_metal1_rdata1_d

@@ -2,10 +2,12 @@ include tools/views.mk
 
 # the routed results of a revision are named by their full path, which no rule of the
 # flow matches, so that the views never start a layout run and a missing file stops make
-VIEWS_REVISIONS = base range
+VIEWS_REVISIONS = base range metal1 range-metal1
 VIEWS_REVISION ?= base
 VIEWS_FROM_base ?= $(CURDIR)/$(RESULTS)
 VIEWS_FROM_range ?= $(CURDIR)/build/range/flow/results/asap7/pfu/range
+VIEWS_FROM_metal1 ?= $(CURDIR)/build/metal1/flow/results/asap7/pfu/metal1
+VIEWS_FROM_range-metal1 ?= $(CURDIR)/build/range-metal1/flow/results/asap7/pfu/range-metal1
 VIEWS_FROM = $(VIEWS_FROM_$(VIEWS_REVISION))
 VIEWS_ODB = $(VIEWS_FROM)/6_final.odb
 
@@ -14,8 +16,10 @@ VIEWS_WORK = $(VIEWS)/work
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_TIMING = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),pfu_$(mode)_$(corner)))
-VIEW_FILES = pfu.gds pfu.lef pfu.v pfu_placed.v runs.csv $(foreach corner,$(VIEW_CORNERS),pfu_$(corner).spef) \
-             $(addsuffix .sdc,$(VIEW_TIMING)) $(addsuffix .lib,$(VIEW_TIMING))
+# a metal revision keeps its release's placement, so it has no placed netlist of its own
+VIEW_FILES = pfu.gds pfu.lef pfu.v runs.csv $(foreach corner,$(VIEW_CORNERS),pfu_$(corner).spef) \
+             $(addsuffix .sdc,$(VIEW_TIMING)) $(addsuffix .lib,$(VIEW_TIMING)) \
+             $(if $(filter metal1 range-metal1,$(VIEWS_REVISION)),,pfu_placed.v)
 VIEWS_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 
 # port slacks of the hand-off constraints may differ from sign-off's by the distance between
@@ -28,15 +32,23 @@ VIEWS_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 VIEWS_SLACK_TOLERANCE = 1
 VIEWS_UNCOMPARED = rst_n presetn
 
-.PHONY: views views-revision views-base views-range check-views check-views-pair check-views-bad
+.PHONY: views views-revision views-base views-range views-metal1 views-range-metal1 check-views check-views-pair \
+        check-views-metal check-views-bad
 
 views:
 	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=base
 	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=range
 	$(MAKE) --no-print-directory check-views-pair
-	@for revision in $(VIEWS_REVISIONS); do echo "build/views/$$revision:"; (cd build/views/$$revision && ls -l $(VIEW_FILES)); done
+	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=metal1
+	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=range-metal1
+	$(MAKE) --no-print-directory check-views-metal
+	@for revision in $(VIEWS_REVISIONS); do echo "build/views/$$revision:"; \
+	  (cd build/views/$$revision && ls -l $$($(MAKE) --no-print-directory -s -C $(CURDIR) views-files VIEWS_REVISION=$$revision)); done
 
-views-base views-range: views-%:
+views-files:
+	@echo $(VIEW_FILES)
+
+views-base views-range views-metal1 views-range-metal1: views-%:
 	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=$*
 
 views-revision: $(addprefix $(VIEWS)/,$(VIEW_FILES))
@@ -137,6 +149,15 @@ check-views: $(VIEWS_ODB) $(VIEWS)/pfu.lef $(addprefix $(VIEWS)/,$(addsuffix .li
 check-views-pair: build/views/base/pfu.lef build/views/range/pfu.lef
 	tclsh flow/views/compare_abstracts.tcl $^ > build/views/pair.txt; status=$$?; cat build/views/pair.txt; exit $$status
 
+# a metal revision goes into the chip's place of its release, whose abstract it must keep
+VIEWS_METAL_LEFS = build/views/base/pfu.lef:build/views/metal1/pfu.lef build/views/range/pfu.lef:build/views/range-metal1/pfu.lef
+
+check-views-metal: $(subst :, ,$(VIEWS_METAL_LEFS)) scripts/same_abstract.py
+	@status=0; \
+	for pair in $(VIEWS_METAL_LEFS); do \
+	  python3 scripts/same_abstract.py $${pair%%:*} $${pair##*:} || status=1; \
+	done; exit $$status
+
 # failing cases: an abstract and a timing view that each lack one pin, hand-off constraints
 # with one input budget 10 ps longer, and a range abstract with one pin moved one M4 track
 VIEWS_BAD = $(VIEWS)/bad
@@ -160,5 +181,8 @@ check-views-bad: $(VIEWS_ODB) $(VIEWS)/pfu.lef $(VIEWS)/pfu_func_SS.lib $(VIEWS)
 	! tclsh flow/views/compare_abstracts.tcl build/views/base/pfu.lef $(VIEWS_BAD)/range.lef > $(VIEWS_BAD)/pair.txt
 	grep -q '^FAIL  pin fault_active:' $(VIEWS_BAD)/pair.txt
 	test $$(grep -c '^FAIL' $(VIEWS_BAD)/pair.txt) -eq 1
-	@cat $(VIEWS_BAD)/ports.txt $(VIEWS_BAD)/slacks.txt $(VIEWS_BAD)/pair.txt
-	@echo "the views with a pin removed, a budget changed and a pin moved fail as they must"
+	! $(MAKE) --no-print-directory check-views-metal VIEWS_METAL_LEFS=build/views/range/pfu.lef:$(VIEWS_BAD)/range.lef \
+	  > $(VIEWS_BAD)/metal.txt
+	grep -q '^FAIL  $(VIEWS_BAD)/range.lef: differs from build/views/range/pfu.lef in 1 place (PIN fault_active)' $(VIEWS_BAD)/metal.txt
+	@cat $(VIEWS_BAD)/ports.txt $(VIEWS_BAD)/slacks.txt $(VIEWS_BAD)/pair.txt $(VIEWS_BAD)/metal.txt
+	@echo "the views with a pin removed, a budget changed and a pin moved fail as they must, the moved pin also against its metal revision"

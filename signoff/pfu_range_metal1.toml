@@ -13,10 +13,11 @@ keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V7", "M8", "V8", "M9"]
 # the rewired nets: each new V1 via brings its M1 pad, which lies on the cell's M1 pin, so the
 # M1 mask stays as taped out (make metal1-check-base-layers compares it under every changed via)
-except = ["_10885_", "_10906_", "_14017_", "_14134_", "_14194_",
-          "_14333_", "clknet_0__07948_", "eco_metal1_control_bit1", "eco_metal1_rdata16_d", "eco_metal1_read_window_reset_n",
-          "eco_metal1_resident_off", "eco_metal1_resident_off_d", "eco_metal1_resident_off_n", "eco_spare_g11_lo0", "eco_spare_g11_lo1",
-          "net4619", "net5351", "net5485"]
+except = ["_10885_", "_10906_", "_10919_", "_14017_", "_14038_",
+          "_14134_", "_14194_", "_14333_", "clknet_0__07948_", "eco_metal1_control_bit1",
+          "eco_metal1_control_read", "eco_metal1_rdata16_d", "eco_metal1_rdata1_d", "eco_metal1_read_window_reset_n", "eco_metal1_resident_off",
+          "eco_metal1_resident_off_d", "eco_metal1_resident_off_n", "eco_spare_g11_lo0", "eco_spare_g11_lo1", "net4619",
+          "net5351", "net5485"]
 reason = "the first metal revision of release 1.2: spare cells rewired on the base layers of the range revision, so only V1 to V6 and M2 to M7 may change, and M1 only by the pads of V1 vias on cell pins"
 
 [[mode]]
