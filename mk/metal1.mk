@@ -121,12 +121,29 @@ metal1-report: $(METAL1_RESULTS)/6_final.gds
 range-metal1-report: $(RANGE_METAL1_RESULTS)/6_final.gds
 	$(call metal_report,$(RANGE_METAL1)/report,$(RANGE_METAL1_RESULTS)/6_final.def,eco/metal1_range.list)
 
-# equivalence of each routed netlist with its patched RTL, scan held off
+# equivalence of each routed netlist with its patched RTL, scan held off. The new register
+# is a spare flip-flop under the spare's name; the copy that is compared carries the name
+# that synthesis gives the RTL's register, since the checker found no pairing without it.
+METAL1_REGISTER = u_registers.cfg_resident_off
+METAL1_REGISTER_SPARE = eco_spare_g11_SDFHx1_0
+
+# $(call metal1_named,routed netlist,synthesized netlist,copy)
+define metal1_named
+	python3 -c 'import re, sys; \
+	  names = sorted(set(re.findall(r"\\($(METAL1_REGISTER)\$$\w+)", open(sys.argv[2]).read()))); \
+	  assert len(names) == 1, f"{len(names)} registers named $(METAL1_REGISTER) in {sys.argv[2]}"; \
+	  text, count = re.subn(r" $(METAL1_REGISTER_SPARE) \(", " \\\\" + names[0].replace("$$", "$$") + "  (", open(sys.argv[1]).read()); \
+	  assert count == 1, f"{count} instances $(METAL1_REGISTER_SPARE) in {sys.argv[1]}"; \
+	  open(sys.argv[3], "w").write(text)' $(1) $(2) $(3)
+endef
+
 metal1-equivalence-routed: $(METAL1_RESULTS)/6_final.gds $(METAL1)/synth/pfu.v
-	$(call prove_equal,$(METAL1)/equivalence_routed,$(METAL1_RTL),$(METAL1_RESULTS)/6_final_functional.v,$(METAL1)/synth/stages)
+	$(call metal1_named,$(METAL1_RESULTS)/6_final_functional.v,$(METAL1)/synth/pfu.v,$(METAL1)/6_final_named.v)
+	$(call prove_equal,$(METAL1)/equivalence_routed,$(METAL1_RTL),$(METAL1)/6_final_named.v,$(METAL1)/synth/stages)
 
 range-metal1-equivalence-routed: $(RANGE_METAL1_RESULTS)/6_final.gds $(RANGE_METAL1)/synth/pfu.v
-	$(call prove_equal,$(RANGE_METAL1)/equivalence_routed,$(RANGE_METAL1_RTL),$(RANGE_METAL1_RESULTS)/6_final_functional.v,$(RANGE_METAL1)/synth/stages)
+	$(call metal1_named,$(RANGE_METAL1_RESULTS)/6_final_functional.v,$(RANGE_METAL1)/synth/pfu.v,$(RANGE_METAL1)/6_final_named.v)
+	$(call prove_equal,$(RANGE_METAL1)/equivalence_routed,$(RANGE_METAL1_RTL),$(RANGE_METAL1)/6_final_named.v,$(RANGE_METAL1)/synth/stages)
 
 # constraints of the metal revisions before any layout, on the patched RTL's netlist, for CI
 .PHONY: metal1-early range-metal1-early
