@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Each step runs to the end even when an earlier one failed, so one landing shows every miss.
-# The function checks and the flows run as two lanes side by side; steps within a lane run in
+# The function checks, the flows and the metal revisions run as three lanes side by side; steps within a lane run in
 # order, and the flow lane's range steps need the base's floorplan from the same lane.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -41,13 +41,27 @@ flow_lane() {
   step flow range-macros-bad-case make range-own-checks-bad $range_inputs
 }
 
-rm -f build/ci/function.txt build/ci/flow.txt
+# the metal revisions of release 1.3: their patched sources, model and bench, the constraints
+# on the patched RTL's netlist, and the proof of the waiter banks' gate enable
+metal_lane() {
+  step metal metal-sources make metal1-src range-metal1-src
+  step metal metal-model-tests make metal1-model-test
+  step metal metal1-signoff-function signoff run signoff/pfu_metal1.toml --only lock,design,bench --out build/signoff_metal1_ci
+  step metal range-metal1-signoff-function signoff run signoff/pfu_range_metal1.toml --only lock,design,bench --out build/signoff_range_metal1_ci
+  step metal metal1-early-signoff make metal1-early
+  step metal range-metal1-early-signoff make range-metal1-early
+  step metal waiter-enable-proof make prove-waiter-enable
+  step metal waiter-enable-bad-case make prove-waiter-enable-bad
+}
+
+rm -f build/ci/function.txt build/ci/flow.txt build/ci/metal.txt
 start=$SECONDS
 function_lane &
 flow_lane &
+metal_lane &
 wait
-cat build/ci/function.txt build/ci/flow.txt
-passed=$(cat build/ci/function.txt build/ci/flow.txt | grep -c '^pass')
-failed=$(cat build/ci/function.txt build/ci/flow.txt | grep -c '^FAIL')
+cat build/ci/function.txt build/ci/flow.txt build/ci/metal.txt
+passed=$(cat build/ci/function.txt build/ci/flow.txt build/ci/metal.txt | grep -c '^pass')
+failed=$(cat build/ci/function.txt build/ci/flow.txt build/ci/metal.txt | grep -c '^FAIL')
 echo "$passed passed, $failed failed in $((SECONDS - start)) s"
 test "$failed" -eq 0
