@@ -165,25 +165,31 @@ slack: $(RESULTS)/6_final.gds
 
 # the whole sign-off from a clean build. Only one runs on a machine at a time, since it
 # takes most of the memory.
-# both revisions: the base from its RTL, then the range as an ECO on the base's final
-# database. Each sign-off and each set of own checks runs even when one before failed, and
-# the hand-off views of both revisions are written and checked last. The release bars apply,
-# so nothing may stand open and the figures must lie near runs/signoff.csv. After a change
-# that moves them, SIGNOFF_ARGS=--record writes them there instead.
+# release 1.2 in both revisions: the base from its RTL, then the range as an ECO on the
+# base's final database; then release 1.3, the metal revision of each, on those databases.
+# Each sign-off and each set of own checks runs even when one before failed, and the hand-off
+# views of all four are written and checked last. The release bars apply, so nothing may
+# stand open and the figures must lie near runs/signoff.csv. After a change that moves them,
+# SIGNOFF_ARGS=--record writes them there instead.
 SIGNOFF_ARGS ?= --release
 
 signoff:
-	rm -rf $(BUILD) build/range build/views
+	rm -rf $(BUILD) build/range build/views build/metal1 build/range-metal1
 	$(MAKE) gds
 	$(MAKE) power-sources
 	$(MAKE) range-gds
 	$(MAKE) range-power-sources
+	$(MAKE) metal1-gds range-metal1-gds metal1-synth range-metal1-synth
 	status=0; \
 	$(MAKE) check-floorplan || status=1; \
 	signoff run signoff/pfu.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	signoff run signoff/pfu_range.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) range-own-checks || status=1; \
+	signoff run signoff/pfu_metal1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) metal1-own-checks || status=1; \
+	signoff run signoff/pfu_range_metal1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) range-metal1-own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
@@ -215,4 +221,5 @@ include mk/range.mk
 include mk/eco.mk
 include mk/formal.mk
 include mk/metal1.mk
+include mk/metal1_checks.mk
 include mk/metal1_src.mk

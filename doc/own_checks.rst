@@ -250,3 +250,63 @@ Macro duty        pass: every macro within 0.9%, no edge opened for nothing, 11.
 Enable paths      least gate-enable slack 60.3 ps placed, 42.7 ps routed
 Hold buffers      3,303: 1,316 input ports, 570 macro inputs, 790 scan paths, 627 other
 ================  ==============================================
+
+Metal revisions
+---------------
+
+Release 1.3 rewires spare cells on release 1.2's final databases, in ``pfu-metal1`` (base) and ``pfu-range-metal1`` (range). ``make metal1-own-checks`` and ``make range-metal1-own-checks`` run the checks of the base and of the range on the metal layouts with the same scripts, and one more check each on the supply wiring. Reports are written under ``build/metal1/checks`` and ``build/range-metal1/checks``. The reset check reads the changed RTL of ``eco/metal1/design.json``. The metal layouts keep release 1.2's cells, clock tree and hold buffers, so the enable paths on placed wires are timed on the release's own clock-tree DEF, and the hold buffers are reconciled with the release's own repair logs.
+
+The clock arrivals are read from the metal revision's own sign-off extraction, that of the whole run (``build/signoff/pfu-metal1``) or of the slack run (``build/signoff_metal1_slack``), and likewise for the range. Where neither holds an extraction of a corner newer than the layout, the check fails and extracts nothing itself, since a session's own extraction would not be the one signed off. The range metal's mean arrival at the port registers is held within 5 ps of the base metal's at SS, TT and FF. The macro check compares the range metal's macros and spares with those of the base metal's DEF. The macro duty check reads the power results of a whole sign-off run and fails until that run exists.
+
+Spares on the change list
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is listed in ``eco/metal1_base.list`` and ``eco/metal1_range.list``, one row for each changed pin with its net before and after the change. Every pin of a spare that the change uses is listed, and a pin that keeps its tie has the same net before and after. Given the list (``SPARE_LIST`` in make, ``--list`` of ``scripts/check_spares.py`` and ``scripts/scan_chains.py``), the two checks hold the listed spares to the list and every other spare to the rules above. Without it they run as for release 1.2.
+
+===============  ==========================================================
+Line             Passes when
+===============  ==========================================================
+spare list       every listed pin, of a spare or of another cell, is on
+                 its listed net (on none for ``-``), every pin of a listed
+                 spare is on the list, the net before of each spare pin is
+                 the one that the tie rules give, and every listed output
+                 with a net is the only output on it and has a load
+spare ties       every input of a spare off the list is on its group's
+                 tie net, and a tie net holds nothing but its tie, those
+                 inputs and the listed pins that the list leaves on it
+spare outputs    every output of a spare off the list is open, but the two
+                 low ties of each group
+scan trace       a listed spare flip-flop lies on no chain and has every
+                 pin on its listed net, and every other spare flip-flop has
+                 every input on a low tie
+===============  ==========================================================
+
+Supply wiring
+~~~~~~~~~~~~~
+
+Sign-off's frozen table compares the cells, their places, the fill, the pins and the layers M1, V7, M8, V8 and M9 with release 1.2. ``make metal1-check-base-layers`` and ``make range-metal1-check-base-layers`` compare the rest of the supply wiring of the metal revision's GDS with release 1.2's GDS, after checking that the latter is the one recorded at the release. They run ``scripts/compare_base_layers.py --supply-only``, which compares the M2 rails (the top-level M2 shapes on the M1 rails), the top-level shapes of M2 to M7 wider than a signal wire (the straps and the M3 pads of the supply stacks) and the placements of the supply vias of V1 to V6 (multi-cut, or with a wide metal shape). A via cell of V1 to V6 that keeps its name must be identical, and a new one must be a single-cut signal via. ``make check-base-layers`` keeps the full comparison for a change of release 1.2.
+
+Failing cases of the metal revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal1-own-checks-bad`` and ``make range-metal1-own-checks-bad`` run the cases below, written under each revision's ``checks/bad`` at run time. The base metal also runs the base's spare, scan, clock and macro duty cases on its layout and list, so that the spares off the list are still seen to fail. Each supply case must give exactly one FAIL line.
+
+==============  ================================================  ==============================================
+Check           Case                                              Seen to fail
+==============  ================================================  ==============================================
+Spare cells     ``tests/cases/spare_pin_moved.py`` on the metal   the spare list line names that pin on the
+                DEF: input A1 of ``eco_spare_g11_AO22x1_0``       other net, and nothing else fails
+                moved to the net of its A2
+Scan shift      ``spare_pin_moved.py`` on the routed netlist:     the trace names that pin, and every chain
+                SI of ``eco_spare_g11_SDFHx1_0`` moved to         shifts without a wrong bit
+                ``eco_metal1_resident_off_n``
+Clock arrivals  a sign-off folder that does not exist             the SS session stops on the missing
+                                                                  extraction, and no report is written
+Supply wiring   ``tests/cases/eco_gds_cases.py`` on release       passes
+                1.2's GDS: M3, M4, V1 and V2 signal wiring
+                changed
+Supply wiring   1 um cut out of the M2 rail nearest the centre    M2 rails, at the cut
+Supply wiring   an M5 strap shortened by 1 um                     rails and straps, on M5
+Supply wiring   a supply via ``VIA_VIA34_1_2_58_52`` (V3 of the   supply vias, naming that via and its place
+                stack from M2 to M5) removed
+==============  ================================================  ==============================================

@@ -13,6 +13,12 @@ SPARE_PREFIX := $(shell sed -n 's/^export PFU_SPARE_PREFIX = //p' flow/config.mk
 # the base's own sign-off folders only, never the range's (a glob with braces, read by
 # the clock arrival script)
 SIGNOFF_PARASITICS = build/{signoff/pfu,signoff_slack}/parasitics
+# set to fail where sign-off's extraction is missing or older than the layout, in place of
+# extracting in the session
+SIGNOFF_PARASITICS_REQUIRED =
+# a metal revision's list of changed pins, for the spare check and the scan trace
+SPARE_LIST =
+spare_list_option = $(if $(SPARE_LIST),--list $(SPARE_LIST))
 
 OWN_CHECKS = check-scan check-reset check-cells check-clocks check-spares check-macro-duty report-enable-paths report-hold-buffers
 OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-slvt-bad check-utilization-bad check-clocks-bad check-clocks-other-bad \
@@ -66,7 +72,7 @@ $(CHECKS)/cells/$(MACRO_GATE_CELL).v: tb/cells/ICGx1_ASAP7_75t_L.v flow/config.m
 define scan_shift
 	rm -rf $(2) $(3) && mkdir -p $(2)
 	-python3 scripts/scan_chains.py --netlist $(1) --chains $(2)/chains.json --bench $(2)/scan_tb.sv \
-	  --spare-prefix $(SPARE_PREFIX) > $(2)/trace.txt
+	  --spare-prefix $(SPARE_PREFIX) $(spare_list_option) > $(2)/trace.txt
 	cat $(2)/trace.txt
 	$(call check_verilate,scan_tb,$(2),$(abspath $(CHECKS)/cells/cells.v tb/cells/ICGx1_ASAP7_75t_L.v $(CHECKS)/cells/$(MACRO_GATE_CELL).v \
 	  $(wildcard tb/macros/*.v) $(1) $(2)/scan_tb.sv))
@@ -81,10 +87,10 @@ check-scan: $(CHECKS)/pfu_final.v $(CHECKS)/cells/cells.v $(CHECKS)/cells/$(MACR
 
 # reset: both domains reset in four states, every control output known from the time
 # the synchronizers pass the reset on; data may be unknown while its valid is low
-# $(call reset_run,rtl folder,folder,report)
+# $(call reset_run,rtl folder,report,folder[,design file])
 define reset_run
 	mkdir -p $(3)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed 's|^rtl/|$(1)/|' > $(3)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("$(or $(4),design.json)"))["files"]))' | sed 's|^rtl/|$(1)/|' > $(3)/files.f
 	echo tb/cells/ICGx1_ASAP7_75t_L.v >> $(3)/files.f
 	echo tb/cells/AO22x1_ASAP7_75t_L.v >> $(3)/files.f
 	echo scripts/reset_tb.sv >> $(3)/files.f
@@ -110,7 +116,8 @@ check-cells: $(CHECKS)/pfu_final.v $(FINAL_DEF)
 # clock arrivals, one session a corner
 # $(call clock_arrivals,corner,folder,extra script)
 clock_arrivals = CHECK_CORNER=$(1) CHECK_DEF=$(FINAL_DEF) CHECK_MACROS="$(MACROS)" CHECK_SDC=constraints/pfu_func.sdc \
-                 CHECK_PARASITICS="$(SIGNOFF_PARASITICS)" CHECK_TABLE=$(2)/$(1).tsv CHECK_EXTRA=$(3) \
+                 CHECK_PARASITICS="$(SIGNOFF_PARASITICS)" CHECK_PARASITICS_REQUIRED=$(SIGNOFF_PARASITICS_REQUIRED) \
+                 CHECK_TABLE=$(2)/$(1).tsv CHECK_EXTRA=$(3) \
                  $(call check_layout,scripts/clock_arrivals.tcl,$(2)/$(1).log)
 
 check-clocks: $(FINAL_DEF)
@@ -155,7 +162,7 @@ check-macro-duty-bad:
 
 # spare cells
 # $(call spare_check,def,report)
-spare_check = python3 scripts/check_spares.py --def $(1) --lef $(CHECK_LEFS) --config flow/config.mk > $(2)
+spare_check = python3 scripts/check_spares.py --def $(1) --lef $(CHECK_LEFS) --config flow/config.mk $(spare_list_option) > $(2)
 
 check-spares: $(FINAL_DEF)
 	mkdir -p $(CHECKS)
@@ -165,7 +172,7 @@ check-spares: $(FINAL_DEF)
 check-scan-bad: $(CHECKS)/pfu_final.v $(CHECKS)/cells/cells.v $(CHECKS)/cells/$(MACRO_GATE_CELL).v
 	mkdir -p $(CHECKS)/bad
 	python3 scripts/scan_chains.py --netlist $(CHECKS)/pfu_final.v --chains /dev/null \
-	  --cut tests/cases/scan_chain_cut.json --write $(CHECKS)/bad/pfu_cut.v --spare-prefix $(SPARE_PREFIX)
+	  --cut tests/cases/scan_chain_cut.json --write $(CHECKS)/bad/pfu_cut.v --spare-prefix $(SPARE_PREFIX) $(spare_list_option)
 	! $(MAKE) --no-print-directory scan-cut > $(CHECKS)/bad/scan.log 2>&1
 	grep -q 'FAIL  chain 3: 0 scan links' $(CHECKS)/bad/scan.txt
 	grep -q -E 'FAIL  chain 3: [0-9]+ of [0-9]+ bits wrong' $(CHECKS)/bad/scan.txt

@@ -2,6 +2,7 @@ ECO_PYTHON = $(or $(PYTHON_EXE),python3)
 ECO_CHECKS = build/eco_checks
 ECO_BAD = build/eco_bad
 ECO_BASE_GDS = $(RESULTS)/6_final.gds
+ECO_COMPARE =
 ECO_LAYERS = --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
              --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
@@ -21,7 +22,7 @@ check-base-layers:
 define base_layers_case
 { start=$$(date +%s); \
   $(ECO_PYTHON) scripts/compare_base_layers.py --taped-out $(ECO_BASE_GDS) --changed $(ECO_BAD)/$(1).gds \
-    $(ECO_LAYERS) > $(ECO_BAD)/$(1).report; status=$$?; \
+    $(ECO_LAYERS) $(ECO_COMPARE) > $(ECO_BAD)/$(1).report; status=$$?; \
   cat $(ECO_BAD)/$(1).report; \
   fails=$$(grep -c '^FAIL' $(ECO_BAD)/$(1).report); \
   if [ -z "$(2)" ]; then \

@@ -7,6 +7,8 @@ import math
 import re
 import sys
 
+import change_list
+
 SETTINGS = ("PFU_SPARE_PREFIX", "PFU_SPARE_MIX", "PFU_SPARE_TIES", "PFU_SPARE_PITCH", "PFU_SPARE_REACH",
             "PFU_SPARE_HALO", "PFU_SPARE_CHANNEL")
 NOT_CELLS = ("TAPCELL", "FILLER", "DECAP")
@@ -87,8 +89,10 @@ class Library:
 class Layout:
     """COMPONENTS, NETS (connections only), BLOCKAGES and ROW of a DEF."""
 
-    def __init__(self, path, prefix):
+    def __init__(self, path, prefix, listed=()):
         self.prefix = prefix
+        self.listed = set(listed)
+        self.listed_pins = {}
         self.units = None
         self.rows = []
         self.components = {}
@@ -100,6 +104,7 @@ class Layout:
         self.net_count = 0
         self.net = None
         self.head = True
+        self.head_connections = []
         self.read(path)
 
     def read(self, path):
@@ -197,6 +202,7 @@ class Layout:
             words = line.split(None, 2)
             self.net = words[1]
             self.head = True
+            self.head_connections = []
             self.net_count += 1
             line = words[2] if len(words) > 2 else ""
         elif self.net is None:
@@ -209,9 +215,11 @@ class Layout:
             connections = re.findall(r"\( (\S+) (\S+) \)", head)
             if len(connections) * 2 != len(re.findall(r"\S+", head.replace("(", " ").replace(")", " "))):
                 self.unparsed.append(f"{self.net}: {head[:80]}")
-            self.connect(self.net, connections)
+            # a net's connections may run over several lines, so they are taken as a whole
+            self.head_connections += connections
             if plus or ended:
                 self.head = False
+                self.connect(self.net, self.head_connections)
         if line.endswith(";"):
             self.net = None
 
@@ -222,10 +230,10 @@ class Layout:
             if component.startswith(prefix):
                 self.spare_pins[(component, pin)] = net
                 touched = True
-        if touched:
-            self.nets.setdefault(net, []).extend(connections)
-        else:
-            self.nets.setdefault(net, None)
+            elif self.listed and change_list.plain(component) in self.listed:
+                self.listed_pins[(change_list.plain(component), pin)] = net
+                touched = True
+        self.nets[net] = connections if touched else None
 
     def core(self, library):
         boxes = []
@@ -295,7 +303,65 @@ def microns(value, units):
     return f"{value / units:.2f}"
 
 
-def check(layout, library, settings):
+def listed_spares(layout, library, changes, groups, prefix):
+    """Every listed pin on its 'after' net, and every listed output the one driver of a loaded net."""
+    faults = []
+    stems = {name: f"{prefix}g{group:02d}_" for group, found in groups.items()
+             for entries in found.values() for _, name, _, _ in entries}
+    names = {change_list.plain(name): name for name in layout.components}
+    spares = sorted({instance for instance, _ in changes if instance.startswith(prefix)})
+    others = sorted({instance for instance, _ in changes if not instance.startswith(prefix)})
+    for instance in spares + others:
+        if instance not in names:
+            faults.append(f"{instance} not in the DEF")
+        elif instance.startswith(prefix) and instance not in stems:
+            faults.append(f"{instance} in no spare group")
+    for instance in spares:
+        if instance not in stems:
+            continue
+        master = layout.components[instance][0]
+        pins = library.inputs.get(master, []) + library.outputs.get(master, [])
+        faults += [f"{instance} {pin} not on the list" for pin in pins if (instance, pin) not in changes]
+        faults += [f"{instance} {pin} is no pin of {master}" for (name, pin) in changes if name == instance and pin not in pins]
+
+    outputs = 0
+    for (instance, pin), (before, after) in sorted(changes.items()):
+        if instance not in names or instance.startswith(prefix) and instance not in stems:
+            continue
+        master = layout.components[names[instance]][0]
+        if instance.startswith(prefix):
+            net = layout.spare_pins.get((instance, pin))
+            stem = stems[instance]
+            if pin in library.inputs.get(master, []):
+                expected = stem + TIE_NET[bool(SEQUENTIAL.match(master))][0]
+            else:
+                expected = next((stem + tie for tie, driver in TIE_NET.values() if instance == stem + driver), None)
+            if before != expected:
+                faults.append(f"{instance} {pin} listed before on {before or 'no net'}, the spare rules give "
+                              f"{expected or 'no net'}")
+        else:
+            net = layout.listed_pins.get((instance, pin))
+        actual = change_list.plain(net) if net else None
+        if actual != after:
+            faults.append(f"{instance} {pin} on {actual or 'no net'}, {after or 'no net'} listed")
+            continue
+        if after is None or pin not in library.outputs.get(master, []):
+            continue
+        outputs += 1
+        connections = layout.nets.get(net) or []
+        drivers = [c for c in connections
+                   if c[0] in layout.components and c[1] in library.outputs.get(layout.components[c[0]][0], [])]
+        if drivers != [(names[instance], pin)]:
+            faults.append(f"{after} driven by {len(drivers)} outputs, {instance} {pin} alone listed")
+        elif len(connections) < 2:
+            faults.append(f"{instance} {pin} drives {after}, which has no load")
+    pins = sum(1 for instance, _ in changes if instance.startswith(prefix))
+    detail = (f"{pins} pins of {len(spares)} spares and {len(changes) - pins} other pins on their listed nets, "
+              f"{outputs} listed outputs each the one driver of a loaded net")
+    return faults, detail
+
+
+def check(layout, library, settings, changes=None):
     results = []
     units = layout.units
     prefix = settings["PFU_SPARE_PREFIX"]
@@ -406,14 +472,15 @@ def check(layout, library, settings):
                     f"channels under {microns(channel, units)} um, placement blockages)"
                     + (f": {', '.join(intruders[:4])}" if intruders else "")))
 
-    # ties
+    # ties, for the spares that are not on the change list
+    listed = {instance for instance, _ in changes or {} if instance.startswith(prefix)}
     floating, open_faults = [], []
     for group, found in sorted(groups.items()):
         stem = f"{prefix}g{group:02d}_"
         expected = {}
         for kind, entries in found.items():
             for _, name, master, _ in entries:
-                if kind.startswith("TIE"):
+                if kind.startswith("TIE") or name in listed:
                     continue
                 net = stem + TIE_NET[bool(SEQUENTIAL.match(master))][0]
                 for pin in library.inputs.get(master, []):
@@ -429,7 +496,8 @@ def check(layout, library, settings):
                 floating.append(f"{net} missing")
                 continue
             driver = (stem + driver, "L")
-            others = [c for c in connections if c != driver and expected.get(c) != net]
+            others = [c for c in connections if c != driver and expected.get(c) != net
+                      and (changes or {}).get((change_list.plain(c[0]), c[1]), (None, None))[1] != net]
             if connections.count(driver) != 1:
                 floating.append(f"{net} not driven by {driver[0]} {driver[1]}")
             if others:
@@ -437,6 +505,8 @@ def check(layout, library, settings):
         drivers = {(stem + driver, "L") for _, driver in TIE_NET.values()}
         for kind, entries in found.items():
             for _, name, master, _ in entries:
+                if name in listed:
+                    continue
                 for pin in library.outputs.get(master, []):
                     net = layout.spare_pins.get((name, pin))
                     if (name, pin) in drivers or net is None:
@@ -445,13 +515,25 @@ def check(layout, library, settings):
                     if [c for c in connections if c != (name, pin)]:
                         open_faults.append(f"{name} {pin} drives {net}")
     inputs = sum(len(library.inputs.get(entry[2], [])) for found in groups.values()
-                 for kind, entries in found.items() if not kind.startswith("TIE") for entry in entries)
+                 for kind, entries in found.items() if not kind.startswith("TIE") for entry in entries
+                 if entry[1] not in listed)
+    if changes is None:
+        ties_text = f"{inputs} spare inputs, each on its group's tie net and nothing else there"
+        outputs_text = "every spare output open, but the two low ties of each group"
+    else:
+        ties_text = (f"{inputs} inputs of the {spares - len(listed)} spares off the list, each on its group's tie net, "
+                     "and nothing else there but listed pins")
+        outputs_text = "every output of a spare off the list open, but the two low ties of each group"
     results.append(("spare ties", bool(groups) and not floating,
-                    f"{inputs} spare inputs, each on its group's tie net and nothing else there"
-                    if not floating else f"{len(floating)} wrong: {'; '.join(floating[:4])}"))
+                    ties_text if not floating else f"{len(floating)} wrong: {'; '.join(floating[:4])}"))
     results.append(("spare outputs", bool(groups) and not open_faults,
-                    "every spare output open, but the two low ties of each group"
-                    if not open_faults else f"{len(open_faults)} outputs drive a net: {'; '.join(open_faults[:4])}"))
+                    outputs_text if not open_faults else f"{len(open_faults)} outputs drive a net: {'; '.join(open_faults[:4])}"))
+
+    # spares on the change list
+    if changes is not None:
+        faults, detail = listed_spares(layout, library, changes, groups, prefix)
+        results.append(("spare list", not faults,
+                        detail if not faults else f"{len(faults)} wrong: {'; '.join(faults[:4])}"))
 
     # reach
     if not boxes:
@@ -510,13 +592,16 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--list", help="list of a metal-only change, whose spares are held to their listed nets")
     arguments = parser.parse_args()
 
     try:
         settings = read_settings(arguments.config)
         library = Library(arguments.lef)
-        layout = Layout(arguments.layout, settings["PFU_SPARE_PREFIX"])
-        results = check(layout, library, settings)
+        changes = change_list.read(arguments.list) if arguments.list else None
+        layout = Layout(arguments.layout, settings["PFU_SPARE_PREFIX"],
+                        {instance for instance, _ in changes or {} if not instance.startswith(settings["PFU_SPARE_PREFIX"])})
+        results = check(layout, library, settings, changes)
     except (CheckError, OSError, ValueError) as error:
         print(f"FAIL  spares: {error}")
         return 1

@@ -26,7 +26,7 @@ foreach macro $::env(CHECK_MACROS) {
 read_def $def_file
 
 # parasitics: sign-off's extraction of this corner when it is newer than the layout,
-# else an extraction here with the kit's rules
+# else an extraction here with the kit's rules, unless sign-off's is required
 set spef ""
 foreach candidate [glob -nocomplain $::env(CHECK_PARASITICS)/$corner.spef] {
     if {[file mtime $candidate] > [file mtime $def_file]
@@ -37,6 +37,8 @@ foreach candidate [glob -nocomplain $::env(CHECK_PARASITICS)/$corner.spef] {
 if {$spef ne ""} {
     read_spef $spef
     set parasitics $spef
+} elseif {[info exists ::env(CHECK_PARASITICS_REQUIRED)] && $::env(CHECK_PARASITICS_REQUIRED) ne ""} {
+    error "no sign-off parasitics at $corner newer than $def_file under $::env(CHECK_PARASITICS)"
 } else {
     source $platform/setRC.tcl
     define_process_corner -ext_model_index 0 X

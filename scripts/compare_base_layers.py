@@ -233,19 +233,24 @@ def compare_cells(report, layers, base, changed):
     report.line(not faults, f"library cells: {len(base_library)} taped out, {len(changed_library)} here"
                 + ("" if faults else ", the same set, each identical on every layer"))
     report.details(faults)
+    compare_via_cells(report, layers, base, changed)
 
-    # vias may come and go with the wiring, but one of the same name must not change
+
+# vias may come and go with the wiring, but one of the same name must not change
+def compare_via_cells(report, layers, base, changed, levels=None, label="via cells"):
+    base_vias = {name for name, level in base.vias.items() if levels is None or level in levels}
+    changed_vias = {name for name, level in changed.vias.items() if levels is None or level in levels}
     faults = []
-    common = sorted(set(base.vias) & set(changed.vias))
+    common = sorted(base_vias & changed_vias)
     for name in common:
         if cell_differences(base, base.layout.cell(name), changed, changed.layout.cell(name)):
             faults.append(f"{name}: differs from the taped-out via of that name")
-    new = sorted(set(changed.vias) - set(base.vias))
+    new = sorted(changed_vias - base_vias)
     for name in new:
         if not layers.is_signal_via(changed, changed.layout.cell(name), changed.vias[name]):
             faults.append(f"{name}: new here, and not a single-cut signal via of V1 to V6")
-    report.line(not faults, f"via cells: {len(common)} in both" + ("" if faults else " and identical")
-                + f", {len(new)} new, {len(set(base.vias) - set(changed.vias))} gone")
+    report.line(not faults, f"{label}: {len(common)} in both" + ("" if faults else " and identical")
+                + f", {len(new)} new, {len(base_vias - changed_vias)} gone")
     report.details(faults)
 
 
@@ -322,7 +327,10 @@ def compare_top(report, layers, base, changed):
     report.line(not faults, f"top-level shapes on the {len(keys)} layers kept: "
                 + (f"{counted(differing, 'layer')} changed" if faults else "identical"))
     report.details(faults)
+    compare_supply_metal(report, layers, base, changed)
 
+
+def compare_supply_metal(report, layers, base, changed):
     # the M2 rails are no wider than a signal wire, so they are told apart by lying on the
     # M1 rails, which are held above; a signal wire on a rail would be a short
     rails = base.region(base.top, (layers.metal[1], 0))
@@ -370,22 +378,31 @@ def compare_top(report, layers, base, changed):
     report.details(faults)
 
 
+def split_vias(layers, side, levels=None):
+    kinds = {name: layers.is_signal_via(side, side.layout.cell(name), level) for name, level in side.vias.items()
+             if levels is None or level in levels}
+    placements = [entry for entry in side.placements if entry[0] in kinds]
+    return ([entry for entry in placements if kinds[entry[0]]],
+            [entry for entry in placements if not kinds[entry[0]]])
+
+
 def compare_vias(report, layers, base, changed):
     signal = {}
     supply = {}
     for side in (base, changed):
-        kinds = {name: layers.is_signal_via(side, side.layout.cell(name), level) for name, level in side.vias.items()}
-        placements = [entry for entry in side.placements if entry[0] in side.vias]
-        signal[side] = [entry for entry in placements if kinds[entry[0]]]
-        supply[side] = [entry for entry in placements if not kinds[entry[0]]]
+        signal[side], supply[side] = split_vias(layers, side)
     compare_placements("supply vias (multi-cut or wide, or V7 and V8)", report, base, changed,
                        supply[base], supply[changed])
 
     removed, added = placement_changes(signal[base], signal[changed])
     print(f"info  signal vias: {len(removed)} removed, {len(added)} added")
 
-    # a new or removed V1 via brings its own M1 pad, which must land on M1 already there, so
-    # the M1 mask is compared flat under the pads
+    compare_pads(report, layers, base, changed, removed, added)
+
+
+# a new or removed V1 via brings its own M1 pad, which must land on M1 already there, so
+# the M1 mask is compared flat under the pads
+def compare_pads(report, layers, base, changed, removed, added):
     pads = collections.defaultdict(db.Region)
     for side, changes in ((base, removed), (changed, added)):
         for cell_name, trans, _ in changes:
@@ -415,6 +432,24 @@ def compare_vias(report, layers, base, changed):
     report.details(faults)
 
 
+# the supply wiring that sign-off's frozen layers leave out, for a change whose cells,
+# layers up to M1 and M8 and M9 with their vias sign-off compares itself. Its M1 check
+# excepts the rewired nets, whose new V1 pads are held here to land on M1 already there.
+def compare_supply(report, layers, base, changed):
+    levels = set(CHANGEABLE_CUTS)
+    compare_via_cells(report, layers, base, changed, levels, "via cells of V1 to V6")
+    compare_supply_metal(report, layers, base, changed)
+    signal = {}
+    supply = {}
+    for side in (base, changed):
+        signal[side], supply[side] = split_vias(layers, side, levels)
+    compare_placements("supply vias of V1 to V6 (multi-cut or wide)", report, base, changed,
+                       supply[base], supply[changed])
+    removed, added = placement_changes(signal[base], signal[changed])
+    print(f"info  signal vias: {len(removed)} removed, {len(added)} added")
+    compare_pads(report, layers, base, changed, removed, added)
+
+
 def report_wiring(layers, base, changed):
     changes = []
     for key in sorted(set(base.index) | set(changed.index)):
@@ -431,6 +466,8 @@ def main():
     parser.add_argument("--changed", required=True, help="GDS after the metal-only change")
     parser.add_argument("--layer-map", required=True, help="KLayout technology file with the LEF/DEF layer map")
     parser.add_argument("--tech-lef", required=True, help="technology LEF with the minimum wire widths")
+    parser.add_argument("--supply-only", action="store_true",
+                        help="compare only the M2 rails, the straps of M2 to M7, the supply vias of V1 to V6 and M1 under changed vias")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -452,11 +489,14 @@ def main():
     base = Side(base_layout, base_top, layers)
     changed = Side(changed_layout, changed_top, layers)
 
-    compare_cells(report, layers, base, changed)
-    library = [[entry for entry in side.placements if entry[0] not in side.vias] for side in (base, changed)]
-    compare_placements("cell instances", report, base, changed, *library)
-    compare_top(report, layers, base, changed)
-    compare_vias(report, layers, base, changed)
+    if arguments.supply_only:
+        compare_supply(report, layers, base, changed)
+    else:
+        compare_cells(report, layers, base, changed)
+        library = [[entry for entry in side.placements if entry[0] not in side.vias] for side in (base, changed)]
+        compare_placements("cell instances", report, base, changed, *library)
+        compare_top(report, layers, base, changed)
+        compare_vias(report, layers, base, changed)
     report_wiring(layers, base, changed)
 
     print(f"info  compared in {time.time() - start:.1f} s")

@@ -3,6 +3,7 @@ import json
 import re
 import sys
 
+import change_list
 from netlist import Netlist, NetlistError
 
 CHAINS = 8
@@ -48,7 +49,7 @@ endmodule
 """
 
 
-def trace(netlist, spare_prefix=None):
+def trace(netlist, spare_prefix=None, changes=None):
     loads = netlist.loads()
     drivers = {}
     for name, (cell, pins) in netlist.instances.items():
@@ -127,15 +128,35 @@ def trace(netlist, spare_prefix=None):
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
 
-    # spare flops stay off the chains with every input on a low tie
+    # spare flops stay off the chains with every input on a low tie, or with every pin on
+    # its net of a metal-only change's list
+    listed = {}
+    for (instance, pin), (_, after) in (changes or {}).items():
+        if spare_prefix and instance.startswith(spare_prefix):
+            listed.setdefault(instance, {})[pin] = after
     for name in sorted(spares & seen):
         faults.append(f"spare flop {name} on a chain")
     for name in sorted(spares - seen):
         cell, pins = netlist.instances[name]
+        if name in listed:
+            wrong = []
+            for pin in sorted(set(pins) | set(listed[name])):
+                nets = [net for net in pins.get(pin, []) if net]
+                actual = nets[0] if len(nets) == 1 else None
+                if pin not in listed[name]:
+                    wrong.append(f"{pin} not on the list")
+                elif actual != listed[name][pin] or len(nets) > 1:
+                    wrong.append(f"{pin} on {' '.join(nets) or 'no net'}, {listed[name][pin] or 'no net'} listed")
+            if wrong:
+                faults.append(f"spare flop {name}: {'; '.join(wrong)}")
+            continue
         loose = [pin for pin, nets in pins.items() if pin not in OUTPUT_PINS
                  and not all(drivers.get(net, ("", ""))[1].startswith("TIELO") for net in nets)]
         if loose:
             faults.append(f"spare flop {name}: {', '.join(sorted(loose))} not on a low tie")
+    missing = [name for name in listed if name not in netlist.instances]
+    if missing:
+        faults.append(f"listed spares not in the netlist: {', '.join(sorted(missing))}")
     return chains, faults, len(scan_flops), len(spares - seen)
 
 
@@ -187,11 +208,11 @@ def verilog_name(name):
     return name + " " if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
 
 
-def cut(netlist_path, case_path, output_path, spare_prefix):
+def cut(netlist_path, case_path, output_path, spare_prefix, changes=None):
     """Ties the scan input of one flop low, as the failing case of this check."""
     case = json.load(open(case_path))
     netlist = Netlist(netlist_path)
-    chains, faults, _, _ = trace(netlist, spare_prefix)
+    chains, faults, _, _ = trace(netlist, spare_prefix, changes)
     if faults:
         raise NetlistError("the netlist to cut has faults of its own: " + faults[0])
     flop = chains[case["chain"]]["names"][case["link"]]
@@ -216,10 +237,17 @@ def main():
     parser.add_argument("--cut", help="case naming the chain and link to cut")
     parser.add_argument("--write", help="netlist with the cut")
     parser.add_argument("--spare-prefix", help="name prefix of the spare cells, whose flops stay off the chains")
+    parser.add_argument("--list", help="list of a metal-only change, whose spare flops are held to their listed nets")
     arguments = parser.parse_args()
 
+    try:
+        changes = change_list.read(arguments.list) if arguments.list else None
+    except (OSError, ValueError) as error:
+        print(f"FAIL  change list: {error}")
+        return 1
+
     if arguments.cut:
-        cut(arguments.netlist, arguments.cut, arguments.write, arguments.spare_prefix)
+        cut(arguments.netlist, arguments.cut, arguments.write, arguments.spare_prefix, changes)
         return 0
 
     if arguments.log is None:
@@ -228,12 +256,17 @@ def main():
         except NetlistError as error:
             print(f"FAIL  netlist: {error}")
             return 1
-        chains, faults, scan_flops, spares = trace(netlist, arguments.spare_prefix)
+        chains, faults, scan_flops, spares = trace(netlist, arguments.spare_prefix, changes)
         for chain in chains:
             print(f"chain {chain['index']}: {chain['flops']} flops, {chain['inversions']} inversions, "
                   f"clock {'/'.join(chain['clocks']) or '-'}")
         print(f"scan flops in the netlist: {scan_flops}")
-        if arguments.spare_prefix:
+        if arguments.spare_prefix and changes is not None:
+            listed = len({instance for instance, _ in changes if instance.startswith(arguments.spare_prefix)
+                          and SCAN_FLOP.match(netlist.instances.get(instance, ("", {}))[0])})
+            print(f"spare flops left out: {spares}, on no chain: {listed} on the change list with every pin "
+                  f"on its listed net, the others with inputs tied low")
+        elif arguments.spare_prefix:
             print(f"spare flops left out: {spares}, inputs tied low, on no chain")
         cycles = max([chain["flops"] for chain in chains] + [0]) + MARGIN_CYCLES
         with open(arguments.chains, "w") as table:

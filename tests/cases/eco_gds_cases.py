@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write copies of the base's final GDS with one metal-only change and three changes that are not."""
+"""Write copies of a final GDS with one metal-only change and changes that are not."""
 
 import argparse
 import os
@@ -8,7 +8,7 @@ import sys
 import klayout.db as db
 
 # ASAP7 GDS layers, drawing datatype
-M1, M3, M4, M5 = (19, 0), (30, 0), (40, 0), (50, 0)
+M1, M2, M3, M4, M5 = (19, 0), (20, 0), (30, 0), (40, 0), (50, 0)
 SITE = 0.054
 NOT_CELLS = ("TAPCELL", "FILLER", "DECAP", "VIA_")
 
@@ -79,22 +79,81 @@ def strap_shortened(layout, top, center):
     return f"M5 strap at x {points[0].x * layout.dbu:.3f} um shortened by 1 um"
 
 
+def position(layout, point):
+    return f"({point.x * layout.dbu:.3f}, {point.y * layout.dbu:.3f})"
+
+
+def m2_rail_cut(layout, top, center):
+    rails = db.Region(top.shapes(layout.find_layer(*M1)))
+    rails.merge()
+    shapes = top.shapes(layout.find_layer(*M2))
+    wires = db.Region(shapes)
+    wires.merged_semantics = False
+    on_rails = [polygon.bbox() for polygon in wires.overlapping(rails).each()]
+    box = nearest(on_rails, center, lambda box: box.center())[0]
+    shape = next(shape for shape in shapes.each() if shape.bbox() == box)
+    middle = min(max(center.x, box.left + round(1 / layout.dbu)), box.right - round(1 / layout.dbu))
+    window = db.Box(middle - round(0.5 / layout.dbu), box.bottom, middle + round(0.5 / layout.dbu), box.top)
+    kept = db.Region(shape.polygon) - db.Region(window)
+    removed = db.Region(shape.polygon) & db.Region(window)
+    shape.delete()
+    top.shapes(layout.find_layer(*M2)).insert(kept)
+    where = position(layout, removed.bbox().center())
+    return f"1 um of the M2 rail at y {box.center().y * layout.dbu:.3f} um removed at {where} um", where
+
+
+def supply_via_removed(layout, top, center):
+    index = layout.cell("VIA_VIA34_1_2_58_52").cell_index()
+    placed = [instance for instance in top.each_inst() if instance.cell_index == index]
+    instance = nearest(placed, center, lambda instance: db.Point() + instance.trans.disp)[0]
+    where = position(layout, db.Point() + instance.trans.disp)
+    instance.delete()
+    return (f"VIA_VIA34_1_2_58_52 at {where} um removed, a supply via of V3 on the stack from M2 to M5",
+            f"VIA_VIA34_1_2_58_52 at {where}")
+
+
+def v1_pad_off_m1(layout, top, center):
+    # a copy of the nearest V1 via, moved until its M1 pad no longer lies on M1
+    cell = layout.cell("VIA_VIA12")
+    index = cell.cell_index()
+    m1 = layout.find_layer(*M1)
+    pad = db.Region(cell.shapes(m1))
+    placed = [instance for instance in top.each_inst() if instance.cell_index == index]
+    origin = db.Point() + nearest(placed, center, lambda instance: db.Point() + instance.trans.disp)[0].trans.disp
+    for step in range(1, 200):
+        trans = db.Trans(origin.x + step * round(0.009 / layout.dbu), origin.y)
+        landing = pad.transformed(trans)
+        under = db.Region(db.RecursiveShapeIterator(layout, top, m1, landing.bbox())) & landing
+        if not (landing - under).is_empty():
+            top.insert(db.CellInstArray(index, trans))
+            where = position(layout, trans.disp + db.Point())
+            return f"a V1 via added at {where} um with its M1 pad partly off M1", None
+    raise SystemExit("no place found for a V1 pad off M1")
+
+
+CASES = (metal_only, cell_moved, m1_removed, strap_shortened, m2_rail_cut, supply_via_removed, v1_pad_off_m1)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--gds", required=True, help="final GDS of the base")
+    parser.add_argument("--gds", required=True, help="final GDS of a revision as taped out")
     parser.add_argument("--out", required=True, help="folder for the copies")
+    parser.add_argument("--cases", nargs="+", choices=[case.__name__ for case in CASES],
+                        default=["metal_only", "cell_moved", "m1_removed", "strap_shortened"])
     arguments = parser.parse_args()
     if not os.path.isfile(arguments.gds):
         sys.exit(f"{arguments.gds}: no such file")
     os.makedirs(arguments.out, exist_ok=True)
 
-    for case in (metal_only, cell_moved, m1_removed, strap_shortened):
+    for case in (case for case in CASES if case.__name__ in arguments.cases):
         layout, top = read(arguments.gds)
         center = top.bbox().center()
+        # a case may also give the text by which the check's report names the fault
         change = case(layout, top, center)
+        change, seen = change if isinstance(change, tuple) else (change, None)
         layout.write(os.path.join(arguments.out, f"{case.__name__}.gds"))
         with open(os.path.join(arguments.out, f"{case.__name__}.txt"), "w") as note:
-            note.write(change + "\n")
+            note.write(change + "\n" + (f"seen as: {seen}\n" if seen else ""))
         print(f"{case.__name__}.gds: {change}")
 
 
