@@ -15,6 +15,8 @@ FLOW_TOOL_ARGS = OPENROAD_EXE=/usr/local/bin/laypnr
 
 # pictures: openroad itself, since laypnr draws none
 picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(1)
+# highlights need the GUI, which draws off screen here
+picture_highlighted = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash $(1)
 
 # equivalence: eqcheck against gatesyn's reference of the RTL, with the scan outputs
 # taken off both sides, scan_en held low and both resets named. Where the reference
