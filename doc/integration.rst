@@ -153,7 +153,7 @@ Release 1.3
 
 Release 1.3 is metal revision 1 of release 1.2 (commit ``725bde5``) in both revisions, made by the procedure above on release 1.2's final databases. The chip keeps release 1.2's base layers and takes from release 1.3 the masks of V1 to V6 and M2 to M7 alone. The LEF is that of release 1.2, and the pins, the outline, the macros and the cells keep their places. The netlists, parasitics, Liberty views and constraints are new, and are taken with the GDS of the same revision as a set.
 
-Each revision is signed off at a level of its own, ``pfu-metal1`` and ``pfu-range-metal1``, with the locked limits of ``pfu`` and a frozen table that starts from that revision's final DEF of release 1.2 and keeps its base layers, pins, pin order, outline and the layers M1, V7, M8, V8 and M9. ``pfu`` and ``pfu-range`` still sign off release 1.2 unchanged. The change uses 8 spares of group ``g11`` in the base and 6 in the range (the specification's section Floorplan, subsection Spare cells). The new register is on no scan chain, so scan does not test it or its next-state logic.
+Each revision is signed off at a level of its own, ``pfu-metal1`` and ``pfu-range-metal1``, with the locked limits of ``pfu`` and a frozen table that starts from that revision's final DEF of release 1.2 and keeps its base layers, pins, pin order, outline and the layers M1, V7, M8, V8 and M9. ``pfu`` and ``pfu-range`` still sign off release 1.2 unchanged. The change uses 10 spares of group ``g11`` in the base and 8 in the range (the specification's section Floorplan, subsection Spare cells). The new register is on no scan chain, so scan does not test it or its next-state logic.
 
 What software sees:
 

@@ -103,23 +103,28 @@ $(RANGE_METAL1_RESULTS)/6_final.gds: $(METAL1)/stamps/layout-range_layout.sum
 
 # the change's report: spares used and left by group, and for each net that the change
 # connects its length and the worst setup and hold path through it, at every corner
-# $(call metal_report,folder,final def,list)
+# $(call metal_report,folder,final def,list,sign-off folder)
 define metal_report
 	rm -rf $(1) && mkdir -p $(1)
 	python3 scripts/metal_spares.py --def $(2) --list $(3) --prefix $(SPARE_PREFIX) > $(1)/spares.txt
+	python3 scripts/metal_endpoints.py --list $(3) --timing $(4)/timing --endpoint '$(METAL1_WINDOW_REGISTER)/D' \
+	  > $(1)/endpoints.tsv
 	for corner in $(CORNER_NAMES); do \
 	  CHECK_CORNER=$$corner CHECK_DEF=$(2) CHECK_MACROS="$(MACROS)" CHECK_SDC=constraints/pfu_func.sdc CHECK_LIST=$(3) \
 	    CHECK_TABLE=$(1)/$$corner.tsv $(call check_layout,scripts/metal_report.tcl,$(1)/$$corner.log) || exit 1; \
 	done
-	cat $(1)/spares.txt $(addprefix $(1)/,$(addsuffix .tsv,$(CORNER_NAMES)))
+	cat $(1)/spares.txt $(1)/endpoints.tsv $(addprefix $(1)/,$(addsuffix .tsv,$(CORNER_NAMES)))
 endef
+
+# the window compare's register, behind the rewired input of the compare's last gate
+METAL1_WINDOW_REGISTER = u_lookup.read_window$$_SDFF_PP0_
 
 .PHONY: metal1-report range-metal1-report
 metal1-report: $(METAL1_RESULTS)/6_final.gds
-	$(call metal_report,$(METAL1)/report,$(METAL1_RESULTS)/6_final.def,eco/metal1_base.list)
+	$(call metal_report,$(METAL1)/report,$(METAL1_RESULTS)/6_final.def,eco/metal1_base.list,build/signoff/pfu-metal1)
 
 range-metal1-report: $(RANGE_METAL1_RESULTS)/6_final.gds
-	$(call metal_report,$(RANGE_METAL1)/report,$(RANGE_METAL1_RESULTS)/6_final.def,eco/metal1_range.list)
+	$(call metal_report,$(RANGE_METAL1)/report,$(RANGE_METAL1_RESULTS)/6_final.def,eco/metal1_range.list,build/signoff/pfu-range-metal1)
 
 # equivalence of each routed netlist with its patched RTL, scan held off. The new register
 # is a spare flip-flop under the spare's name; the copy that is compared carries the name
@@ -152,3 +157,21 @@ metal1-early: $(METAL1)/synth/pfu.v
 
 range-metal1-early: $(RANGE_METAL1)/synth/pfu.v
 	signoff run signoff/pfu_range_metal1.toml --early $< --out build/signoff_range_metal1_early
+
+# layout pictures of the metal revisions: the block with the change's nets and spares
+# highlighted, and the change at a larger scale
+# $(call metal_picture,final def,list,picture,zoomed picture,folder)
+define metal_picture
+	mkdir -p $(5) doc/images
+	PICTURE_DEF=$(1) PICTURE_LIST=$(2) PICTURE_SPARES=$(SPARE_PREFIX) PICTURE_PNG=$(5)/layout.png \
+	  PICTURE_ZOOM_PNG=$(5)/change.png $(call picture_highlighted,flow/metal/picture.tcl) > $(5)/picture.log 2>&1
+	python3 scripts/png_palette.py $(5)/layout.png $(3)
+	python3 scripts/png_palette.py $(5)/change.png $(4)
+endef
+
+.PHONY: metal1-picture range-metal1-picture
+metal1-picture: $(METAL1_RESULTS)/6_final.gds flow/metal/picture.tcl
+	$(call metal_picture,$(METAL1_RESULTS)/6_final.def,eco/metal1_base.list,doc/images/pfu_metal1_layout.png,doc/images/pfu_metal1_change.png,$(METAL1)/picture)
+
+range-metal1-picture: $(RANGE_METAL1_RESULTS)/6_final.gds flow/metal/picture.tcl
+	$(call metal_picture,$(RANGE_METAL1_RESULTS)/6_final.def,eco/metal1_range.list,doc/images/pfu_range_metal1_layout.png,doc/images/pfu_range_metal1_change.png,$(RANGE_METAL1)/picture)
