@@ -18,12 +18,12 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 all: place
 
 # stages are redone when the content of their inputs changes: each stamp holds the
-# checksums of a stage's inputs and is rewritten only when they differ.
+# checksums of a stage's inputs and is rewritten only when they differ. Each make writes
+# the new sums to a file of its own, since the sign-off lanes run side by side.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $($*_inputs) > $@.new
-	@echo "$($*_settings)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $($*_inputs) > $$new && echo "$($*_settings)" >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # synthesis
 synth_inputs = $(RTL) tools/synth.tcl constraints/pfu_func.sdc
@@ -167,8 +167,8 @@ slack: $(RESULTS)/6_final.gds
 # takes most of the memory.
 # release 1.2 in both revisions: the base from its RTL, then the range as an ECO on the
 # base's final database; then release 1.3, the metal revision of each, on those databases.
-# Each sign-off and each set of own checks runs even when one before failed, and the hand-off
-# views of all four are written and checked last. The release bars apply, so nothing may
+# Each sign-off and each set of own checks runs even when one before failed, beside the
+# hand-off views of all four (scripts/signoff_all.sh). The release bars apply, so nothing may
 # stand open and the figures must lie near runs/signoff.csv. After a change that moves them,
 # SIGNOFF_ARGS=--record writes them there instead.
 SIGNOFF_ARGS ?= --release
@@ -182,15 +182,7 @@ signoff:
 	$(MAKE) metal1-gds range-metal1-gds metal1-synth range-metal1-synth
 	status=0; \
 	$(MAKE) check-floorplan || status=1; \
-	signoff run signoff/pfu.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	signoff run signoff/pfu_range.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) range-own-checks || status=1; \
-	signoff run signoff/pfu_metal1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) metal1-own-checks || status=1; \
-	signoff run signoff/pfu_range_metal1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) range-metal1-own-checks || status=1; \
-	$(MAKE) views || status=1; \
+	scripts/signoff_all.sh "$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 clean:

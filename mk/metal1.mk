@@ -21,8 +21,8 @@ metal1_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 # stamps by content, as for the base
 $(METAL1)/stamps/layout-%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(metal1_$*_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(metal1_$*_inputs) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # synthesis of the patched RTL, which sign-off's equivalence check takes as files.synth
 metal1_synth_inputs = $(METAL1_RTL) tools/synth.tcl constraints/pfu_func.sdc

@@ -32,8 +32,8 @@ FORCE:
 # $(call content_stamp,inputs)
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(1) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 metal1_tree = $(sort $(shell find rtl tb model -type f ! -name '*.pyc' ! -path '*/.pytest_cache/*'))

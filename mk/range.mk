@@ -20,9 +20,8 @@ RANGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 # stamps as for the base, one folder of the range's own
 $(RANGE_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(range_$*_inputs) > $@.new
-	@echo "$(range_$*_settings)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(range_$*_inputs) > $$new && echo "$(range_$*_settings)" >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # patched sources
 range_src_inputs = $(sort $(shell find rtl tb -type f)) eco/range.patch
