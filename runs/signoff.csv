@@ -16,6 +16,23 @@ pfu,setup_slack_ns,0.028924
 pfu,synth_cells,32423
 pfu,timed_endpoints,36418
 pfu,wire_length_um,471669
+pfu-metal1,bench_fault_latency_cycles,6
+pfu-metal1,bench_forward_latency_cycles,2
+pfu-metal1,bench_lookup_interval_cycles,2
+pfu-metal1,bench_resolution_interval_cycles,4
+pfu-metal1,cell_area_um2,6084.55
+pfu-metal1,core_area_um2,22120.5
+pfu-metal1,die_area_um2,23462.4
+pfu-metal1,excepted_endpoints,17246
+pfu-metal1,exceptions,15
+pfu-metal1,hold_slack_ns,0.012269
+pfu-metal1,max_delays_ns,11
+pfu-metal1,period_ns,1
+pfu-metal1,power_mw,47.0157
+pfu-metal1,setup_slack_ns,0.029039
+pfu-metal1,synth_cells,32306
+pfu-metal1,timed_endpoints,36423
+pfu-metal1,wire_length_um,471929
 pfu-range,bench_fault_latency_cycles,6
 pfu-range,bench_forward_latency_cycles,2
 pfu-range,bench_lookup_interval_cycles,2
@@ -34,3 +51,21 @@ pfu-range,setup_slack_ns,0.017772
 pfu-range,synth_cells,36223
 pfu-range,timed_endpoints,37693
 pfu-range,wire_length_um,512701
+pfu-range-metal1,bench_fault_latency_cycles,6
+pfu-range-metal1,bench_forward_latency_cycles,2
+pfu-range-metal1,bench_lookup_interval_cycles,2
+pfu-range-metal1,bench_range_interval_cycles,77.443
+pfu-range-metal1,bench_resolution_interval_cycles,4
+pfu-range-metal1,cell_area_um2,6569.81
+pfu-range-metal1,core_area_um2,22120.5
+pfu-range-metal1,die_area_um2,23462.4
+pfu-range-metal1,excepted_endpoints,17774
+pfu-range-metal1,exceptions,15
+pfu-range-metal1,hold_slack_ns,0.007497
+pfu-range-metal1,max_delays_ns,11
+pfu-range-metal1,period_ns,1
+pfu-range-metal1,power_mw,47.9103
+pfu-range-metal1,setup_slack_ns,0.017277
+pfu-range-metal1,synth_cells,36272
+pfu-range-metal1,timed_endpoints,37698
+pfu-range-metal1,wire_length_um,513107
