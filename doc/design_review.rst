@@ -392,34 +392,34 @@ Release 1.3 adds ``CONTROL.resident_off`` and the metal revision field of ``REVI
      - The plan clocked the new flip-flop from the nearest clock leaf, most likely one of a counter gate. That gate is closed while the block is disabled, so a write of ``CONTROL`` = 0x3 is lost when software needs the bit. On a free-running clock with the plain select, the bit reloads the write data that the APB side still holds at the first edge after a core reset.
      - Fixed. The register loads only on a write of ``CONTROL`` and during the core reset, clocked by the configuration gate as ``enable`` is.
      - directed runs ``resident_off_idle`` and ``resident_off_reset_write``, the fault ``resident_off_counter_clock``, equivalence of the routed netlists (``make metal1-equivalence-routed``, ``range-metal1-equivalence-routed``)
-     - pending run ``record_1_3``
+     - pass in run ``record_1_3``: both directed runs pass in both revisions, the fault is caught in both, and both routed netlists are equivalent to their patched RTL
    * - M2
      - serious
      - Every run of release 1.2's bench checks ``REVISION[31:16]`` for zero in its boot step, and the register run expects ``CONTROL`` bit 1 to read 0. The plan's criterion that every run of release 1.2's bench passes therefore fails at the first check.
      - Fixed. The bench patches change those expectations and nothing else, with hunks of their own for the range, and the criterion is every run of the patched bench.
      - every run of the patched bench in both changed revisions: sign-off's bench, gate-level simulation, coverage and mutants of ``pfu-metal1`` and ``pfu-range-metal1``, and ``make metal1-bench``, ``range-metal1-bench``
-     - pending run ``record_1_3``
+     - pass in run ``record_1_3``: sign-off's bench, gate-level, coverage and mutant checks pass on both new levels (mutants 26 of 30 and 27 of 30, as in release 1.2), and every run of both patched benches passes (20 of 20 and 27 of 27)
    * - M3
      - serious
      - The spare flip-flop's scan enable stays tied low, so in ``shift`` it loads its functional input from ``u_apb.addr`` and ``u_apb.wdata`` at every edge. That is a path from ``pclk`` to ``clk`` that no listed crossing covers, and the crossings check fails.
      - Fixed. The register holds its value in ``shift``, with its output returned through its scan input and ``scan_en`` as its scan enable. The levels need no crossing entry for ``shift``.
      - sign-off's crossings check on both new levels, the scan-shift simulation (own ``check-scan`` on the metal layouts)
-     - pending run ``record_1_3``
+     - pass in run ``record_1_3``: crossings passes on both new levels with no entry for the register, and the scan-shift trace passes with the register off every chain
    * - M4
      - serious
      - The own spare check requires every spare input on its tie and every spare output open, and the scan-shift trace requires every input of a spare flip-flop tied, so both fail on any metal change.
      - Fixed. The lists in ``eco/`` name each spare used with its pins and nets. Both checks hold the listed spares to the list and every other spare to the rules of release 1.2.
      - ``make check-spares`` and the scan-shift trace on both new levels (in ``make metal1-own-checks`` and ``range-metal1-own-checks``), each with a failing case of a listed spare wired off its list
-     - pending run ``record_1_3``
+     - pass in run ``record_1_3``: both checks pass on both new levels, and each failing case fails for its listed pin
    * - M5
      - medium
      - The documented procedure reroutes the changed nets with the incremental router, which also moves neighbouring nets and clock trunks. The range keeps its clock arrival only 1.9 ps inside its 5 ps window at FF, and its hold slack at FF is 7.5 ps.
      - Fixed. The changed nets are routed in a scratch session with every other net held as special wiring, and their wiring is spliced into the DEF. The number of rerouted nets must equal the number of nets on the change's list, and the clock-arrival checks run on the new layouts.
      - the [frozen] figures of both new levels, the clock-arrival checks of both
-     - pending run ``record_1_3``
+     - pass in run ``record_1_3``: ``nets_rerouted`` is 23 and 22, the nets on each list, with no cell added, removed, moved or resized; port-register skew and the range's mean arrival are as in release 1.2 (22.3 and 24.7 ps at SS, +1.5, -1.5 and -3.1 ps)
    * - M6
      - low
      - A stop on the checksum of release 1.2's GDS would stop every run, because a rebuilt GDS differs in its record dates. The plan put ``read_window`` at arbitration, but it is loaded on the read edge. Clearing ``enable`` with ``CONTROL`` = 0 also clears the new bit, and a stale residency bit can then answer a miss still in a skid buffer.
      - Fixed. The stop rule names the DEF checksums and holds the GDS by a digest with the record dates set to zero (``scripts/gds_digest.py``). The recorded GDS itself is not kept, so the KLayout layout comparison of release 1.2's record cannot run in the stage. The plan places the qualifier two stages ahead of the decision, and the specification tells software to write 0x2 and keep bit 1 set until the next core reset.
      - the checks of both rebuilt starts against the release 1.2 record (``make metal1-release-1-2``, ``range-metal1-release-1-2``), the specification (section Registers, subsection Moving the window)
-     - pending run ``record_1_3``
+     - pass in run ``record_1_3``: both rebuilt starts matched the release 1.2 record, and the specification gives the rule

@@ -165,7 +165,7 @@ Software that moves ``WINDOW`` must set the bit, because only a core reset clear
 Views
 -----
 
-``make views`` writes the hand-off views of both revisions into ``build/views/base`` and ``build/views/range`` from their routed databases (the flow's results and those of ``make range-gds``), checks each revision's views and then compares the two abstracts. ``make views-base`` and ``make views-range`` build one revision with its own check. The routed databases are taken as they stand and are never rebuilt by ``make views``, so a missing database stops it. The views are build outputs and are not kept in the repository. The state below is that of ``make views`` on the release 1.1 layouts (run ``release_1_1_first``, commit ``ecb3082``, with the views made again at ``34f720b`` after the port-slack comparison was corrected), where it took about 5 minutes for both revisions.
+``make views`` writes the hand-off views of both revisions into ``build/views/base`` and ``build/views/range`` from their routed databases (the flow's results and those of ``make range-gds``), checks each revision's views and then compares the two abstracts. ``make views-base`` and ``make views-range`` build one revision with its own check. It also writes the views of release 1.3's metal revisions into ``build/views/metal1`` and ``build/views/range-metal1`` from the databases of the metal-only stage. A metal revision has no placed netlist of its own, and its abstract must hold the same outline, pins with their shapes and obstructions as its release's (``scripts/same_abstract.py``). The abstracts list the pins in another order, since the stage writes its database from the DEF. The routed databases are taken as they stand and are never rebuilt by ``make views``, so a missing database stops it. The views are build outputs and are not kept in the repository. The state below is that of ``make views`` on the release 1.1 layouts (run ``release_1_1_first``, commit ``ecb3082``, with the views made again at ``34f720b`` after the port-slack comparison was corrected), where it took about 5 minutes for both revisions.
 
 =================== =========================== =========== =========== ====================================================================
 view                file                        ``base``    ``range``   contents

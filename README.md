@@ -1,6 +1,6 @@
 # Strakonice PFU
 
-The PFU is the page-fault sharer and residency unit of one compute die of a four-die GPU. It takes translation misses from the die's four translation-cache ports and from the other dies, forwards misses homed elsewhere, and keeps a 1,024-entry shared fault table for its own quarter of the tile pages, so that the driver gets one fault record for a page however many of the 64 clients miss on it. A residency map drops misses to pages that are already mapped, and a shootdown tracker invalidates a resolved page in the die's 16 translation clients and replays every waiting client once all acknowledgements are back. It is one flat ASAP7 block, `pfu`, at 1.0 GHz, with 16 SRAM macros, built in two revisions with identical pins and macro places: `base`, and `range`, the final RTL drop, in which one resolution can release an aligned 2 MB range of 32 tile pages.
+The PFU is the page-fault sharer and residency unit of one compute die of a four-die GPU. It takes translation misses from the die's four translation-cache ports and from the other dies, forwards misses homed elsewhere, and keeps a 1,024-entry shared fault table for its own quarter of the tile pages, so that the driver gets one fault record for a page however many of the 64 clients miss on it. A residency map drops misses to pages that are already mapped, and a shootdown tracker invalidates a resolved page in the die's 16 translation clients and replays every waiting client once all acknowledgements are back. It is one flat ASAP7 block, `pfu`, at 1.0 GHz, with 16 SRAM macros, built in two revisions with identical pins and macro places: `base`, and `range`, the final RTL drop, in which one resolution can release an aligned 2 MB range of 32 tile pages. Release 1.3 is metal revision 1 of both: `CONTROL.resident_off` (bit 1) turns the resident answer off, so that software can move the residency window without a core reset, and `REVISION` bits 23:16 read 1. It changes the masks of V1 to V6 and M2 to M7 alone.
 
 <img src="doc/images/pfu_floorplan.svg" width="600" alt="floorplan of the routed base revision">
 
@@ -34,6 +34,20 @@ Release 1.2 clocks each SRAM macro through a clock gate of its own, which opens 
 | global route overflow, against the capacity after the 25% adjustment | none before detailed routing (the team's rule); release 1.2 plan: base at most release 1.0's 160 tracks, range at most release 1.1's 256 | 218 tracks on 208 gcell edges at the first global route, 142 after the repairs: missed | 317 tracks on 291 edges, 261 after the repairs: missed | router log |
 | power on the workload | | 47.0 mW, of which 41.1 mW macros and 6.0 mW logic (see below) | 47.9 mW, of which 41.6 mW macros and 6.3 mW logic | sign-off |
 
+Release 1.3 is metal revision 1 of release 1.2 in both revisions, signed off at the levels `pfu-metal1` and `pfu-range-metal1`. Its figures come from run `record_1_3` (`make signoff SIGNOFF_ARGS=--record` at commit `ab1ac39`, SIGNOFF PASS for all four levels and every own check passing). The layouts of release 1.2, on which the table above stands, are rebuilt byte-identical in that run.
+
+| target | specification or plan | base, metal revision 1 | range, metal revision 1 | source |
+|---|---|---|---|---|
+| setup at SS, hold at FF | slack >= 0 | +29.0 ps, +12.3 ps | +17.3 ps, +7.5 ps | sign-off |
+| base layers, pins, pin order, outline, M1 and the M8 and M9 supply layers with V7 and V8 | unchanged from release 1.2 | unchanged (frozen check, the rewired nets' V1 pads on M1 excepted and held by the own check) | unchanged | sign-off, own checks |
+| cells added, removed, moved, resized | 0 | 0 | 0 | sign-off |
+| nets rerouted | the nets on the change's list | 23 of 23 | 22 of 22 | sign-off |
+| spares used | | 10 of group `g11` | 8 of group `g11` | `make metal1-report` |
+| skew at port registers, and the range's mean arrival against the base's | within 30 ps; within 5 ps | 22.3 ps at SS (19.4 TT, 18.3 FF) | 24.7 ps at SS; +1.5, -1.5 and -3.1 ps | own checks |
+| worst path through the new logic | slack >= 0 | +30.3 ps setup at SS, +26.1 ps hold at FF | +19.2 ps, +27.4 ps | sign-off's tables |
+| power, IR drop, wire length | | 47.02 mW, 1.34%, 471,929 um (+260) | 47.91 mW, 1.38%, 513,107 um (+406) | sign-off |
+| abstract | release 1.2's | the same outline, pins and obstructions | the same | `make views` |
+
 Macro timing rests on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate, and so are the macros' power and the IR drop.
 
 The macros' power now follows their accesses. In release 1.1 each of the 16 macros drew 2.82 mW from its Liberty view whatever the access, 2.69 mW of it charged on the clock pin at every edge, and the macros took 75.2 mW of each revision's 81.3 and 82.3 mW. Each macro's clock now passes a gate that opens on the edges on which the macro's chip enable can be high. On the workload the tag macros open on 36 to 39% of the edges, the sharer macros on 32 to 37%, the residency banks on 12 to 16%, and the waiter and fault queue macros almost never, so the views give 11.1 mW (base) and 11.6 mW (range) in place of 45.2 mW. `make check-macro-duty` holds each macro's power to its gated duty from sign-off's own power run, and every gated clock net had simulated activity there. The 30 mW that the sign-off configuration states for the IR analysis (2 mW for each 256-word macro and 1 mW for each 128-word one) is still in each total. The logic takes 6.0 mW in the base and 6.3 mW in the range. These figures rest on typical-only macro views and are estimates.
@@ -44,7 +58,9 @@ The overflow is counted on each gcell edge against the capacity left after the p
 
 Closed:
 
-- The specification, interface description, design review table (R1 to R29, S1 to S6, for the range C1 to C5 and T1 to T9, and for release 1.2 P1 to P5), the reference model with its pytest cases, and the Murphi models of both revisions.
+- Release 1.3, metal revision 1 of both revisions: `CONTROL.resident_off` and `REVISION` bits 23:16 as patches on release 1.2's sources (`eco/metal1.patch` for RTL and model, with the bench's own hunks for each revision), made in metal alone on release 1.2's final databases by `make metal1-layout` and `make range-metal1-layout` (10 and 8 spares of group `g11`, rewired by the change's lists in `eco/`, the changed nets routed with every other net held and spliced in), signed off at two new levels, `pfu-metal1` and `pfu-range-metal1`, with a frozen table on release 1.2, and checked by the own checks of both with the spares held to the lists. Every run of both patched benches, the eight hand-made faults of the new logic and the patched model's cases pass, and the routed netlists are proved equal to the patched RTL. [runs/release_1_3.rst](runs/release_1_3.rst) has the change, the spares and the before-and-after tables.
+- The proof that each waiter bank's gate enable covers its chip enable (`make prove-waiter-enable`, with its failing case), which release 1.2 left as a derivation.
+- The specification, interface description, design review table (R1 to R29, S1 to S6, for the range C1 to C5 and T1 to T9, for release 1.2 P1 to P5, and for release 1.3 M1 to M6), the reference model with its pytest cases, and the Murphi models of both revisions.
 - The base RTL at tracker depth 24, frozen at commit `5c36cb0` and changed once after freeze for release 1.2 (a clock gate in each SRAM wrapper, commits `bbb5985` and `e1ffdc7`, because of release 1.1's power report), and the range revision as the patch `eco/range.patch` on a copy of it, which adds range resolution by 32 release steps over the eight home pages and four ways of a range, behind page releases, with masked compares off the decision path.
 - The self-checking testbench of both revisions: the base's twelve runs, and the range's twelve sign-off entries, which chain the base's runs with seven range runs, pass in Verilator, which the sign-off command uses. The simulator ran every run of both lists on the benches that release 1.0 holds (the base's at commit `74ed513`, the range's in run `bench_range_share`), and all passed. Coverage passes in both, and the mutant check catches 26 of 30 (19 of 20 in control logic) in the base and 27 of 30 (18 of 20) in the range, with the macro clock gates as in release 1.1.
 - The flow from synthesis to GDS on the designed floorplan, and the range's layout as an ECO that reads the base's outline, rows, pins, macro places, supply grid and spare cells from its final database and redoes scan, placement, the clock tree and routing.
@@ -71,7 +87,7 @@ The pending list is empty.
 
 - Where the pins cannot show exact timing, the bench accepts any consistent outcome: a resolution that lands just after a miss of its page is checked against a cycle bound, a resident answer is allowed while a map of the page is in flight, `MERGES` and `PARKED` are checked as a sum, and the way choice only in the merge run. In the range runs, a miss deciding exactly while its page's steps run cannot be confirmed at the pins, so every edge around the steps is swept instead, and `RELEASES` is held to bounds in the scoreboard and checked exactly only in the directed cases.
 - Mutants that change nothing the pins show: in the base five of the sign-off draw (two macro read enables, a counter's clock-gate enable, the reset of one install-order entry, the reset value of the request synchronizer), and in the range also the lost reset of one slot's size bit. The bench's assertions inside the design catch three of the base's five on the RTL. Since release 1.2 the waiter bank's clock gate closes on a quiet block, so its chip enable stuck at 1 no longer shows to the quiet-macro rule. The sign-off command refuses a bench that binds inside the design, so its own bench, gate-level and mutant runs judge the pins only. [tb/README.rst](tb/README.rst) gives the reason for each.
-- The waiter banks' gate enable is a superset of their chip enable by the derivation in the specification, and the bench exercises it, but it is not proved. In the workload run the waiter and fault queue macros are almost never accessed, so their gates are barely exercised there.
+- The waiter banks' gate enable is proved a superset of their chip enable (`make prove-waiter-enable`), but with the bank wrapper's clock gate and macro left out, so the wrapper's wiring and the enable's setup at the gate rest on the equivalence checks and sign-off's timing. In the workload run the waiter and fault queue macros are almost never accessed, so their gates are barely exercised there.
 - When every pending entry sits in one way and every lookup writes a new sharer bit there, one lookup and one release every four cycles is the bound, because that way's sharer macro has one port. The same traffic holds back range steps of that way, and the skip rule then takes lookup slots. The specification states both.
 - The tracker indexes its 24-entry slot arrays with 5-bit slot numbers, and the waiter queue holds one answer that arrives while its macros read, which relies on answers arriving at most every other cycle. Assertions of the bench check both in every run, which is simulated and not proved.
 - At twice the range share that the specification derives as sustainable (one range in 64 answers instead of 128, `+range_every=64`), the release engine can fall behind, and two draws of the range bench miss the resolution rate: `workload +seed=41` (4.086 cycles) and the chain `sharers.workload` (4.069). In the phase of ranges alone the bench wants exactly one lookup every two cycles, which is stricter than the release scheduler's skip rule, and `sharers.workload +pclk_ns=10.12` at that share fails it by one lookup (2399 in 4800 cycles). All pass at the default share of one in 128. These stay listed misses (run `bench_range_share`, [runs/bench_range_share.rst](runs/bench_range_share.rst)).
@@ -80,7 +96,7 @@ The pending list is empty.
 - Hold buffers of two classes rose against release 1.1: those at input ports (1,279 and 1,316 against 1,189 and 1,034), whose cause is the constraints' minimum input delay of zero, and those of other register paths (299 and 627 against 244 and 201), which come from the repair's 15 ps margin and were not changed.
 - The range's macro clock pins come 4 to 17 ps before the mean of their registers, because its tree is built without a skew bound. `pclk` reaches the range's APB registers about 16 ps before the base's (15 ps after them in release 1.1), and only `clk` is held to the base's.
 - The cells in the pin channels and the 5 um gap (4,616 in the base) lie up to 62 um from a spare group, because no group may stand there. A fix there takes a spare with a longer wire. Release 1.2 is a new set of base layers, and 8 of the 14 spare groups stand up to 3.0 um from their places in release 1.1.
-- No metal-only change was made on the release layouts. The base-layer check (`make check-base-layers-bad`) was run on copies of release 1.2's base GDS: it passed on changed signal wires and vias and failed on a moved cell, a removed M1 rail and a shortened M5 strap.
+- Release 1.3's metal revisions: sign-off's frozen comparison of M1 excepts the rewired nets, because each new V1 via brings an M1 pad on the cell's pin and the command counts it per net; the own base-layer check holds the M1 mask under every changed via instead. The new register is on no scan chain, so it and its next-state logic are not tested by scan. Equivalence of the metal netlists in the project's own check needs the new register renamed in the compared copy, since the checker paired no registers under the spare's name. The patched bench accepts either outcome for a miss whose lookup overlaps a write of `CONTROL.resident_off`, about 50 core cycles (about 150 of 600 resident answers in the traffic run), because the pins cannot show the edge on which the write lands. The project's own path report through the new logic (`make metal1-report`) uses its own extraction and reads 14 to 20 ps below sign-off's tables on the same paths (base and range, worst path into `rdata_core[16]`), so the record quotes sign-off's.
 - The routed-netlist equivalence proofs (`make equivalence-routed`, `make range-equivalence-routed`, both equivalent with the spares in) hold scan off. Sign-off's own `equiv` and `rtl` checks passed on both revisions, and rest 5 compare points of the APB read data on random cycles rather than a proof.
 - The macros have typical-only timing views, so every figure through a macro is an estimate.
 
@@ -93,14 +109,18 @@ The make targets build each stage into `build/`, which may be a link to a cache 
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow stage by stage |
 | `make bench-verilator`, `make bench-sim` | every bench run in Verilator and in the simulator |
 | `make model` | the protocol models of both revisions (outside CI, needs the Debian package rumur) |
-| `make ci` | the test command of CI: model tests, the function checks of sign-off for both revisions, the flow of both through global placement, equivalence of the base's netlist with the RTL, the early sign-off runs and the floorplan and macro checks |
+| `make ci` | the test command of CI: model tests, the function checks of sign-off for both revisions, the flow of both through global placement, equivalence of the base's netlist with the RTL, the early sign-off runs and the floorplan and macro checks, and for release 1.3 the patched sources and model, sign-off's lock, design and bench checks and early runs of `pfu-metal1` and `pfu-range-metal1`, and the waiter enable proof |
 | `make slack` | sign-off's timing and electrical checks on the routed layout |
 | `make equivalence-routed` | equivalence of the routed netlist with the RTL, scan held off |
-| `make views` | the hand-off views of both revisions under `build/views/base` and `build/views/range` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against sign-off and on identical abstracts |
-| `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, the whole sign-off run of each with the release bars (`--release`, which holds the figures to runs/signoff.csv; `SIGNOFF_ARGS=--record` writes them there instead), the project's own checks of each, and then `make views` |
+| `make views` | the hand-off views of both revisions and of their metal revisions under `build/views/base`, `range`, `metal1` and `range-metal1` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF; a metal revision has no placed netlist of its own), checked on every port, on port slacks against sign-off, on identical abstracts of the two revisions and on each metal revision's abstract against its release's |
+| `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, then the metal revision of each, the whole sign-off run of all four levels with the release bars (`--release`, which holds the figures to runs/signoff.csv; `SIGNOFF_ARGS=--record` writes them there instead), the project's own checks of each, and then `make views` |
 | `make range-gds`, `make range-slack`, `make range-own-checks`, `make range-equivalence-routed` | the range revision's flow, timing checks, own checks and routed-netlist equivalence |
 | `make floorplan-picture` | the small floorplan picture of the README |
 | `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization, clock arrivals (each macro clock pin against its registers, and for the range its mean arrival against the base's), spare cells, macro power against gated duty from sign-off's power run, and the reports of enable paths and hold buffers by class; and their failing cases |
+| `make metal1-layout`, `make range-metal1-layout` | release 1.3: the metal-only stage on release 1.2's final database of each revision (rewiring by the change's list, routing of the changed nets with every other net held, splice, GDS), started only from release 1.2 as recorded |
+| `make metal1-src`, `metal1-bench`, `metal1-faults`, `metal1-model-test` and the `range-` forms | the patched sources, every run of the patched bench, the hand-made faults of the new logic, and the patched model's cases |
+| `make metal1-own-checks`, `make range-metal1-own-checks` and their `-bad` forms | the own checks on the metal layouts, with the spares held to the change's list, the reduced base-layer check, the routed equivalence with the patched RTL and the change's report |
+| `make prove-waiter-enable`, `make prove-waiter-enable-bad` | the proof that each waiter bank's gate enable covers its chip enable, and its failing case |
 | `make check-base-layers TAPED_OUT_GDS=... ECO_GDS=...`, `make check-base-layers-bad` | after a metal-only change, the base layers, cells and supply shapes held to the taped-out GDS, and the check's passing and failing cases |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Yosys, KLayout, Python 3 with pytest, and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
@@ -114,5 +134,5 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own sign-off checks
 - [tools/README.rst](tools/README.rst): the design tools, their versions and the step each runs
 - [tb/README.rst](tb/README.rst), [model/README.rst](model/README.rst), [murphi/README.rst](murphi/README.rst): testbench and models
-- [eco/](eco/): the range revision's RTL and bench patch, and its layout settings and scripts
+- [eco/](eco/): the range revision's RTL and bench patch with its layout settings and scripts, and release 1.3's patches (`eco/metal1*.patch`) and the change's lists (`eco/metal1_base.list`, `eco/metal1_range.list`)
 - [runs/](runs/): the runs table and a record of each run that decided something
