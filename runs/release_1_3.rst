@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is the first metal-only change of release 1.2 (commit ``725bde5``), in both revisions. It adds ``CONTROL.resident_off`` and the metal revision field of ``REVISION`` on spare cells placed since release 1.1, and changes no cell, pin or supply shape. The figures were recorded by run ``record_1_3`` (commit ``ab1ac39``, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder), and release run ``release_1_3`` rebuilt the release commit and held its figures to that record (see Release run).
+Release 1.3 is the first metal-only change of release 1.2 (commit ``725bde5``), in both revisions. It adds ``CONTROL.resident_off`` and the metal revision field of ``REVISION`` on spare cells placed since release 1.1, and changes no cell, pin or supply shape. The figures were recorded by run ``record_1_3`` (commit ``ab1ac39``, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder), and release run ``release_1_3`` (commit ``5ff4c92``) rebuilt the release commit and held its figures to that record (see Release run).
 
 Why
 ---
@@ -203,7 +203,20 @@ Pictures
 Release run
 -----------
 
-TBD
+Run ``release_1_3`` is ``make signoff`` from a clean checkout of the release commit ``5ff4c92`` with an empty build folder. It rebuilt release 1.2 in both revisions, then both metal revisions, and ran the four sign-off runs one after the other with the release bars, each level's own checks after its run and ``make views`` beside them (``scripts/signoff_all.sh``). It exited 0 after 83 minutes: SIGNOFF PASS for ``pfu`` (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), ``pfu-range``, ``pfu-metal1`` and ``pfu-range-metal1`` (30 passed each; not applicable: antenna, rebuilt, levels, faults), with every figure held to run ``record_1_3``'s, every own check of all four levels passing, and ``make views`` building and checking the views of all four, each metal revision's abstract holding its release's outline, pins and obstructions.
+
+Every final DEF is byte-identical to run ``record_1_3``'s, and the GDS files have the same digests with their record dates set to zero. The layouts, for later runs to compare with:
+
+::
+
+    85c00d165bb95ca699c98887599c2fbb6515a1ae00637924000a6d255dfd4d1f  base 6_final.def (release 1.2)
+    5fb00bfad3f731ed22050082f50c2cfb0f86ef62040ffdb961961ec51ded640d  range 6_final.def (release 1.2)
+    2da51fb014e06880a7d4a02f5be9e3022db5b3b4098bb41b2526214795fcf853  metal1 6_final.def
+    22f80759da3e726d3a6425e49845fb1dc0f3f3d942cdf8fb99f4f9e2c2e15752  range-metal1 6_final.def
+    39738b6f4f146986ce206c310dcd7cf11e0e0c457cdbc0a07f7f931dfe2f2853  metal1 6_final.gds without dates
+    8e7ada67c4dfc652320e082f07983cb4c54978adc90ec682bee9dfa24f036990  range-metal1 6_final.gds without dates
+
+CI (``.ci/run`` on a fresh clone with an empty home folder) passed 20 checks and failed none in 538 s on ``ab1ac39``, beside run ``record_1_3``, and in 667 s on ``f1d13c7`` beside this run.
 
 What failed or went unchecked
 -----------------------------

@@ -39,3 +39,5 @@ release_1_2_base,route,28.9,0.0,12.3,208,0,6085,41828,725bde5
 release_1_2_range,route,17.8,0.0,7.5,291,0,6570,46263,725bde5
 record_1_3_metal1,metal-only route,29.0,0.0,12.3,,0,6085,41828,ab1ac39
 record_1_3_range_metal1,metal-only route,17.3,0.0,7.5,,0,6570,46263,ab1ac39
+release_1_3_metal1,metal-only route,29.0,0.0,12.3,,0,6085,41828,5ff4c92
+release_1_3_range_metal1,metal-only route,17.3,0.0,7.5,,0,6570,46263,5ff4c92

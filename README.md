@@ -34,7 +34,7 @@ Release 1.2 clocks each SRAM macro through a clock gate of its own, which opens 
 | global route overflow, against the capacity after the 25% adjustment | none before detailed routing (the team's rule); release 1.2 plan: base at most release 1.0's 160 tracks, range at most release 1.1's 256 | 218 tracks on 208 gcell edges at the first global route, 142 after the repairs: missed | 317 tracks on 291 edges, 261 after the repairs: missed | router log |
 | power on the workload | | 47.0 mW, of which 41.1 mW macros and 6.0 mW logic (see below) | 47.9 mW, of which 41.6 mW macros and 6.3 mW logic | sign-off |
 
-Release 1.3 is metal revision 1 of release 1.2 in both revisions, signed off at the levels `pfu-metal1` and `pfu-range-metal1`. Its figures come from run `record_1_3` (`make signoff SIGNOFF_ARGS=--record` at commit `ab1ac39`, SIGNOFF PASS for all four levels and every own check passing). The layouts of release 1.2, on which the table above stands, are rebuilt byte-identical in that run.
+Release 1.3 is metal revision 1 of release 1.2 in both revisions, signed off at the levels `pfu-metal1` and `pfu-range-metal1`. Its figures come from run `record_1_3` (`make signoff SIGNOFF_ARGS=--record` at commit `ab1ac39`, SIGNOFF PASS for all four levels and every own check passing). Release 1.3 is commit `5ff4c92`: its release run `release_1_3`, a clean `make signoff` of that commit, gave SIGNOFF PASS for all four levels with the release bars, every own check and `make views` passed, on layouts identical to those of `record_1_3`. The layouts of release 1.2, on which the table above stands, are rebuilt byte-identical in that run.
 
 | target | specification or plan | base, metal revision 1 | range, metal revision 1 | source |
 |---|---|---|---|---|
@@ -74,12 +74,14 @@ Each release is named by its commit:
 | 1.0 | `96ea16c` | both revisions (the base RTL frozen at `5c36cb0` and the range patch) with their constraints, layout scripts and settings, sign-off configurations and own checks, from which `make views` builds the hand-off views; SIGNOFF PASS for `pfu` and `pfu-range` with the release bars, and every own check and view check passing, in one clean `make signoff` | `release_1_0` ([runs/release_1_0.rst](runs/release_1_0.rst)) |
 | 1.1 | `34f720b` | release 1.0 with 448 spare cells in both revisions, their checks, the metal-only procedure and its base-layer check, and the macro clock buffers moved beside their leaf buffers; SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check and view check passing, in one clean `make signoff` (the first release run at `ecb3082` failed only its views' fixed port-slack tolerance) | `release_1_1` ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 | 1.2 | `725bde5` | a clock gate before each macro's clock pin in both revisions (the one RTL change after freeze), gates sized and placed beside their pins, threshold recovery after the last repair, scan chains ordered by clock leaf, the range's clock arrival held within 5 ps of the base's, and the checks of gated duty, enable paths, hold buffers and arrivals; a new set of base layers, with pins, outline, macro places and spare cells as in 1.1; SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check and view check passing, in one clean `make signoff` of 45 minutes; the overflow targets of its plan missed | `release_1_2` ([runs/release_1_2.rst](runs/release_1_2.rst)) |
+| 1.3 | `5ff4c92` | metal revision 1 of release 1.2 in both revisions: `CONTROL.resident_off` and `REVISION` bits 23:16 as patches on release 1.2's sources, made on 10 and 8 spares of group `g11` by a metal-only stage on release 1.2's final databases (masks V1 to V6 and M2 to M7 alone), with its own sign-off levels `pfu-metal1` and `pfu-range-metal1`, the own checks holding the spares to the change's lists, and the waiter enable proof; SIGNOFF PASS for `pfu` (29 passed), `pfu-range`, `pfu-metal1` and `pfu-range-metal1` (30 passed each) with the release bars, every own check and view check passing, in one clean `make signoff` of 83 minutes; release 1.2's layouts rebuilt byte-identical | `release_1_3` ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 
 - The hand-off views of both revisions by `make views` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against the sign-off constraints, and on identical abstracts. [doc/integration.rst](doc/integration.rst) tells how one revision is swapped for the other.
 
 Open:
 
-- Release 1.2 is made (see the release table). It missed two targets of its plan after the layouts tried, and the release went on with them listed: the base's global-route overflow (218 tracks at the first global route against release 1.0's 160) and the range's (317 against release 1.1's 256). [runs/release_1_2.rst](runs/release_1_2.rst) gives the layouts tried and the causes. Every target of the specification is met.
+- Release 1.3 is made (see the release table). Two deviations are listed with their reasons: sign-off's frozen comparison of M1 excepts the rewired nets, whose V1 pads the own base-layer check holds instead, and the metal revisions' abstracts match release 1.2's in content but list the pins in another order.
+- Release 1.2 missed two targets of its plan after the layouts tried, and the release went on with them listed: the base's global-route overflow (218 tracks at the first global route against release 1.0's 160) and the range's (317 against release 1.1's 256). No metal-only change can move a cell, so release 1.3 keeps them. [runs/release_1_2.rst](runs/release_1_2.rst) gives the layouts tried and the causes. Every target of the specification is met.
 
 The pending list is empty.
 
@@ -98,6 +100,7 @@ The pending list is empty.
 - The cells in the pin channels and the 5 um gap (4,616 in the base) lie up to 62 um from a spare group, because no group may stand there. A fix there takes a spare with a longer wire. Release 1.2 is a new set of base layers, and 8 of the 14 spare groups stand up to 3.0 um from their places in release 1.1.
 - Release 1.3's metal revisions: sign-off's frozen comparison of M1 excepts the rewired nets, because each new V1 via brings an M1 pad on the cell's pin and the command counts it per net; the own base-layer check holds the M1 mask under every changed via instead. The new register is on no scan chain, so it and its next-state logic are not tested by scan. Equivalence of the metal netlists in the project's own check needs the new register renamed in the compared copy, since the checker paired no registers under the spare's name. The patched bench accepts either outcome for a miss whose lookup overlaps a write of `CONTROL.resident_off`, about 50 core cycles (about 150 of 600 resident answers in the traffic run), because the pins cannot show the edge on which the write lands. The project's own path report through the new logic (`make metal1-report`) uses its own extraction and reads 14 to 20 ps below sign-off's tables on the same paths (base and range, worst path into `rdata_core[16]`), so the record quotes sign-off's.
 - The routed-netlist equivalence proofs (`make equivalence-routed`, `make range-equivalence-routed`, both equivalent with the spares in) hold scan off. Sign-off's own `equiv` and `rtl` checks passed on both revisions, and rest 5 compare points of the APB read data on random cycles rather than a proof.
+- In release 1.3 the worst clock slew rose from 23.8 to 28.5 ps (base) and from 30.2 to 41.5 ps (range) on the configuration gate's tree, which gained the new flip-flop and was routed again, within its limit. The range's sign-off bench list, with the seven new runs chained into one entry, took 41.8 s in run `record_1_3` (35.8 s on a quieter machine), against the 40 s its design file gives; the bench check passed.
 - The macros have typical-only timing views, so every figure through a macro is an estimate.
 
 ## Building
