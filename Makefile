@@ -1,16 +1,22 @@
 include tools/tools.mk
 
 BUILD ?= build/flow
-RESULTS = $(BUILD)/results/asap7/pfu/base
-LOGS = $(BUILD)/logs/asap7/pfu/base
-REPORTS = $(BUILD)/reports/asap7/pfu/base
+# the 1.05 GHz grade runs these rules again with its own folder, settings and constraints
+# (mk/fast.mk); their defaults are release 1.2's base
+VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
+CONFIG_FILES ?= flow/config.mk
+FUNC_SDC ?= constraints/pfu_func.sdc
+RESULTS = $(BUILD)/results/asap7/pfu/$(VARIANT)
+LOGS = $(BUILD)/logs/asap7/pfu/$(VARIANT)
+REPORTS = $(BUILD)/reports/asap7/pfu/$(VARIANT)
 STAMPS = $(BUILD)/stamps
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL ?= $(filter rtl/%,$(DESIGN_FILES))
 MACROS = fakeram7_256x34 fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_128x64
 
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
        WORK_HOME=$(abspath $(BUILD)) $(FLOW_TOOL_ARGS)
 
 .PHONY: all synth floorplan place ci-flow picture early equivalence equivalence-routed check-floorplan test-check-floorplan cts route gds \
@@ -26,19 +32,19 @@ $(STAMPS)/%.sum: FORCE
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # synthesis
-synth_inputs = $(RTL) tools/synth.tcl constraints/pfu_func.sdc
+synth_inputs = $(RTL) tools/synth.tcl $(FUNC_SDC)
 synth_settings = $(RTL)
 $(STAMPS)/synth.sum: $(synth_inputs)
 
 synth: $(RESULTS)/1_2_yosys.v
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth $(RESULTS)
-	$(call synthesize,$(BUILD)/synth,$(RTL),constraints/pfu_func.sdc)
-	cp constraints/pfu_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(call synthesize,$(BUILD)/synth,$(RTL),$(FUNC_SDC))
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	cp $(BUILD)/synth/pfu.v $@
 
 # floorplan: outline, macros, pins, taps, grid and scan flops
-floorplan_inputs = $(RESULTS)/1_2_yosys.v flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
+floorplan_inputs = $(RESULTS)/1_2_yosys.v $(CONFIG_FILES) flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 $(STAMPS)/floorplan.sum: $(floorplan_inputs)
 
@@ -48,7 +54,7 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.sum
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=2_floorplan
 
 # placement: first placement and scan stitching, global placement, repair, detailed placement
-place_inputs = $(RESULTS)/2_floorplan.def flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/channel_density.tcl flow/after_global_place.tcl
+place_inputs = $(RESULTS)/2_floorplan.def $(CONFIG_FILES) flow/scan_stitch.tcl flow/spares.tcl flow/channel_density.tcl flow/after_global_place.tcl
 $(STAMPS)/place.sum: $(place_inputs)
 
 place: $(RESULTS)/3_place.def
@@ -108,7 +114,7 @@ equivalence-routed: $(RESULTS)/6_final.gds
 
 # clock tree: the tree without the macros, the macros on its leaves, the trunk rule and
 # the repair against the propagated clocks
-cts_inputs = $(RESULTS)/3_place.def flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl constraints/pfu_func.sdc
+cts_inputs = $(RESULTS)/3_place.def $(CONFIG_FILES) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(FUNC_SDC)
 $(STAMPS)/cts.sum: $(cts_inputs)
 
 cts: $(RESULTS)/4_cts.def
@@ -117,18 +123,22 @@ $(RESULTS)/4_cts.def: $(STAMPS)/cts.sum
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=4_cts
 
 # routing: global route and its repair, detailed route, filler cells
-route_inputs = $(RESULTS)/4_cts.def flow/config.mk flow/vt_recovery.tcl
+route_inputs = $(RESULTS)/4_cts.def $(CONFIG_FILES) flow/vt_recovery.tcl
 $(STAMPS)/route.sum: $(route_inputs)
 
-route: $(RESULTS)/5_route.def
-$(RESULTS)/5_route.def: $(STAMPS)/route.sum
+# global route with its repair and the threshold recovery, on which layout ideas are judged
+global-route: $(RESULTS)/5_1_grt.def
+$(RESULTS)/5_1_grt.def: $(STAMPS)/route.sum
 	$(FLOW) do-5_1_grt
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=5_1_grt
+
+route: $(RESULTS)/5_route.def
+$(RESULTS)/5_route.def: $(RESULTS)/5_1_grt.def
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=5_route
 
 # final database, DEF and netlist, then the GDS merge
-gds_inputs = $(RESULTS)/5_route.def flow/config.mk flow/final_layers.tcl
+gds_inputs = $(RESULTS)/5_route.def $(CONFIG_FILES) flow/final_layers.tcl
 $(STAMPS)/gds.sum: $(gds_inputs)
 
 gds: $(RESULTS)/6_final.gds
@@ -167,6 +177,8 @@ slack: $(RESULTS)/6_final.gds
 # takes most of the memory.
 # release 1.2 in both revisions: the base from its RTL, then the range as an ECO on the
 # base's final database; then release 1.3, the metal revision of each, on those databases.
+# Beside them, release 1.4's 1.05 GHz grade in both revisions (mk/fast.mk), whose layouts run
+# in a lane of their own on the remaining cores.
 # Each sign-off and each set of own checks runs even when one before failed, beside the
 # hand-off views of all four (scripts/signoff_all.sh). The release bars apply, so nothing may
 # stand open and the figures must lie near runs/signoff.csv. After a change that moves them,
@@ -174,12 +186,15 @@ slack: $(RESULTS)/6_final.gds
 SIGNOFF_ARGS ?= --release
 
 signoff:
-	rm -rf $(BUILD) build/range build/views build/metal1 build/range-metal1
-	$(MAKE) gds
-	$(MAKE) power-sources
-	$(MAKE) range-gds
-	$(MAKE) range-power-sources
-	$(MAKE) metal1-gds range-metal1-gds metal1-synth range-metal1-synth
+	rm -rf $(BUILD) build/range build/views build/metal1 build/range-metal1 build/fast build/range-fast
+	mkdir -p build
+	{ $(MAKE) fast-gds && $(MAKE) fast-power-sources && $(MAKE) range-fast-gds && $(MAKE) range-fast-power-sources; } \
+	  > build/grade_layouts.log 2>&1 & grade=$$!; \
+	status=0; \
+	{ $(MAKE) gds && $(MAKE) power-sources && $(MAKE) range-gds && $(MAKE) range-power-sources && \
+	  $(MAKE) metal1-gds range-metal1-gds metal1-synth range-metal1-synth; } || status=1; \
+	wait $$grade || { tail -40 build/grade_layouts.log; status=1; }; \
+	exit $$status
 	status=0; \
 	$(MAKE) check-floorplan || status=1; \
 	scripts/signoff_all.sh "$(SIGNOFF_ARGS)" || status=1; \
@@ -215,3 +230,6 @@ include mk/formal.mk
 include mk/metal1.mk
 include mk/metal1_checks.mk
 include mk/metal1_src.mk
+include mk/fast.mk
+include mk/reset_checks.mk
+include mk/fast_checks.mk

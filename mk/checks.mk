@@ -115,7 +115,7 @@ check-cells: $(CHECKS)/pfu_final.v $(FINAL_DEF)
 
 # clock arrivals, one session a corner
 # $(call clock_arrivals,corner,folder,extra script)
-clock_arrivals = CHECK_CORNER=$(1) CHECK_DEF=$(FINAL_DEF) CHECK_MACROS="$(MACROS)" CHECK_SDC=constraints/pfu_func.sdc \
+clock_arrivals = CHECK_CORNER=$(1) CHECK_DEF=$(FINAL_DEF) CHECK_MACROS="$(MACROS)" CHECK_SDC=$(FUNC_SDC) \
                  CHECK_PARASITICS="$(SIGNOFF_PARASITICS)" CHECK_PARASITICS_REQUIRED=$(SIGNOFF_PARASITICS_REQUIRED) \
                  CHECK_TABLE=$(2)/$(1).tsv CHECK_EXTRA=$(3) \
                  $(call check_layout,scripts/clock_arrivals.tcl,$(2)/$(1).log)
@@ -129,7 +129,7 @@ check-clocks: $(FINAL_DEF)
 # enable paths of the macros and their clock gates at SS, with the tree on placed wires and
 # on the routed layout
 CTS_DEF = $(RESULTS)/4_cts.def
-enable_paths = CHECK_CORNER=SS CHECK_DEF=$(1) CHECK_WIRES=$(2) CHECK_MACROS="$(MACROS)" CHECK_SDC=constraints/pfu_func.sdc \
+enable_paths = CHECK_CORNER=SS CHECK_DEF=$(1) CHECK_WIRES=$(2) CHECK_MACROS="$(MACROS)" CHECK_SDC=$(FUNC_SDC) \
                CHECK_TABLE=$(CHECKS)/enable/$(2).tsv $(call check_layout,scripts/enable_paths.tcl,$(CHECKS)/enable/$(2).log)
 
 report-enable-paths: $(FINAL_DEF)
@@ -143,7 +143,7 @@ HOLD_LOGS = $(LOGS)
 
 report-hold-buffers: $(FINAL_DEF)
 	rm -rf $(CHECKS)/hold && mkdir -p $(CHECKS)/hold
-	CHECK_CORNER=FF CHECK_DEF=$(FINAL_DEF) CHECK_MACROS="$(MACROS)" CHECK_SDC=constraints/pfu_func.sdc \
+	CHECK_CORNER=FF CHECK_DEF=$(FINAL_DEF) CHECK_MACROS="$(MACROS)" CHECK_SDC=$(FUNC_SDC) \
 	  CHECK_TABLE=$(CHECKS)/hold/FF.tsv $(call check_layout,scripts/hold_buffers.tcl,$(CHECKS)/hold/FF.log)
 	python3 scripts/hold_buffers.py $(CHECKS)/hold/FF.tsv --logs $(HOLD_LOGS) > $(CHECKS)/hold_buffers.txt; \
 	  status=$$?; cat $(CHECKS)/hold_buffers.txt; exit $$status

@@ -21,13 +21,13 @@ METAL1_OWN_CHECKS = metal1-check-scan metal1-check-reset metal1-check-cells meta
                     metal1-equivalence-routed metal1-report
 METAL1_OWN_CHECKS_BAD = metal1-check-spares-bad metal1-check-spares-ties-bad metal1-check-scan-bad metal1-check-scan-cut-bad \
                         metal1-check-clocks-bad metal1-check-clocks-other-bad metal1-check-clocks-missing-bad \
-                        metal1-check-macro-duty-bad metal1-check-base-layers-bad
-RANGE_METAL1_OWN_CHECKS = range-metal1-check-scan range-metal1-check-cells range-metal1-check-clocks range-metal1-check-macros \
+                        metal1-check-macro-duty-bad metal1-check-base-layers-bad metal1-check-reset-bad
+RANGE_METAL1_OWN_CHECKS = range-metal1-check-scan range-metal1-check-reset range-metal1-check-cells range-metal1-check-clocks range-metal1-check-macros \
                           range-metal1-check-spares range-metal1-check-macro-duty range-metal1-report-enable-paths \
                           range-metal1-report-hold-buffers range-metal1-check-base-layers range-metal1-equivalence-routed \
                           range-metal1-report
 RANGE_METAL1_OWN_CHECKS_BAD = range-metal1-check-spares-bad range-metal1-check-scan-bad range-metal1-check-clocks-missing-bad \
-                              range-metal1-check-base-layers-bad
+                              range-metal1-check-base-layers-bad range-metal1-check-reset-bad
 
 .PHONY: metal1-own-checks metal1-own-checks-bad range-metal1-own-checks range-metal1-own-checks-bad \
         $(METAL1_OWN_CHECKS) $(METAL1_OWN_CHECKS_BAD) $(RANGE_METAL1_OWN_CHECKS) $(RANGE_METAL1_OWN_CHECKS_BAD) \
@@ -59,7 +59,7 @@ metal1-own-checks:
 	$(call own_checks_loop,$(METAL1_OWN_CHECKS),$(METAL1_CHECKS),scan.txt reset.txt cells.txt clocks.txt spares.txt base_layers.txt)
 
 range-metal1-own-checks:
-	$(call own_checks_loop,$(RANGE_METAL1_OWN_CHECKS),$(RANGE_METAL1_CHECKS),scan.txt cells.txt clocks.txt macros.txt spares.txt base_layers.txt)
+	$(call own_checks_loop,$(RANGE_METAL1_OWN_CHECKS),$(RANGE_METAL1_CHECKS),scan.txt reset.txt cells.txt clocks.txt macros.txt spares.txt base_layers.txt)
 
 metal1-own-checks-bad:
 	$(call bad_cases_loop,$(METAL1_OWN_CHECKS_BAD))

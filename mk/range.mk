@@ -1,17 +1,25 @@
-RANGE = build/range
+# the range revision; the grade's range runs these rules again with its own folder, sources,
+# settings and constraints (mk/fast.mk), and their defaults are release 1.2's range
+RANGE ?= build/range
+RANGE_VARIANT ?= range
+RANGE_DESIGN ?= eco/range/design.json
+RANGE_CONFIG_MK ?= eco/range/config.mk
+RANGE_CONFIG ?= eco/range/config.mk flow/config.mk
+RANGE_FUNC_SDC ?= constraints/pfu_func.sdc
+RANGE_SIGNOFF ?= signoff/pfu_range.toml
+RANGE_EARLY_OUT ?= build/signoff_range_early
 RANGE_SOURCES = $(RANGE)/src
 RANGE_BUILD = $(RANGE)/flow
-RANGE_RESULTS = $(RANGE_BUILD)/results/asap7/pfu/range
-RANGE_LOGS = $(RANGE_BUILD)/logs/asap7/pfu/range
+RANGE_RESULTS = $(RANGE_BUILD)/results/asap7/pfu/$(RANGE_VARIANT)
+RANGE_LOGS = $(RANGE_BUILD)/logs/asap7/pfu/$(RANGE_VARIANT)
 RANGE_STAMPS = $(RANGE)/stamps
 RANGE_FINAL_DEF = $(RANGE_RESULTS)/6_final.def
 BASE_FINAL_DEF = $(RESULTS)/6_final.def
 
-RANGE_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/range/design.json"))["files"]))' 2>/dev/null)
+RANGE_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RANGE_DESIGN)"))["files"]))' 2>/dev/null)
 RANGE_RTL = $(filter $(RANGE_SOURCES)/rtl/%,$(RANGE_DESIGN_FILES))
 
-RANGE_CONFIG = eco/range/config.mk flow/config.mk
-RANGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/range/config.mk \
+RANGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(RANGE_CONFIG_MK) \
              WORK_HOME=$(abspath $(RANGE_BUILD)) $(FLOW_TOOL_ARGS)
 
 .PHONY: range-equivalence-routed range-src range-synth range-floorplan range-place range-global range-cts range-route range-gds \
@@ -23,7 +31,8 @@ $(RANGE_STAMPS)/%.sum: FORCE
 	@new=$$(mktemp $@.XXXXXX) && sha256sum $(range_$*_inputs) > $$new && echo "$(range_$*_settings)" >> $$new && \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-# patched sources
+# patched sources (the grade's range has its own rule, in mk/fast.mk)
+ifeq ($(RANGE),build/range)
 range_src_inputs = $(sort $(shell find rtl tb -type f)) eco/range.patch
 $(RANGE_STAMPS)/src.sum: $(range_src_inputs)
 
@@ -33,17 +42,18 @@ $(RANGE_SOURCES)/patched: $(RANGE_STAMPS)/src.sum
 	cp -r rtl tb $(RANGE_SOURCES)/
 	patch -s -p1 --no-backup-if-mismatch -d $(RANGE_SOURCES) < eco/range.patch
 	touch $@
+endif
 
 # synthesis
-range_synth_inputs = $(RANGE_RTL) tools/synth.tcl constraints/pfu_func.sdc
+range_synth_inputs = $(RANGE_RTL) tools/synth.tcl $(RANGE_FUNC_SDC)
 range_synth_settings = $(RANGE_RTL)
-$(RANGE_STAMPS)/synth.sum: $(RANGE_SOURCES)/patched tools/synth.tcl constraints/pfu_func.sdc
+$(RANGE_STAMPS)/synth.sum: $(RANGE_SOURCES)/patched tools/synth.tcl $(RANGE_FUNC_SDC)
 
 range-synth: $(RANGE_RESULTS)/1_2_yosys.v
 $(RANGE_RESULTS)/1_2_yosys.v: $(RANGE_STAMPS)/synth.sum
 	rm -rf $(RANGE)/synth && mkdir -p $(RANGE)/synth $(RANGE_RESULTS)
-	$(call synthesize,$(RANGE)/synth,$(RANGE_RTL),constraints/pfu_func.sdc)
-	cp constraints/pfu_func.sdc $(RANGE_RESULTS)/1_2_yosys.sdc
+	$(call synthesize,$(RANGE)/synth,$(RANGE_RTL),$(RANGE_FUNC_SDC))
+	cp $(RANGE_FUNC_SDC) $(RANGE_RESULTS)/1_2_yosys.sdc
 	cp $(RANGE)/synth/pfu.v $@
 
 # the base is built first, and its final DEF is what the range keeps
@@ -112,10 +122,10 @@ $(RANGE_RESULTS)/3_3_place_gp.def: $(RANGE_STAMPS)/global.sum
 	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=3_3_place_gp
 
 range-early: $(RANGE_RESULTS)/3_3_place_gp.def
-	signoff run signoff/pfu_range.toml --early $< --out build/signoff_range_early
+	signoff run $(RANGE_SIGNOFF) --early $< --out $(RANGE_EARLY_OUT)
 
 # clock tree
-range_cts_inputs = $(RANGE_RESULTS)/3_place.def $(RANGE_CONFIG) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl constraints/pfu_func.sdc
+range_cts_inputs = $(RANGE_RESULTS)/3_place.def $(RANGE_CONFIG) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(RANGE_FUNC_SDC)
 $(RANGE_STAMPS)/cts.sum: $(range_cts_inputs)
 
 range-cts: $(RANGE_RESULTS)/4_cts.def
@@ -127,10 +137,13 @@ $(RANGE_RESULTS)/4_cts.def: $(RANGE_STAMPS)/cts.sum
 range_route_inputs = $(RANGE_RESULTS)/4_cts.def $(RANGE_CONFIG) flow/vt_recovery.tcl
 $(RANGE_STAMPS)/route.sum: $(range_route_inputs)
 
-range-route: $(RANGE_RESULTS)/5_route.def
-$(RANGE_RESULTS)/5_route.def: $(RANGE_STAMPS)/route.sum
+range-global-route: $(RANGE_RESULTS)/5_1_grt.def
+$(RANGE_RESULTS)/5_1_grt.def: $(RANGE_STAMPS)/route.sum
 	$(RANGE_FLOW) do-5_1_grt
 	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=5_1_grt
+
+range-route: $(RANGE_RESULTS)/5_route.def
+$(RANGE_RESULTS)/5_route.def: $(RANGE_RESULTS)/5_1_grt.def
 	$(RANGE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(RANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE=5_route
 
@@ -147,7 +160,7 @@ $(RANGE_FINAL_DEF): $(RANGE_RESULTS)/6_final.gds
 
 # sign-off runs on the range
 range-slack: $(RANGE_RESULTS)/6_final.gds
-	signoff run signoff/pfu_range.toml --only slack,electrical --out build/signoff_range_slack
+	signoff run $(RANGE_SIGNOFF) --only slack,electrical --out $(RANGE_SLACK_OUT)
 
 # equivalence of the routed range netlist with the range RTL, scan held off
 range-equivalence-routed: $(RANGE_RESULTS)/6_final.gds
@@ -155,11 +168,11 @@ range-equivalence-routed: $(RANGE_RESULTS)/6_final.gds
 	$(call prove_equal,$(RANGE)/equivalence_routed,$(RANGE_RTL),$(RANGE_RESULTS)/6_final_functional.v,$(RANGE)/synth/stages)
 
 range-frozen: $(RANGE_RESULTS)/6_final.gds
-	signoff run signoff/pfu_range.toml --only frozen,placement,macros,grid --out build/signoff_range_frozen
+	signoff run $(RANGE_SIGNOFF) --only frozen,placement,macros,grid --out $(RANGE)/signoff_frozen
 
 # supply feed points; the grid is the base's, so they must come out as the base's
 range-power-sources: $(RANGE_RESULTS)/6_final.gds
-	python3 scripts/power_sources.py --def $(RANGE_FINAL_DEF) --toml signoff/pfu_range.toml
+	python3 scripts/power_sources.py --def $(RANGE_FINAL_DEF) --toml $(RANGE_SIGNOFF)
 
 # layout picture of the routed range
 range_picture_inputs = $(RANGE_RESULTS)/6_final.gds flow/picture.tcl scripts/png_palette.py

@@ -1,11 +1,13 @@
 RANGE_CHECKS = $(RANGE)/checks
-RANGE_OWN_CHECKS = range-check-scan range-check-cells range-check-clocks range-check-macros range-check-spares \
+RANGE_OWN_CHECKS = range-check-scan range-check-reset range-check-cells range-check-clocks range-check-macros range-check-spares \
                    range-check-macro-duty range-report-enable-paths range-report-hold-buffers
-RANGE_OWN_CHECKS_BAD = range-check-macros-bad range-check-spares-moved-bad
+RANGE_OWN_CHECKS_BAD = range-check-macros-bad range-check-spares-moved-bad range-check-reset-bad
 
 # the base's recipes, given the range's layout, report folder and sign-off extraction
-RANGE_CHECK_FILES = FINAL_DEF=$(RANGE_FINAL_DEF) CHECKS=$(RANGE_CHECKS) SIGNOFF_PARASITICS='build/{signoff/pfu-range,signoff_range_slack}/parasitics' \
-                    CTS_DEF=$(RANGE_RESULTS)/4_cts.def HOLD_LOGS=$(RANGE_LOGS) SIGNOFF_POWER=build/signoff/pfu-range
+RANGE_SIGNOFF_OUT ?= build/signoff/pfu-range
+RANGE_SLACK_OUT ?= build/signoff_range_slack
+RANGE_CHECK_FILES = FINAL_DEF=$(RANGE_FINAL_DEF) CHECKS=$(RANGE_CHECKS) SIGNOFF_PARASITICS='build/{$(RANGE_SIGNOFF_OUT:build/%=%),$(RANGE_SLACK_OUT:build/%=%)}/parasitics' \
+                    CTS_DEF=$(RANGE_RESULTS)/4_cts.def HOLD_LOGS=$(RANGE_LOGS) SIGNOFF_POWER=$(RANGE_SIGNOFF_OUT)
 
 .PHONY: range-own-checks range-own-checks-bad $(RANGE_OWN_CHECKS) $(RANGE_OWN_CHECKS_BAD)
 
@@ -15,7 +17,7 @@ range-own-checks:
 	for check in $(RANGE_OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "$$check passed"; else echo "$$check FAILED"; failed=1; fi; \
 	done; \
-	grep -h -E '^(PASS|FAIL) ' $(addprefix $(RANGE_CHECKS)/,scan.txt cells.txt clocks.txt macros.txt spares.txt) | tee $(RANGE_CHECKS)/summary.txt; \
+	grep -h -E '^(PASS|FAIL) ' $(addprefix $(RANGE_CHECKS)/,scan.txt reset.txt cells.txt clocks.txt macros.txt spares.txt) | tee $(RANGE_CHECKS)/summary.txt; \
 	test $$failed -eq 0
 
 range-own-checks-bad:

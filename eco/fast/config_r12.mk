@@ -1,0 +1,6 @@
+# the trial of the grade on release 1.2's floorplan: the grade's settings with release 1.2's
+# macro places and gap
+FAST_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+include $(FAST_DIR)config.mk
+
+export PFU_CROSSING_GAP = 5.0
