@@ -537,3 +537,41 @@ Sizing
 ------
 
 ``TRACKER_DEPTH`` is the sizing parameter. It is planned at 16, and any value from 8 to 24 is accepted. The cells are counted at the first synthesis of the full design, and the depth is then set within that range to come nearest 46,000 cells for ``base``. The chosen depth, the cell count and the reason are recorded in the runs table, and ``REVISION`` reports the depth. One resolution every four cycles is sustained while the invalidation round trip stays within four cycles per slot, that is 32 cycles at depth 8, 64 at 16 and 96 at 24. The 5-bit slot number and the 5-bit busy count hold every accepted depth. The locked ceiling of 92,000 cells bounds the synthesized netlist at any depth.
+
+1.05 GHz grade (release 1.4)
+----------------------------
+
+The chip's faster part runs the core clock at 1.05 GHz. The grade is a second implementation of release 1.3's logic in both revisions, full-layer and beside the 1.0 GHz ones, in the same outline and with the same pins, so that the chip takes either grade in one place. Its levels are ``pfu-fast`` and ``pfu-range-fast``, and their limits are the grade's limits file (``signoff/pfu_fast.limits.toml``). The 1.0 GHz levels, their sources, layouts and records are unchanged by it.
+
+Clock
+   ``clk`` has a period of 952 ps, 0.4 ps shorter than 1/1.05 GHz. Setup is signed off at SS with 30 ps of uncertainty and a 5% derate, hold at SS and FF with 8 ps, as at 1.0 GHz. ``pclk`` and scan shift keep their 10 ns. The grade's functional constraints (``constraints/pfu_fast_func.sdc``) differ from release 1.2's only in the core period. The shift constraints are shared.
+
+Port paths
+   The port budgets keep their values in picoseconds, because the outside part of each port path is the neighbour's output stage and wire, which this block's grade does not shorten. The block's own share of every port path therefore loses the whole 48 ps:
+
+   ============================================== ========= ========= ============ =====================
+   interface                                      outside   inside    after derate at 1.0 GHz (derated)
+   ============================================== ========= ========= ============ =====================
+   ``miss0_`` to ``miss3_``, ``ack_`` (in)        400 ps    522 ps    497 ps       543 ps
+   ``relay_``, ``resolution_`` (in)               450 ps    472 ps    450 ps       495 ps
+   west readies (out)                             as above  as above  as above     as above
+   ``fault_``, ``forward_`` (out)                 400 ps    522 ps    497 ps       543 ps
+   ``fault_credit``, ``forward_ready`` (in)       400 ps    522 ps    497 ps       543 ps
+   ``replay_`` (out), ``replay_ready`` (in)       450 ps    472 ps    450 ps       495 ps
+   ``invalidate_`` (out), ``invalidate_ready``    550 ps    372 ps    354 ps       400 ps
+   APB (in and out)                               4,500 ps  5,470 ps  5,210 ps     5,210 ps
+   ============================================== ========= ========= ============ =====================
+
+   Inside is the period less the budget and the 30 ps of uncertainty; the port-register skew comes out of it as at 1.0 GHz.
+
+Supply drop
+   The macro powers of the drop analysis scale with the clock: 2.1 mW for each 256-word macro and 1.05 mW for each 128-word macro (31.5 mW for the sixteen). The limit stays 3% on each rail.
+
+Targets
+   Both levels sign off with the release bars: setup at SS and hold at SS and FF at 952 ps, drop at most 3%, DRC, LVS, every bench run with its latency and interval figures, coverage and mutants. SLVT is at most 25% of the cells, the port registers' clock arrivals lie within 30 ps of each other at SS, TT and FF, and the range's mean arrival at the port registers lies within 5 ps of the grade's base at each corner, so that one revision still replaces the other. The routed netlists are proved equal to their RTL, and every own check passes on both. Power on the workload is reported at 1.05 GHz beside release 1.3's at 1.0 GHz.
+
+What stays from release 1.3
+   The grade implements release 1.3's logic: its base is release 1.2's RTL with the metal revision's patch, and its range applies the range patch first, as the metal levels' sources are built. ``REVISION`` reads as in release 1.3, because software keys the ``resident_off`` rule on it and the registers are the same; the part, not a register, tells the grades apart. ``CONTROL.resident_off`` is an ordinary register here, synthesized and on a scan chain, so release 1.3's loss of scan coverage does not apply to the grade. The bench, the bench hunks of the range and metal patches and the release 1.3 patches are locked for the grade, and every run of the release 1.3 bench lists passes unchanged on it. The macro clock gates, the tree on M5 to M7, the threshold recovery after the last repair, the scan order by clock leaf, the hold repair and the spare cells (14 groups of release 1.1's mix, placed anew) keep release 1.2's structure.
+
+Registers between the ports
+   No register is added to or removed from the paths between the west port registers and the east output registers. The locked bench holds an idle miss's fault record and resident answer to 5 or 6 cycles and a forwarded miss to 2 or 3, so one more register between arbitration and the table read makes the late-aligned record 7 cycles and the workload run fails; it would also move the lookup's macro reads to the odd edges that releases use, and keeping the parity would cost two cycles (7 or 8, beyond the latency limit). A path of the lookup pipeline, the residency address among them, is closed by placement, sizing, threshold, the clock tree or a duplicate of the register that already drives it. An RTL change for speed is made only where a timing report taken after the clock tree and its repair shows a path that layout cannot close, may retime logic only off the lookup pipeline where the pins see the same transfers on the same edges, keeps every register of the map, and forms one patch of the grade applied after the metal revision's.

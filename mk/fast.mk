@@ -18,8 +18,8 @@ RANGE_FAST_SOURCES = $(RANGE_FAST)/src
 RANGE_FAST_CHECKS = $(RANGE_FAST)/checks
 FAST_RANGE_PATCH = $(wildcard eco/fast_range.patch)
 
-.PHONY: fast-src range-fast-src fast-synth fast-floorplan fast-place fast-global fast-cts fast-global-route fast-route fast-gds \
-        fast-r12-synth fast-r12-place fast-r12-cts fast-r12-global-route
+.PHONY: fast-src range-fast-src fast-synth fast-floorplan fast-place fast-global fast-cts fast-global-route fast-route fast-gds
+
 
 # patched sources: the metal levels' patches, then the grade's own, each without fuzz
 $(FAST)/stamps/src.sum: FORCE
@@ -56,7 +56,7 @@ $(RANGE_FAST_SOURCES)/patched: $(RANGE_FAST)/stamps/src.sum
 # the Makefile's stages in a folder of the grade's, with a configuration of its own
 # $(call fast_stage,folder,configuration,target)
 fast_stage = $(MAKE) --no-print-directory BUILD=$(1) VARIANT=fast FLOW_CONFIG=$(2) \
-             CONFIG_FILES="$(sort $(2) eco/fast/config.mk eco/fast/settings.mk) flow/config.mk" \
+             CONFIG_FILES="$(sort $(2) eco/fast/config.mk eco/fast/settings.mk eco/fast/cts_finish.tcl) flow/config.mk" \
              FUNC_SDC=$(FAST_FUNC_SDC) RTL="$(FAST_RTL)" $(3)
 
 FAST_STAGES = synth floorplan place cts global-route route gds ci-flow
@@ -74,30 +74,38 @@ fast-early: fast-global
 fast-global: $(FAST_SOURCES)/patched
 	$(call fast_stage,$(FAST)/flow,eco/fast/config.mk,$(FAST_RESULTS)/3_3_place_gp.def)
 
-# the trial on release 1.2's floorplan (runs/fast_trial.rst)
-$(addprefix fast-r12-,$(FAST_STAGES)): fast-r12-%: $(FAST_SOURCES)/patched
-	$(call fast_stage,$(FAST)-r12/flow,eco/fast/config_r12.mk,$*)
-
 # setup ends by class after the tree and its repair and after global route (flow/report_ends.tcl)
 # $(call fast_ends,folder,configuration,stage)
 fast_ends = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(2) WORK_HOME=$(abspath $(1)) \
             $(FLOW_TOOL_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/report_ends.tcl RUN_LOG_NAME_STEM=ends_$(3) REPORT_STAGE=$(3) \
             REPORT_FILE=$(abspath $(1))/ends_$(3).txt
 
-.PHONY: fast-ends fast-r12-ends
+.PHONY: fast-ends
 fast-ends: $(FAST_SOURCES)/patched
 	$(call fast_ends,$(FAST)/flow,eco/fast/config.mk,4_cts)
 	$(call fast_ends,$(FAST)/flow,eco/fast/config.mk,5_1_grt)
 
-fast-r12-ends: $(FAST_SOURCES)/patched
-	$(call fast_ends,$(FAST)-r12/flow,eco/fast/config_r12.mk,4_cts)
-	$(call fast_ends,$(FAST)-r12/flow,eco/fast/config_r12.mk,5_1_grt)
+# the trials of other floorplans (runs/fast_trial.rst), each with the grade's settings and a
+# file of its own in eco/fast: release 1.2's floorplan (r12), the gap widened out of the port
+# columns (columns), and the residency channels widened out of the gap (residency).
+# make fast-NAME-STAGE runs a stage in build/fast-NAME, make fast-NAME-ends reports its ends.
+FAST_TRIALS = r12 columns residency
+define fast_trial
+$(addprefix fast-$(1)-,$(FAST_STAGES)): fast-$(1)-%: $(FAST_SOURCES)/patched
+	$$(call fast_stage,$(FAST)-$(1)/flow,eco/fast/config_$(1).mk,$$*)
+
+.PHONY: fast-$(1)-ends
+fast-$(1)-ends: $(FAST_SOURCES)/patched
+	$$(call fast_ends,$(FAST)-$(1)/flow,eco/fast/config_$(1).mk,4_cts)
+	$$(call fast_ends,$(FAST)-$(1)/flow,eco/fast/config_$(1).mk,5_1_grt)
+endef
+$(foreach trial,$(FAST_TRIALS),$(eval $(call fast_trial,$(trial))))
 
 # the grade's range: the rules of mk/range.mk in a folder of its own, on the grade's base
 # final database
 range_fast_stage = $(call fast_stage,$(FAST)/flow,eco/fast/config.mk,RANGE=$(RANGE_FAST) RANGE_VARIANT=range-fast \
                    RANGE_DESIGN=eco/range-fast/design.json RANGE_CONFIG_MK=eco/range-fast/config.mk \
-                   RANGE_CONFIG="eco/range-fast/config.mk eco/range/config.mk eco/fast/settings.mk flow/config.mk" \
+                   RANGE_CONFIG="eco/range-fast/config.mk eco/range/config.mk eco/fast/settings.mk eco/fast/cts_finish.tcl flow/config.mk" \
                    RANGE_FUNC_SDC=$(FAST_FUNC_SDC) RANGE_SIGNOFF=signoff/pfu_range_fast.toml \
                    RANGE_EARLY_OUT=build/signoff_range_fast_early RANGE_SIGNOFF_OUT=$(RANGE_FAST_SIGNOFF_OUT) \
                    RANGE_SLACK_OUT=$(RANGE_FAST_SLACK_OUT) $(1))
@@ -127,3 +135,20 @@ doc/images/pfu_range_fast_layout.png: $(RANGE_FAST)/flow/results/asap7/pfu/range
 	mkdir -p $(@D) $(RANGE_FAST)
 	PICTURE_DEF=$< PICTURE_PNG=$(RANGE_FAST)/pfu_range_fast_layout.png $(call picture,flow/picture.tcl)
 	python3 scripts/png_palette.py $(RANGE_FAST)/pfu_range_fast_layout.png $@
+
+# trials of the grade's range to global route in a folder of their own, on a given base
+# floorplan and spares (runs/fast_trial.rst): RF_TRIAL names the folder, RF_CONFIG the settings,
+# RF_FROM the base DEF whose floorplan it takes and RF_SPARES the DEF whose spares it copies
+RF_TRIAL ?= a
+RF_CONFIG ?= eco/range-fast/config.mk
+RF_FROM ?= $(FAST_RESULTS)/2_floorplan.def
+RF_SPARES ?= $(FAST_RESULTS)/3_3_place_gp.def
+.PHONY: range-fast-trial
+range-fast-trial: $(RANGE_FAST_SOURCES)/patched $(FAST_SOURCES)/patched
+	$(call fast_stage,$(FAST)/flow,eco/fast/config.mk,RANGE=$(RANGE_FAST)-$(RF_TRIAL) RANGE_SOURCES=$(RANGE_FAST_SOURCES) \
+	  RANGE_VARIANT=range-fast RANGE_DESIGN=eco/range-fast/design.json RANGE_CONFIG_MK=$(RF_CONFIG) \
+	  RANGE_CONFIG="$(sort $(RF_CONFIG) eco/range-fast/config.mk) eco/range/config.mk eco/fast/settings.mk eco/fast/cts_finish.tcl flow/config.mk" \
+	  RANGE_FUNC_SDC=$(FAST_FUNC_SDC) RANGE_FROM_DEF=$(RF_FROM) RANGE_SPARES_FROM=$(RF_SPARES) range-global-route)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(RF_CONFIG) \
+	  WORK_HOME=$(abspath $(RANGE_FAST)-$(RF_TRIAL)/flow) $(FLOW_TOOL_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/report_ends.tcl \
+	  RUN_LOG_NAME_STEM=ends_5_1_grt REPORT_STAGE=5_1_grt REPORT_FILE=$(abspath $(RANGE_FAST)-$(RF_TRIAL)/flow)/ends_5_1_grt.txt

@@ -2,9 +2,11 @@ include tools/views.mk
 
 # the routed results of a revision are named by their full path, which no rule of the
 # flow matches, so that the views never start a layout run and a missing file stops make
-VIEWS_REVISIONS = base range metal1 range-metal1
+VIEWS_REVISIONS = base range metal1 range-metal1 fast range-fast
 VIEWS_REVISION ?= base
 VIEWS_FROM_base ?= $(CURDIR)/$(RESULTS)
+VIEWS_FROM_fast ?= $(CURDIR)/build/fast/flow/results/asap7/pfu/fast
+VIEWS_FROM_range-fast ?= $(CURDIR)/build/range-fast/flow/results/asap7/pfu/range-fast
 VIEWS_FROM_range ?= $(CURDIR)/build/range/flow/results/asap7/pfu/range
 VIEWS_FROM_metal1 ?= $(CURDIR)/build/metal1/flow/results/asap7/pfu/metal1
 VIEWS_FROM_range-metal1 ?= $(CURDIR)/build/range-metal1/flow/results/asap7/pfu/range-metal1
@@ -13,6 +15,22 @@ VIEWS_ODB = $(VIEWS_FROM)/6_final.odb
 
 VIEWS = build/views/$(VIEWS_REVISION)
 VIEWS_WORK = $(VIEWS)/work
+
+# the 1.05 GHz grade's views are written from its own functional constraints at 952 ps,
+# copied under the name of the mode, and from the shift constraints, which it keeps
+VIEWS_GRADE = fast range-fast
+VIEWS_SDC_DIR = $(if $(filter $(VIEWS_GRADE),$(VIEWS_REVISION)),$(VIEWS)/constraints,constraints)
+ifneq ($(filter $(VIEWS_GRADE),$(VIEWS_REVISION)),)
+$(VIEWS)/constraints/pfu_func.sdc: constraints/pfu_fast_func.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/constraints/pfu_shift.sdc: constraints/pfu_shift.sdc
+	mkdir -p $(@D)
+	cp $< $@
+endif
+VIEWS_SDC_SOURCE_func = $(if $(filter $(VIEWS_GRADE),$(VIEWS_REVISION)),constraints/pfu_fast_func.sdc,constraints/pfu_func.sdc)
+VIEWS_SDC_SOURCE_shift = constraints/pfu_shift.sdc
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_TIMING = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),pfu_$(mode)_$(corner)))
@@ -32,8 +50,8 @@ VIEWS_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 VIEWS_SLACK_TOLERANCE = 1
 VIEWS_UNCOMPARED = rst_n presetn
 
-.PHONY: views views-revision views-base views-range views-metal1 views-range-metal1 check-views check-views-pair \
-        check-views-metal check-views-bad
+.PHONY: views views-revision views-base views-range views-metal1 views-range-metal1 views-fast views-range-fast check-views \
+        check-views-pair check-views-metal check-views-bad check-views-grade
 
 views:
 	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=base
@@ -42,13 +60,16 @@ views:
 	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=metal1
 	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=range-metal1
 	$(MAKE) --no-print-directory check-views-metal
+	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=fast
+	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=range-fast
+	$(MAKE) --no-print-directory check-views-grade
 	@for revision in $(VIEWS_REVISIONS); do echo "build/views/$$revision:"; \
 	  (cd build/views/$$revision && ls -l $$($(MAKE) --no-print-directory -s -C $(CURDIR) views-files VIEWS_REVISION=$$revision)); done
 
 views-files:
 	@echo $(VIEW_FILES)
 
-views-base views-range views-metal1 views-range-metal1: views-%:
+views-base views-range views-metal1 views-range-metal1 views-fast views-range-fast: views-%:
 	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=$*
 
 views-revision: $(addprefix $(VIEWS)/,$(VIEW_FILES))
@@ -87,7 +108,7 @@ $(VIEWS)/pfu_%.spef: $(VIEWS_WORK)/pfu.spef
 	cp $< $@
 
 # constraints of a mode before their figures, read to find the clock arrivals
-$(VIEWS_WORK)/pfu_%_skeleton.sdc: constraints/pfu_%.sdc flow/views/handoff_sdc.tcl
+$(VIEWS_WORK)/pfu_%_skeleton.sdc: $(VIEWS_SDC_DIR)/pfu_%.sdc flow/views/handoff_sdc.tcl
 	mkdir -p $(@D)
 	tclsh flow/views/handoff_sdc.tcl $< "" $@ "$* constraints before their port figures"
 
@@ -106,15 +127,15 @@ $(VIEWS_WORK)/arrival_%_$(1).tsv: $(VIEWS_WORK)/pfu_%_skeleton.sdc flow/views/ar
 	VIEWS_MODE=$$* VIEWS_CORNER=$(1) VIEWS_SDC=$$< VIEWS_ARRIVAL=$$@ $(views_session_files) \
 	  $$(call views_session,flow/views/arrival.tcl,$(VIEWS_WORK)/arrival_$$*_$(1).log)
 
-$(VIEWS)/pfu_%_$(1).sdc: constraints/pfu_%.sdc $(VIEWS_WORK)/arrival_%_$(1).tsv flow/views/handoff_sdc.tcl
+$(VIEWS)/pfu_%_$(1).sdc: $(VIEWS_SDC_DIR)/pfu_%.sdc $(VIEWS_WORK)/arrival_%_$(1).tsv flow/views/handoff_sdc.tcl
 	tclsh flow/views/handoff_sdc.tcl $$< $(VIEWS_WORK)/arrival_$$*_$(1).tsv $$@ \
-	  "$$* constraints of pfu, $(VIEWS_REVISION) revision at $(1), written from constraints/pfu_$$*.sdc at $(VIEWS_COMMIT)"
+	  "$$* constraints of pfu, $(VIEWS_REVISION) revision at $(1), written from $$(VIEWS_SDC_SOURCE_$$*) at $(VIEWS_COMMIT)"
 
 $(VIEWS)/pfu_%_$(1).lib: $(VIEWS_WORK)/pfu_%_$(1)_model.sdc flow/views/timing.tcl $(views_timing_scripts)
 	VIEWS_MODE=$$* VIEWS_CORNER=$(1) VIEWS_SDC=$$< VIEWS_LIB=$$@ $(views_session_files) \
 	  $$(call views_session,flow/views/timing.tcl,$(VIEWS_WORK)/timing_$$*_$(1).log)
 
-$(VIEWS_WORK)/slacks_%_$(1)_signoff.tsv: constraints/pfu_%.sdc flow/views/slacks.tcl $(views_timing_scripts)
+$(VIEWS_WORK)/slacks_%_$(1)_signoff.tsv: $(VIEWS_SDC_DIR)/pfu_%.sdc flow/views/slacks.tcl $(views_timing_scripts)
 	VIEWS_CORNER=$(1) VIEWS_SDC=$$< VIEWS_SLACKS=$$@ VIEWS_UNCOMPARED="$(VIEWS_UNCOMPARED)" $(views_session_files) \
 	  $$(call views_session,flow/views/slacks.tcl,$(VIEWS_WORK)/slacks_$$*_$(1)_signoff.log)
 
@@ -157,6 +178,14 @@ check-views-metal: $(subst :, ,$(VIEWS_METAL_LEFS)) scripts/same_abstract.py
 	for pair in $(VIEWS_METAL_LEFS); do \
 	  python3 scripts/same_abstract.py $${pair%%:*} $${pair##*:} || status=1; \
 	done; exit $$status
+
+# the grade goes into the chip in release 1.2's place: its abstract keeps release 1.2's outline
+# and pins (its obstructions follow its own layout), and its two revisions' abstracts are alike
+check-views-grade: build/views/base/pfu.lef build/views/fast/pfu.lef build/views/range-fast/pfu.lef
+	@status=0; \
+	tclsh flow/views/compare_abstracts.tcl build/views/base/pfu.lef build/views/fast/pfu.lef pins > build/views/grade_place.txt || status=1; \
+	tclsh flow/views/compare_abstracts.tcl build/views/fast/pfu.lef build/views/range-fast/pfu.lef > build/views/grade_pair.txt || status=1; \
+	cat build/views/grade_place.txt build/views/grade_pair.txt; exit $$status
 
 # failing cases: an abstract and a timing view that each lack one pin, hand-off constraints
 # with one input budget 10 ps longer, and a range abstract with one pin moved one M4 track

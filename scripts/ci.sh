@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Each step runs to the end even when an earlier one failed, so one landing shows every miss.
-# The function checks, the flows and the metal revisions run as three lanes side by side; steps within a lane run in
+# The function checks, the flows, the metal revisions and the 1.05 GHz grade run as four lanes side by side; steps within a lane run in
 # order, and the flow lane's range steps need the base's floorplan from the same lane.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -54,14 +54,35 @@ metal_lane() {
   step metal waiter-enable-bad-case make prove-waiter-enable-bad
 }
 
-rm -f build/ci/function.txt build/ci/flow.txt build/ci/metal.txt
+# release 1.4's 1.05 GHz grade: its base flow through global placement with the CI flow's
+# checks, the early runs of both of its levels (the range on the grade's floorplan and the
+# spares of its global placement), the reset check of both with its failing case, and
+# sign-off's lock, design and bench checks of both levels at the grade's clock. The grade has
+# no RTL change of its own, so its coverage and mutants are those of the metal levels' RTL.
+fast_range_inputs="RANGE_FROM_DEF=build/fast/flow/results/asap7/pfu/fast/2_floorplan.def
+                   RANGE_SPARES_FROM=build/fast/flow/results/asap7/pfu/fast/3_3_place_gp.def"
+
+fast_lane() {
+  step fast fast-sources make fast-src range-fast-src
+  step fast fast-flow-to-global-place make fast-ci-flow
+  step fast fast-early-signoff make fast-early
+  step fast range-fast-global-place make range-fast-global $fast_range_inputs
+  step fast range-fast-early-signoff make range-fast-early $fast_range_inputs
+  step fast fast-reset-checks make fast-check-reset range-fast-check-reset fast-check-reset-bad range-fast-check-reset-bad
+  step fast fast-signoff-function signoff run signoff/pfu_fast.toml --only lock,design,bench --out build/signoff_fast_ci
+  step fast range-fast-signoff-function signoff run signoff/pfu_range_fast.toml --only lock,design,bench --out build/signoff_range_fast_ci
+}
+
+lanes="build/ci/function.txt build/ci/flow.txt build/ci/metal.txt build/ci/fast.txt"
+rm -f $lanes
 start=$SECONDS
 function_lane &
 flow_lane &
 metal_lane &
+fast_lane &
 wait
-cat build/ci/function.txt build/ci/flow.txt build/ci/metal.txt
-passed=$(cat build/ci/function.txt build/ci/flow.txt build/ci/metal.txt | grep -c '^pass')
-failed=$(cat build/ci/function.txt build/ci/flow.txt build/ci/metal.txt | grep -c '^FAIL')
+cat $lanes
+passed=$(cat $lanes | grep -c '^pass')
+failed=$(cat $lanes | grep -c '^FAIL')
 echo "$passed passed, $failed failed in $((SECONDS - start)) s"
 test "$failed" -eq 0

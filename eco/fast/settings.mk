@@ -6,6 +6,19 @@ export NUM_CORES = 7
 
 # floorplan
 # the gap between the residency and table macros, release 1.2's main cause of global-route
-# overflow, is widened from 5 um; the width comes out of the ingress and egress columns
-# (12.5 and 10.2 um in release 1.2), which keep 55% and 45% of what is left
-export PFU_CROSSING_GAP = 9.0
+# overflow, is widened from 5 to 8 um. The 3 um come out of the table rows' pin channels
+# (tag, sharer and waiter, 5 to 4 um each), which overflowed by 0 to 13 tracks in the
+# trials, and not out of the port columns: taken from the columns, they left the range
+# 911 tracks of overflow in the residency channels, the north strip and the decision band,
+# and the egress column no room for the spare group of its north tile (runs/fast_trial.rst)
+export PFU_CROSSING_GAP = 8.0
+export PFU_TAG_CHANNEL = 4.0
+export PFU_SHARER_CHANNEL = 4.0
+export PFU_WAITER_CHANNEL = 4.0
+
+# clock tree
+# the step after the tree is release 1.2's with a buffer put back on any input that its
+# repair left bare (eco/fast/cts_finish.tcl)
+FAST_SETTINGS_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export PFU_CTS_FINISH_TCL = $(FAST_SETTINGS_DIR)../../flow/cts_finish.tcl
+export POST_CTS_TCL = $(FAST_SETTINGS_DIR)cts_finish.tcl
