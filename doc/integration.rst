@@ -162,6 +162,15 @@ What software sees:
 
 Software that moves ``WINDOW`` must set the bit, because only a core reset clears the residency map, and the old window's bits would otherwise answer pages of the new window as resident. It clears the enable with ``CONTROL`` = 0x2, writes ``WINDOW``, sets the enable with 0x3, and keeps bit 1 set in every write of ``CONTROL`` until the next core reset. A write of 0 to clear the enable would clear bit 1 as well, and a stale bit could then answer a miss still in the block's skid buffers. Until that reset no miss is answered resident, so every miss of a home page in the window that finds no entry and no slot sends a fault record, which the driver resolves as any other. Software written for release 1.2, which writes only 0 and 1 to ``CONTROL``, runs as before with the bit clear.
 
+Release 1.4: the 1.05 GHz grade
+-------------------------------
+
+Release 1.4 adds a second grade of release 1.3's logic, for the chip's faster part, whose core clock runs at 1.05 GHz (a period of 952 ps). It is a set of full-layer implementations of both revisions, ``fast`` and ``range-fast``, beside the 1.0 GHz ones, which are unchanged. The grade drops into the chip in the same place: its abstract (``pfu.lef``) has release 1.2's outline, the same 903 pins with the same layers, shapes and order, and the same obstructions, so the chip's floorplan, pin assignment and top-level routing to the block do not change. The supply grid, its M8 and M9 straps and the bump feed points are release 1.2's. The register map and ``REVISION`` read as in release 1.3, so software cannot tell the grades apart by a register; the part tells them apart.
+
+Inside, the macros of the table rows and the queues stand 3 um further east than in release 1.2 (the residency-to-table gap is 8 um in place of 5, with the table rows' pin channels 1 um narrower), the spare cells are placed anew with release 1.1's mix and names, and every cell, the clock tree and the wiring are the grade's own. A metal-only change of the grade follows the procedure above on the grade's final database, with its own spare places. ``CONTROL.resident_off`` is an ordinary scan register in the grade, not a rewired spare.
+
+What the chip takes from the grade as a set, in place of release 1.3's: the GDS, the routed and placed netlists, the SPEF, the Liberty views and the hand-off constraints, all written at 952 ps (``make views`` writes them into ``build/views/fast`` and ``build/views/range-fast``). The grade's clock arrivals at the port registers are its own (see Constraints for how they are written), and its range's mean arrival lies within 5 ps of its base's at SS, TT and FF, so that one revision of the grade replaces the other without the chip's tree being balanced again. The chip's tree is balanced to the grade's arrivals, not to release 1.3's. The port budgets keep their picosecond values at 952 ps, so the neighbours' output stages and wires keep theirs.
+
 Views
 -----
 

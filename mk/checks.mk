@@ -9,6 +9,8 @@ CELL_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7s
                AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
                SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
 CORNER_NAMES = SS TT FF
+# the core period that the level's constraints give, in ps
+CORE_PERIOD_PS ?= 1000
 SPARE_PREFIX := $(shell sed -n 's/^export PFU_SPARE_PREFIX = //p' flow/config.mk)
 # the base's own sign-off folders only, never the range's (a glob with braces, read by
 # the clock arrival script)
@@ -115,7 +117,7 @@ check-cells: $(CHECKS)/pfu_final.v $(FINAL_DEF)
 
 # clock arrivals, one session a corner
 # $(call clock_arrivals,corner,folder,extra script)
-clock_arrivals = CHECK_CORNER=$(1) CHECK_DEF=$(FINAL_DEF) CHECK_MACROS="$(MACROS)" CHECK_SDC=$(FUNC_SDC) \
+clock_arrivals = CHECK_CORNER=$(1) CHECK_DEF=$(FINAL_DEF) CHECK_MACROS="$(MACROS)" CHECK_SDC=$(FUNC_SDC) CHECK_PERIOD=$(CORE_PERIOD_PS) \
                  CHECK_PARASITICS="$(SIGNOFF_PARASITICS)" CHECK_PARASITICS_REQUIRED=$(SIGNOFF_PARASITICS_REQUIRED) \
                  CHECK_TABLE=$(2)/$(1).tsv CHECK_EXTRA=$(3) \
                  $(call check_layout,scripts/clock_arrivals.tcl,$(2)/$(1).log)

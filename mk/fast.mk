@@ -57,7 +57,7 @@ $(RANGE_FAST_SOURCES)/patched: $(RANGE_FAST)/stamps/src.sum
 # $(call fast_stage,folder,configuration,target)
 fast_stage = $(MAKE) --no-print-directory BUILD=$(1) VARIANT=fast FLOW_CONFIG=$(2) \
              CONFIG_FILES="$(sort $(2) eco/fast/config.mk eco/fast/settings.mk eco/fast/cts_finish.tcl) flow/config.mk" \
-             FUNC_SDC=$(FAST_FUNC_SDC) RTL="$(FAST_RTL)" $(3)
+             FUNC_SDC=$(FAST_FUNC_SDC) CORE_PERIOD_PS=952 RTL="$(FAST_RTL)" $(3)
 
 FAST_STAGES = synth floorplan place cts global-route route gds ci-flow
 $(addprefix fast-,$(FAST_STAGES)): fast-%: $(FAST_SOURCES)/patched

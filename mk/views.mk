@@ -179,11 +179,11 @@ check-views-metal: $(subst :, ,$(VIEWS_METAL_LEFS)) scripts/same_abstract.py
 	  python3 scripts/same_abstract.py $${pair%%:*} $${pair##*:} || status=1; \
 	done; exit $$status
 
-# the grade goes into the chip in release 1.2's place: its abstract keeps release 1.2's outline
-# and pins (its obstructions follow its own layout), and its two revisions' abstracts are alike
+# the grade goes into the chip in release 1.2's place: its abstract keeps release 1.2's outline,
+# pins and obstructions, and its two revisions' abstracts are alike
 check-views-grade: build/views/base/pfu.lef build/views/fast/pfu.lef build/views/range-fast/pfu.lef
 	@status=0; \
-	tclsh flow/views/compare_abstracts.tcl build/views/base/pfu.lef build/views/fast/pfu.lef pins > build/views/grade_place.txt || status=1; \
+	tclsh flow/views/compare_abstracts.tcl build/views/base/pfu.lef build/views/fast/pfu.lef > build/views/grade_place.txt || status=1; \
 	tclsh flow/views/compare_abstracts.tcl build/views/fast/pfu.lef build/views/range-fast/pfu.lef > build/views/grade_pair.txt || status=1; \
 	cat build/views/grade_place.txt build/views/grade_pair.txt; exit $$status
 

@@ -51,8 +51,11 @@ if {$spef ne ""} {
 
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
-if {[get_property [get_clocks clk] period] != 1000} {
-    error "clk period reads [get_property [get_clocks clk] period], 1000 ps expected"
+# the level's core period (1000 ps, or 952 ps for the 1.05 GHz grade) shows that its own
+# constraints were read
+set expected_period [expr {[info exists ::env(CHECK_PERIOD)] ? $::env(CHECK_PERIOD) : 1000}]
+if {[get_property [get_clocks clk] period] != $expected_period} {
+    error "clk period reads [get_property [get_clocks clk] period], $expected_period ps expected"
 }
 if {[info exists ::env(CHECK_EXTRA)] && $::env(CHECK_EXTRA) ne ""} {
     source $::env(CHECK_EXTRA)

@@ -1,7 +1,6 @@
 # two abstracts of the block must have the same outline and the same pins, each
-# on the same layers with the same shapes, and, unless the third argument is 'pins',
-# the same obstructions
-lassign $argv first second scope
+# on the same layers with the same shapes
+lassign $argv first second
 
 proc abstract {file} {
     set found [dict create outline {} pins {} obstruction {}]
@@ -75,10 +74,6 @@ foreach name $names {
 }
 if {!$moved} { puts "PASS  pin shapes and layers: all [llength $names] pins alike" }
 
-if {$scope eq "pins"} {
-    puts "NOTE  obstructions not compared: [llength [dict get $one obstruction]] and [llength [dict get $two obstruction]] shapes"
-} else {
-    judge [expr {[lsort [dict get $one obstruction]] eq [lsort [dict get $two obstruction]]}] \
-        "obstructions: [llength [dict get $one obstruction]] shapes"
-}
+judge [expr {[lsort [dict get $one obstruction]] eq [lsort [dict get $two obstruction]]}] \
+    "obstructions: [llength [dict get $one obstruction]] shapes"
 if {$failed} { exit 1 }
