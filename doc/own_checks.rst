@@ -229,7 +229,7 @@ kept in the repository.
 Range revision
 --------------
 
-``make range-own-checks`` runs the scan shift, SLVT share, utilization, clock arrival, spare and macro duty checks and the two reports on the range's routed layout with the same scripts, and one more check of its own. The reset check is not repeated, because the range changes no reset and no control output. Utilization is held to 54% within 2, the figure at which the requirements expect the drop in the base's outline, with the spares of the range's final DEF counted as in the base. The spare check reads the base's settings, since the range copies the base's spares.
+``make range-own-checks`` runs the scan shift, reset, SLVT share, utilization, clock arrival, spare and macro duty checks and the two reports on the range's routed layout with the same scripts, and one more check of its own. Since release 1.4 the reset check runs on the range's patched RTL too (``make range-check-reset``, the files of ``eco/range/design.json``), with its failing case on a copy of that RTL (``make range-check-reset-bad``), although the range changes no reset and no control output. Utilization is held to 54% within 2, the figure at which the requirements expect the drop in the base's outline, with the spares of the range's final DEF counted as in the base. The spare check reads the base's settings, since the range copies the base's spares.
 
 The macro check (``scripts/compare_macros.py``) compares every macro's instance name, location and orientation in the base's and the range's final DEFs and fails on any difference. When the base's DEF holds spares, it compares every spare's instance name, cell, location and orientation the same way, and a DEF without any spare fails once against such a base. A base without spares (a floorplan DEF) leaves them out.
 
@@ -254,7 +254,7 @@ Hold buffers      3,303: 1,316 input ports, 570 macro inputs, 790 scan paths, 62
 Metal revisions
 ---------------
 
-Release 1.3 rewires spare cells on release 1.2's final databases, in ``pfu-metal1`` (base) and ``pfu-range-metal1`` (range). ``make metal1-own-checks`` and ``make range-metal1-own-checks`` run the checks of the base and of the range on the metal layouts with the same scripts, and one more check each on the supply wiring. Reports are written under ``build/metal1/checks`` and ``build/range-metal1/checks``. The reset check reads the changed RTL of ``eco/metal1/design.json``. The metal layouts keep release 1.2's cells, clock tree and hold buffers, so the enable paths on placed wires are timed on the release's own clock-tree DEF, and the hold buffers are reconciled with the release's own repair logs.
+Release 1.3 rewires spare cells on release 1.2's final databases, in ``pfu-metal1`` (base) and ``pfu-range-metal1`` (range). ``make metal1-own-checks`` and ``make range-metal1-own-checks`` run the checks of the base and of the range on the metal layouts with the same scripts, and one more check each on the supply wiring. Reports are written under ``build/metal1/checks`` and ``build/range-metal1/checks``. The reset check reads the changed RTL of ``eco/metal1/design.json``, and the range metal's that of ``eco/range-metal1/design.json`` (``make range-metal1-check-reset``, since release 1.4); each has its failing case on a copy of its patched RTL (``make metal1-check-reset-bad``, ``range-metal1-check-reset-bad``). The metal layouts keep release 1.2's cells, clock tree and hold buffers, so the enable paths on placed wires are timed on the release's own clock-tree DEF, and the hold buffers are reconciled with the release's own repair logs.
 
 The clock arrivals are read from the metal revision's own sign-off extraction, that of the whole run (``build/signoff/pfu-metal1``) or of the slack run (``build/signoff_metal1_slack``), and likewise for the range. Where neither holds an extraction of a corner newer than the layout, the check fails and extracts nothing itself, since a session's own extraction would not be the one signed off. The range metal's mean arrival at the port registers is held within 5 ps of the base metal's at SS, TT and FF. The macro check compares the range metal's macros and spares with those of the base metal's DEF. The macro duty check reads the power results of a whole sign-off run and fails until that run exists.
 
@@ -310,3 +310,10 @@ Supply wiring   an M5 strap shortened by 1 um                     rails and stra
 Supply wiring   a supply via ``VIA_VIA34_1_2_58_52`` (V3 of the   supply vias, naming that via and its place
                 stack from M2 to M5) removed
 ==============  ================================================  ==============================================
+
+1.05 GHz grade
+--------------
+
+Release 1.4's grade is signed off at the levels ``pfu-fast`` and ``pfu-range-fast``. ``make fast-own-checks`` and ``make range-fast-own-checks`` run the base's and the range's checks with the same scripts and rules (``mk/fast_checks.mk``), in the grade's folders, on its layouts and with its constraints at 952 ps, and write their reports under ``build/fast/checks`` and ``build/range-fast/checks``. The reset check reads the grade's RTL (``eco/fast/design.json``, ``eco/range-fast/design.json``). The clock arrivals are read from the grade's own sign-off extractions (``build/signoff/pfu-fast`` or ``build/signoff_fast_slack``, and the range's), with the check stopping where none is newer than the layout, and the range's mean arrival is held within 5 ps of the grade's base at SS, TT and FF. The clock check also holds the core period that the constraints give (952 ps), so that a level's checks never run on another level's constraints. The macro check compares the range's macros and spares with the grade's base. The base's own checks also run the floorplan check and the routed-netlist equivalence with the grade's RTL, and the range's the routed equivalence.
+
+``make fast-own-checks-bad`` runs the base's failing cases of scan, reset, clock arrivals (both), spares and macro duty on the grade's layout, and ``make range-fast-own-checks-bad`` the range's: the spare moved, the reset removed, and a macro moved, which for the grade moves the tag macro of way 1 one site east in a copy of the grade's base final DEF, since ``tests/cases/macro_moved.def`` holds release 1.2's macro places.
