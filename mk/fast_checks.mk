@@ -60,3 +60,8 @@ fast-slack:
 
 range-fast-slack:
 	signoff run signoff/pfu_range_fast.toml --only slack,electrical --out $(RANGE_FAST_SLACK_OUT)
+
+# the range's clock arrivals alone, against the grade's base
+.PHONY: range-fast-check-clocks
+range-fast-check-clocks: $(FAST_SOURCES)/patched $(RANGE_FAST_SOURCES)/patched
+	$(call range_fast_stage,range-check-clocks $(RANGE_FAST_CHECK_VARS))

@@ -2,6 +2,23 @@
 # on every input port that the repair left bare. At 952 ps the repair of the grade's range
 # removed the buffer that the placement repair had put on rst_n, which sign-off's
 # electrical check fails (a port meeting logic with no buffer between).
+# the range's mean clock arrival at the port registers is held within 5 ps of the base's. Its
+# tree, built without a skew bound as at 1.0 GHz, reached them 9.7, 6.7 and 4.5 ps before the
+# grade's base at SS, TT and FF with the tree builder's BUFx12f at its root, so the range sizes
+# the root (the one cell that the clock port drives) to PFU_CLOCK_ROOT_CELL, which delays every
+# sink of clk alike and leaves the skew as built. The base sets none. It is done before the
+# repair, which then times the final clock.
+if {[info exists ::env(PFU_CLOCK_ROOT_CELL)] && $::env(PFU_CLOCK_ROOT_CELL) ne ""} {
+    set block [ord::get_db_block]
+    set roots [lmap iterm [[[$block findBTerm clk] getNet] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $roots] != 1} {
+        utl::error FLW 981 "the clock port drives [llength $roots] pins, one tree root expected"
+    }
+    set root [[lindex $roots 0] getInst]
+    set was [[$root getMaster] getName]
+    replace_cell [get_cells [$root getName]] $::env(PFU_CLOCK_ROOT_CELL)
+    utl::info FLW 982 "clock tree root [$root getName] sized from $was to $::env(PFU_CLOCK_ROOT_CELL)"
+}
 source $::env(PFU_CTS_FINISH_TCL)
 set bare {}
 foreach port [get_ports -filter "direction == input"] {

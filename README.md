@@ -1,6 +1,6 @@
 # Strakonice PFU
 
-The PFU is the page-fault sharer and residency unit of one compute die of a four-die GPU. It takes translation misses from the die's four translation-cache ports and from the other dies, forwards misses homed elsewhere, and keeps a 1,024-entry shared fault table for its own quarter of the tile pages, so that the driver gets one fault record for a page however many of the 64 clients miss on it. A residency map drops misses to pages that are already mapped, and a shootdown tracker invalidates a resolved page in the die's 16 translation clients and replays every waiting client once all acknowledgements are back. It is one flat ASAP7 block, `pfu`, at 1.0 GHz, with 16 SRAM macros, built in two revisions with identical pins and macro places: `base`, and `range`, the final RTL drop, in which one resolution can release an aligned 2 MB range of 32 tile pages. Release 1.3 is metal revision 1 of both: `CONTROL.resident_off` (bit 1) turns the resident answer off, so that software can move the residency window without a core reset, and `REVISION` bits 23:16 read 1. It changes the masks of V1 to V6 and M2 to M7 alone.
+The PFU is the page-fault sharer and residency unit of one compute die of a four-die GPU. It takes translation misses from the die's four translation-cache ports and from the other dies, forwards misses homed elsewhere, and keeps a 1,024-entry shared fault table for its own quarter of the tile pages, so that the driver gets one fault record for a page however many of the 64 clients miss on it. A residency map drops misses to pages that are already mapped, and a shootdown tracker invalidates a resolved page in the die's 16 translation clients and replays every waiting client once all acknowledgements are back. It is one flat ASAP7 block, `pfu`, at 1.0 GHz, with 16 SRAM macros, built in two revisions with identical pins and macro places: `base`, and `range`, the final RTL drop, in which one resolution can release an aligned 2 MB range of 32 tile pages. Release 1.3 is metal revision 1 of both: `CONTROL.resident_off` (bit 1) turns the resident answer off, so that software can move the residency window without a core reset, and `REVISION` bits 23:16 read 1. It changes the masks of V1 to V6 and M2 to M7 alone. Release 1.4 adds a 1.05 GHz grade of release 1.3's logic for the chip's faster part, in both revisions (levels `pfu-fast` and `pfu-range-fast`): new full-layer layouts at a core clock of 952 ps in release 1.2's outline and with its pins, beside the 1.0 GHz levels, which are unchanged.
 
 <img src="doc/images/pfu_floorplan.svg" width="600" alt="floorplan of the routed base revision">
 
