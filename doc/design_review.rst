@@ -423,3 +423,43 @@ Release 1.3 adds ``CONTROL.resident_off`` and the metal revision field of ``REVI
      - Fixed. The stop rule names the DEF checksums and holds the GDS by a digest with the record dates set to zero (``scripts/gds_digest.py``). The recorded GDS itself is not kept, so the KLayout layout comparison of release 1.2's record cannot run in the stage. The plan places the qualifier two stages ahead of the decision, and the specification tells software to write 0x2 and keep bit 1 set until the next core reset.
      - the checks of both rebuilt starts against the release 1.2 record (``make metal1-release-1-2``, ``range-metal1-release-1-2``), the specification (section Registers, subsection Moving the window)
      - pass in run ``record_1_3``: both rebuilt starts matched the release 1.2 record, and the specification gives the rule
+
+Release 1.4, a 1.05 GHz grade of release 1.3
+--------------------------------------------
+
+Release 1.4 adds a grade of release 1.3's logic at a core clock of 952 ps, in both revisions, as new full-layer implementations in release 1.2's outline and with its pins (levels ``pfu-fast`` and ``pfu-range-fast``). Rows G1 to G4 are the findings of one reviewer on its plan, read against the requirements, the plan, its limits, the locked bench and the records of releases 1.0 to 1.3. Nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 28 28 18 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - G1
+     - serious
+     - The plan allowed a register to be moved into the lookup pipeline, counting on the seventh cycle of the latency bound. The locked bench fails an idle miss's fault record outside 5 or 6 cycles and a forward outside 2 or 3, so one register between arbitration and the table read makes the late-aligned record 7 cycles and the workload run fails. It also moves the lookup's macro reads to the odd edges that releases use, and keeping the parity costs two cycles (7 or 8, beyond the requirement).
+     - Fixed. No register is added or removed between the west port registers and the east output registers (the specification's section 1.05 GHz grade, Registers between the ports). Lookup paths are closed by placement, sizing, threshold, the clock tree or a duplicate of the driving register. The trial found no path that needed an RTL change, so the grade has none.
+     - every run of the release 1.3 bench lists on both grade levels, the workload's latency figures among them: sign-off's bench and gate-level checks of ``pfu-fast`` and ``pfu-range-fast``
+     - pass in run ``record_1_4``: every bench run of both grade levels passes at 952 ps in sign-off's bench and gate-level checks, with the fault latency at 6 cycles, the forward latency at 2, and the lookup and resolution intervals at 2 and 4 cycles; the grade has no RTL change, so no register moved
+   * - G2
+     - serious
+     - The plan judged RTL changes at placement. The flow repairs setup only after the clock tree, and the tracker busy-count path placed at -38.2 ps at 1.0 GHz and closed in the repair with no RTL change, so at 952 ps it would place at -86 ps and be taken for a path that layout cannot close. One path's placed slack moved 140 ps between placements that differed only in pins or the gap.
+     - Fixed. An RTL change needs a report after the clock tree and its repair (global route or routed) on the same floorplan and settings, and is shown with the path's slack before and after. The trial reports the ends by class after the tree and its repair and at global route (``flow/report_ends.tcl``).
+     - the trial record of the grade (``runs/fast_trial.rst``)
+     - pass in run ``record_1_4``: four floorplans were taken through the tree and its repair to global route, none had a failing end at either stage, and the routed layouts met setup at SS, so no RTL change was made
+   * - G3
+     - serious
+     - The plan allowed the 5 um residency-to-table gap to be removed. The 116.6 um core cannot stack a residency macro (84 um) and a table row (42 um), so removing it puts them back to back, the layout of release 1.0's first placement, whose worst path was -104.6 ps against +36.6 ps with the gap.
+     - Fixed. The gap is widened to 8 um, with the 3 um taken from the table rows' pin channels (5 to 4 um), where the congestion map of the trials showed almost no overflow. A first floorplan that took 4 um from the port columns was tried and left: the range then overflowed in the residency channels, the north strip and the decision band, and the egress column had no room for a spare group.
+     - overflow at the first global route and the strip-to-band paths, against release 1.2's floorplan, in the trial record and the release record
+     - pass in run ``record_1_4`` for the gap, which is 8 um; the overflow aims are missed and listed: 213 tracks in the base (aim 160) and 600 in the range (aim 256) at the first global route, against 456 and 517 on release 1.2's floorplan at 952 ps, most of it now in the residency channels; the strip-to-band class to the tracker passes in every trial
+   * - G4
+     - serious
+     - The base catches 26 of 30 mutants, exactly the bar. A counter carry retimed in the patch adds cells that the locked bench reaches only through ``MISSES``, so a mutant drawn there survives and ``pfu-fast`` fails, first seen in ``make signoff`` because CI ran no mutants on the grade.
+     - Fixed by the RTL decision: the grade has no RTL change of its own, so there is no ``eco/fast.patch`` and no retimed counter, and its RTL is release 1.3's patched RTL. A survivor would get a better test in a bench patch of the grade that only adds checks or runs. CI runs sign-off's lock, design and bench checks of both grade levels; coverage and mutants run at the release, since without a patch of the grade there is no new logic for CI to draw from.
+     - sign-off's coverage and mutant checks on both grade levels at the record and release runs
+     - pass in run ``record_1_4``: 26 of 30 mutants caught in the base (19 of 20 in control logic) and 27 of 30 in the range (18 of 20), as at the metal levels; CI ran the lock, design and bench checks of both grade levels (28 passed, 0 failed)

@@ -78,4 +78,6 @@ The grade takes ``channels``: the gap widened to 8 um, with the 3 um out of the 
 
 The overflow in the residency channels is horizontal and lies at the channels' north and south ends, where the nets of the residency pins leave the channel. Its cell density was 35 to 47% in every trial, about as in release 1.2, including ``columns``' base, which had none there, so it is not the cells in the channel. Neither aim of the plan (160 tracks in the base, 256 in the range) was met by any of the three floorplans of the grade, and the release goes on from ``channels``, which had the least overflow in the range and room for every spare group. The detailed router routes both revisions with no violation. No macro changed its order, orientation or row: the table rows and queues stand 3 um further east than in release 1.2, and the residency macros where they were.
 
+The range of the release differs from the ``channels`` range above in one step. Its tree, built without a skew bound as at 1.0 GHz, reached the port registers 9.7, 6.7 and 4.5 ps before the grade's base at SS, TT and FF, beyond the 5 ps of the plan, so the step after the tree sizes the tree's root (``clkbuf_0_clk``, the one cell that the clock port drives) from the tree builder's ``BUFx12f`` to ``BUFx8`` (``PFU_CLOCK_ROOT_CELL`` in ``eco/range-fast/config.mk``). A ``BUFx2`` put between the port and the root first delayed every sink by 20.6 ps at SS, too much. Timed on that layout with sign-off's extraction and the added buffer taken out again, the root as ``BUFx12f``, ``BUFx10``, ``BUFx8``, ``BUFx6f``, ``BUFx4f`` and ``BUFx3`` put the range's mean 7.8, 5.7, 1.9 and 5.6 ps before the base's and 1.6 and 7.8 ps after it at SS; ``BUFx8`` was the nearest at every corner. The rebuilt range then came out at -2.6, -2.1 and -1.1 ps, with 600 tracks of overflow at the first global route, +20.0 ps of setup at global route and +25.6 ps of setup and +11.9 ps of hold at sign-off.
+
 The rest of release 1.2's settings stay, their margins chosen again for 952 ps and kept: the hold repair's margin of 15 ps left +13.9 and +10.5 ps of hold at sign-off; the recovery's margin of 25 ps, since sign-off read 0.7 to 10.8 ps more setup slack than the global route on the grade's layouts (``channels``: base +12.8 to +23.6 ps, range +22.9 to +23.6 ps; ``columns``' base +16.9 to +27.0 ps), so routing does not use it up; the tree's skew bound of 20 ps in the base and none in the range, and the channel densities. The grade builds no skew on purpose.

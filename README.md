@@ -48,6 +48,25 @@ Release 1.3 is metal revision 1 of release 1.2 in both revisions, signed off at 
 | power, IR drop, wire length | | 47.02 mW, 1.34%, 471,929 um (+260) | 47.91 mW, 1.38%, 513,107 um (+406) | sign-off |
 | abstract | release 1.2's | the same outline, pins and obstructions | the same | `make views` |
 
+Release 1.4 is the 1.05 GHz grade of release 1.3's logic in both revisions, signed off at the levels `pfu-fast` and `pfu-range-fast` against the grade's limits (`signoff/pfu_fast.limits.toml`: the core clock at 952 ps, the port budgets in picoseconds as at 1.0 GHz, macro powers for the drop of 2.1 and 1.05 mW). The trial, the floorplans tried and the RTL decision (no RTL change) are in [runs/fast_trial.rst](runs/fast_trial.rst). Its figures come from run `record_1_4` (the sign-off runs of both grade levels with `--record` on the layouts of commit `15b9469`, with every own check of both passing), and the 1.0 GHz columns from release 1.3 (run `record_1_3`).
+
+| target | specification or plan | base, 1.05 GHz grade | range, 1.05 GHz grade | release 1.3 at 1.0 GHz, base and range | source |
+|---|---|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 952 ps | +23.6 ps | +25.6 ps | +29.0 and +17.3 ps at 1,000 ps | sign-off |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +13.9 ps (FF) | +11.9 ps (FF) | +12.3 and +7.5 ps | sign-off |
+| SLVT share | at most 25% of cells | 2.0% of 42,493 cells, spares included | 5.1% of 47,835 cells, spares included | 2.7% and 3.5% | own checks |
+| skew at port registers | within 30 ps at SS, TT and FF | 14.6 ps at SS (10.8 TT, 12.3 FF) | 29.4 ps at SS (24.3 TT, 24.0 FF) | 22.3 and 24.7 ps at SS | own checks |
+| range's mean arrival at the port registers against the base's | within 5 ps at SS, TT and FF | 272.3, 200.3 and 159.5 ps | -2.6, -2.1 and -1.1 ps | +1.5, -1.5 and -3.1 ps | own checks |
+| lookup and resolution intervals, fault and forward latency | 2 and 4 cycles, at most 7 cycles | 2, 4, 6 and 2 | 2, 4, 6 and 2 (a range every 77 cycles) | the same | bench workload run at 952 ps |
+| static IR drop | at most 3% per rail, macros at 2.1 and 1.05 mW | 1.43% (10.0 mV) | 1.46% (10.2 mV) | 1.34% and 1.38% | sign-off |
+| power on the workload | reported at 1.05 GHz | 49.2 mW, of which 42.9 mW macros | 50.2 mW, of which 43.5 mW macros | 47.0 and 47.9 mW at 1.0 GHz | sign-off |
+| DRC, LVS, routing, equivalence | clean, routed netlist equal to the RTL | pass | pass | pass | sign-off, own checks |
+| mutants | 26 of 30 or better | 26 of 30 (19 of 20 control) | 27 of 30 (18 of 20) | the same | sign-off |
+| global route overflow at the first global route | plan: at most 160 tracks (base) and 256 (range) | 213 tracks: missed | 600 tracks: missed | 218 and 317 | router log |
+| wire length, placed cells with the spares, hold buffers, utilization | | 470,754 um; 42,493 cells; 2,915; 50.1% | 528,754 um; 47,835 cells; 3,065; 54.0% | 471,929 and 513,107 um; 42,276 and 46,711 cells; 3,521 and 3,303; 50.0% and 54.0% | sign-off, own checks |
+| outline, pins, pin order | release 1.2's | held (frozen check from release 1.2's final DEF) | the grade's base's | | sign-off |
+| abstract | release 1.2's | the same outline, pins and obstructions | the same | | `make views` |
+
 Macro timing rests on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate, and so are the macros' power and the IR drop.
 
 The macros' power now follows their accesses. In release 1.1 each of the 16 macros drew 2.82 mW from its Liberty view whatever the access, 2.69 mW of it charged on the clock pin at every edge, and the macros took 75.2 mW of each revision's 81.3 and 82.3 mW. Each macro's clock now passes a gate that opens on the edges on which the macro's chip enable can be high. On the workload the tag macros open on 36 to 39% of the edges, the sharer macros on 32 to 37%, the residency banks on 12 to 16%, and the waiter and fault queue macros almost never, so the views give 11.1 mW (base) and 11.6 mW (range) in place of 45.2 mW. `make check-macro-duty` holds each macro's power to its gated duty from sign-off's own power run, and every gated clock net had simulated activity there. The 30 mW that the sign-off configuration states for the IR analysis (2 mW for each 256-word macro and 1 mW for each 128-word one) is still in each total. The logic takes 6.0 mW in the base and 6.3 mW in the range. These figures rest on typical-only macro views and are estimates.
@@ -58,6 +77,7 @@ The overflow is counted on each gcell edge against the capacity left after the p
 
 Closed:
 
+- Release 1.4's 1.05 GHz grade in both revisions (levels `pfu-fast` and `pfu-range-fast`, `make fast-gds`, `make range-fast-gds`): release 1.3's patched RTL with no change of its own, since no report after the clock tree and its repair showed a path that layout could not close ([runs/fast_trial.rst](runs/fast_trial.rst)); the constraints at 952 ps; a floorplan with the residency-to-table gap widened from 5 to 8 um out of the table rows' pin channels; the spares placed anew; the range as an ECO on the grade's base with its tree's root sized to hold its clock arrival to the base's; the own checks of both (`make fast-own-checks`, `make range-fast-own-checks` and their `-bad` forms) and the views (`make views`, LEF held to release 1.2's); the four-state reset check and its failing case on the RTL of every level (`mk/reset_checks.mk`); the specification's section 1.05 GHz grade and review rows G1 to G4.
 - Release 1.3, metal revision 1 of both revisions: `CONTROL.resident_off` and `REVISION` bits 23:16 as patches on release 1.2's sources (`eco/metal1.patch` for RTL and model, with the bench's own hunks for each revision), made in metal alone on release 1.2's final databases by `make metal1-layout` and `make range-metal1-layout` (10 and 8 spares of group `g11`, rewired by the change's lists in `eco/`, the changed nets routed with every other net held and spliced in), signed off at two new levels, `pfu-metal1` and `pfu-range-metal1`, with a frozen table on release 1.2, and checked by the own checks of both with the spares held to the lists. Every run of both patched benches, the eight hand-made faults of the new logic and the patched model's cases pass, and the routed netlists are proved equal to the patched RTL. [runs/release_1_3.rst](runs/release_1_3.rst) has the change, the spares and the before-and-after tables.
 - The proof that each waiter bank's gate enable covers its chip enable (`make prove-waiter-enable`, with its failing case), which release 1.2 left as a derivation.
 - The specification, interface description, design review table (R1 to R29, S1 to S6, for the range C1 to C5 and T1 to T9, for release 1.2 P1 to P5, and for release 1.3 M1 to M6), the reference model with its pytest cases, and the Murphi models of both revisions.
@@ -80,6 +100,7 @@ Each release is named by its commit:
 
 Open:
 
+- Release 1.4 is recorded (run `record_1_4`) and its release run is to follow. The overflow aims of its plan are missed after three floorplans of the grade and listed with the best figures: 213 tracks in the base (aim 160) and 600 in the range (aim 256) at the first global route, most of them in the residency channels ([runs/fast_trial.rst](runs/fast_trial.rst)). Every target of the specification is met on both grade levels.
 - Release 1.3 is made (see the release table). Two deviations are listed with their reasons: sign-off's frozen comparison of M1 excepts the rewired nets, whose V1 pads the own base-layer check holds instead, and the metal revisions' abstracts match release 1.2's in content but list the pins in another order.
 - Release 1.2 missed two targets of its plan after the layouts tried, and the release went on with them listed: the base's global-route overflow (218 tracks at the first global route against release 1.0's 160) and the range's (317 against release 1.1's 256). No metal-only change can move a cell, so release 1.3 keeps them. [runs/release_1_2.rst](runs/release_1_2.rst) gives the layouts tried and the causes. Every target of the specification is met.
 
@@ -101,6 +122,7 @@ The pending list is empty.
 - Release 1.3's metal revisions: sign-off's frozen comparison of M1 excepts the rewired nets, because each new V1 via brings an M1 pad on the cell's pin and the command counts it per net; the own base-layer check holds the M1 mask under every changed via instead. The new register is on no scan chain, so it and its next-state logic are not tested by scan. Equivalence of the metal netlists in the project's own check needs the new register renamed in the compared copy, since the checker paired no registers under the spare's name. The patched bench accepts either outcome for a miss whose lookup overlaps a write of `CONTROL.resident_off`, about 50 core cycles (about 150 of 600 resident answers in the traffic run), because the pins cannot show the edge on which the write lands. The project's own path report through the new logic (`make metal1-report`) uses its own extraction and reads 14 to 20 ps below sign-off's tables on the same paths (base and range, worst path into `rdata_core[16]`), so the record quotes sign-off's.
 - The routed-netlist equivalence proofs (`make equivalence-routed`, `make range-equivalence-routed`, both equivalent with the spares in) hold scan off. Sign-off's own `equiv` and `rtl` checks passed on both revisions, and rest 5 compare points of the APB read data on random cycles rather than a proof.
 - In release 1.3 the worst clock slew rose from 23.8 to 28.5 ps (base) and from 30.2 to 41.5 ps (range) on the configuration gate's tree, which gained the new flip-flop and was routed again, within its limit. The range's sign-off bench list, with the seven new runs chained into one entry, took 41.8 s in run `record_1_3` (35.8 s on a quieter machine), against the 40 s its design file gives; the bench check passed.
+- The 1.05 GHz grade: the range's port registers spread over 29.4 ps at SS, 0.6 ps inside the 30 ps limit, and its mean arrival is held to the base's by the size of its tree's root (`BUFx8`), chosen on one layout; a new layout of the range can move both. The overflow at the first global route (213 and 600 tracks) misses the plan's aims and lies mostly at the ends of the residency channels, where three floorplans did not move it; the detailed router routes both with no violation. The four 1.0 GHz levels' rows of runs/signoff.csv are run `record_1_3`'s, and run `record_1_4` recorded the two grade levels alone, since the four older layouts are byte-identical to release 1.3's. Sign-off read 10.8 ps (base) and 5.6 ps (range) more setup slack than the global route, but only 0.7 ps on an earlier range layout, so the recovery's 25 ps margin is not always left at sign-off (worst setup +23.6 and +25.6 ps). CI runs no coverage or mutants on the grade levels, which have no RTL of their own; the release runs do.
 - The macros have typical-only timing views, so every figure through a macro is an estimate.
 
 ## Building
@@ -112,17 +134,22 @@ The make targets build each stage into `build/`, which may be a link to a cache 
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow stage by stage |
 | `make bench-verilator`, `make bench-sim` | every bench run in Verilator and in the simulator |
 | `make model` | the protocol models of both revisions (outside CI, needs the Debian package rumur) |
-| `make ci` | the test command of CI: model tests, the function checks of sign-off for both revisions, the flow of both through global placement, equivalence of the base's netlist with the RTL, the early sign-off runs and the floorplan and macro checks, and for release 1.3 the patched sources and model, sign-off's lock, design and bench checks and early runs of `pfu-metal1` and `pfu-range-metal1`, and the waiter enable proof |
+| `make ci` | the test command of CI: model tests, the function checks of sign-off for both revisions, the flow of both through global placement, equivalence of the base's netlist with the RTL, the early sign-off runs and the floorplan and macro checks, and for release 1.3 the patched sources and model, sign-off's lock, design and bench checks and early runs of `pfu-metal1` and `pfu-range-metal1`, and the waiter enable proof, and for release 1.4 the grade's base flow through global placement, the early runs of both grade levels, their reset checks and sign-off's lock, design and bench checks |
 | `make slack` | sign-off's timing and electrical checks on the routed layout |
 | `make equivalence-routed` | equivalence of the routed netlist with the RTL, scan held off |
-| `make views` | the hand-off views of both revisions and of their metal revisions under `build/views/base`, `range`, `metal1` and `range-metal1` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF; a metal revision has no placed netlist of its own), checked on every port, on port slacks against sign-off, on identical abstracts of the two revisions and on each metal revision's abstract against its release's |
-| `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, then the metal revision of each, the whole sign-off run of all four levels with the release bars (`--release`, which holds the figures to runs/signoff.csv; `SIGNOFF_ARGS=--record` writes them there instead), the project's own checks of each, and then `make views` |
+| `make views` | the hand-off views of both revisions, of their metal revisions and of the 1.05 GHz grade under `build/views/base`, `range`, `metal1`, `range-metal1`, `fast` and `range-fast` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF; a metal revision has no placed netlist of its own), checked on every port, on port slacks against sign-off, on identical abstracts of the two revisions and on each metal revision's abstract against its release's |
+| `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, then the metal revision of each, and beside them both revisions of the 1.05 GHz grade, the whole sign-off run of all six levels with the release bars (`--release`, which holds the figures to runs/signoff.csv; `SIGNOFF_ARGS=--record` writes them there instead), the project's own checks of each, and then `make views` |
 | `make range-gds`, `make range-slack`, `make range-own-checks`, `make range-equivalence-routed` | the range revision's flow, timing checks, own checks and routed-netlist equivalence |
 | `make floorplan-picture` | the small floorplan picture of the README |
 | `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization, clock arrivals (each macro clock pin against its registers, and for the range its mean arrival against the base's), spare cells, macro power against gated duty from sign-off's power run, and the reports of enable paths and hold buffers by class; and their failing cases |
 | `make metal1-layout`, `make range-metal1-layout` | release 1.3: the metal-only stage on release 1.2's final database of each revision (rewiring by the change's list, routing of the changed nets with every other net held, splice, GDS), started only from release 1.2 as recorded |
 | `make metal1-src`, `metal1-bench`, `metal1-faults`, `metal1-model-test` and the `range-` forms | the patched sources, every run of the patched bench, the hand-made faults of the new logic, and the patched model's cases |
 | `make metal1-own-checks`, `make range-metal1-own-checks` and their `-bad` forms | the own checks on the metal layouts, with the spares held to the change's list, the reduced base-layer check, the routed equivalence with the patched RTL and the change's report |
+| `make fast-gds`, `make range-fast-gds`, `make fast-slack`, `make range-fast-slack` | release 1.4: the 1.05 GHz grade's layouts (the Makefile's and the range's stages in `build/fast` and `build/range-fast` with the settings of `eco/fast/` and `eco/range-fast/`) and sign-off's timing and electrical checks on them |
+| `make fast-own-checks`, `make range-fast-own-checks` and their `-bad` forms | the own checks of both grade levels and their failing cases |
+| `make fast-NAME-global-route fast-NAME-ends` (NAME `r12`, `columns`, `residency`), `make fast-ends`, `make range-fast-trial` | the trial of the grade: a floorplan to global route and its setup ends by class after the tree and at global route |
+| `make fast-pictures` | the grade's floorplan picture and both routed pictures in `doc/images/` |
+| `make range-check-reset`, `make range-metal1-check-reset`, `make fast-check-reset`, `make range-fast-check-reset` and their `-bad` forms | the four-state reset check on each level's patched RTL, and its failing case on a copy of that RTL |
 | `make prove-waiter-enable`, `make prove-waiter-enable-bad` | the proof that each waiter bank's gate enable covers its chip enable, and its failing case |
 | `make check-base-layers TAPED_OUT_GDS=... ECO_GDS=...`, `make check-base-layers-bad` | after a metal-only change, the base layers, cells and supply shapes held to the taped-out GDS, and the check's passing and failing cases |
 
@@ -137,5 +164,6 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own sign-off checks
 - [tools/README.rst](tools/README.rst): the design tools, their versions and the step each runs
 - [tb/README.rst](tb/README.rst), [model/README.rst](model/README.rst), [murphi/README.rst](murphi/README.rst): testbench and models
-- [eco/](eco/): the range revision's RTL and bench patch with its layout settings and scripts, and release 1.3's patches (`eco/metal1*.patch`) and the change's lists (`eco/metal1_base.list`, `eco/metal1_range.list`)
+- [eco/](eco/): the range revision's RTL and bench patch with its layout settings and scripts, and release 1.3's patches (`eco/metal1*.patch`) and the change's lists (`eco/metal1_base.list`, `eco/metal1_range.list`); the 1.05 GHz grade's settings and scripts (`eco/fast/`, `eco/range-fast/`)
+- [runs/fast_trial.rst](runs/fast_trial.rst): the trial of the 1.05 GHz grade and its floorplan and RTL decisions
 - [runs/](runs/): the runs table and a record of each run that decided something
