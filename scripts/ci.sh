@@ -52,12 +52,17 @@ metal_lane() {
   step metal range-metal1-early-signoff make range-metal1-early
   step metal waiter-enable-proof make prove-waiter-enable
   step metal waiter-enable-bad-case make prove-waiter-enable-bad
+  # the grade's function checks run here, where the lane has room; the grade's lane has made
+  # its sources by then
+  step metal fast-signoff-function signoff run signoff/pfu_fast.toml --only lock,design,bench --out build/signoff_fast_ci
+  step metal range-fast-signoff-function signoff run signoff/pfu_range_fast.toml --only lock,design,bench --out build/signoff_range_fast_ci
 }
 
 # release 1.4's 1.05 GHz grade: its base flow through global placement with the CI flow's
 # checks, the early runs of both of its levels (the range on the grade's floorplan and the
 # spares of its global placement), the reset check of both with its failing case, and
-# sign-off's lock, design and bench checks of both levels at the grade's clock. The grade has
+# sign-off's lock, design and bench checks of both levels at the grade's clock (in the metal
+# lane, which is the shortest). The grade has
 # no RTL change of its own, so its coverage and mutants are those of the metal levels' RTL.
 fast_range_inputs="RANGE_FROM_DEF=build/fast/flow/results/asap7/pfu/fast/2_floorplan.def
                    RANGE_SPARES_FROM=build/fast/flow/results/asap7/pfu/fast/3_3_place_gp.def"
@@ -69,8 +74,6 @@ fast_lane() {
   step fast range-fast-global-place make range-fast-global $fast_range_inputs
   step fast range-fast-early-signoff make range-fast-early $fast_range_inputs
   step fast fast-reset-checks make fast-check-reset range-fast-check-reset fast-check-reset-bad range-fast-check-reset-bad
-  step fast fast-signoff-function signoff run signoff/pfu_fast.toml --only lock,design,bench --out build/signoff_fast_ci
-  step fast range-fast-signoff-function signoff run signoff/pfu_range_fast.toml --only lock,design,bench --out build/signoff_range_fast_ci
 }
 
 lanes="build/ci/function.txt build/ci/flow.txt build/ci/metal.txt build/ci/fast.txt"

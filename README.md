@@ -61,7 +61,7 @@ Release 1.4 is the 1.05 GHz grade of release 1.3's logic in both revisions, sign
 | static IR drop | at most 3% per rail, macros at 2.1 and 1.05 mW | 1.43% (10.0 mV) | 1.46% (10.2 mV) | 1.34% and 1.38% | sign-off |
 | power on the workload | reported at 1.05 GHz | 49.2 mW, of which 42.9 mW macros | 50.2 mW, of which 43.5 mW macros | 47.0 and 47.9 mW at 1.0 GHz | sign-off |
 | DRC, LVS, routing, equivalence | clean, routed netlist equal to the RTL | pass | pass | pass | sign-off, own checks |
-| mutants | 26 of 30 or better | 26 of 30 (19 of 20 control) | 27 of 30 (18 of 20) | the same | sign-off |
+| mutants | sign-off's bar, which 26 of 30 meets exactly (review row G4) | 26 of 30 (19 of 20 control) | 27 of 30 (18 of 20) | the same | sign-off |
 | global route overflow at the first global route | plan: at most 160 tracks (base) and 256 (range) | 213 tracks: missed | 600 tracks: missed | 218 and 317 | router log |
 | wire length, placed cells with the spares, hold buffers, utilization | | 470,754 um; 42,493 cells; 2,915; 50.1% | 528,754 um; 47,835 cells; 3,065; 54.0% | 471,929 and 513,107 um; 42,276 and 46,711 cells; 3,521 and 3,303; 50.0% and 54.0% | sign-off, own checks |
 | outline, pins, pin order | release 1.2's | held (frozen check from release 1.2's final DEF) | the grade's base's | | sign-off |
