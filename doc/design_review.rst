@@ -449,7 +449,7 @@ Release 1.4 adds a grade of release 1.3's logic at a core clock of 952 ps, in bo
      - serious
      - The plan judged RTL changes at placement. The flow repairs setup only after the clock tree, and the tracker busy-count path placed at -38.2 ps at 1.0 GHz and closed in the repair with no RTL change, so at 952 ps it would place at -86 ps and be taken for a path that layout cannot close. One path's placed slack moved 140 ps between placements that differed only in pins or the gap.
      - Fixed. An RTL change needs a report after the clock tree and its repair (global route or routed) on the same floorplan and settings, and is shown with the path's slack before and after. The trial reports the ends by class after the tree and its repair and at global route (``flow/report_ends.tcl``).
-     - the trial record of the grade (``runs/fast_trial.rst``)
+     - the trial record of the grade (Trial of the 1.05 GHz grade, sections Results and RTL decisions)
      - pass in run ``record_1_4``: four floorplans were taken through the tree and its repair to global route, none had a failing end at either stage, and the routed layouts met setup at SS, so no RTL change was made
    * - G3
      - serious

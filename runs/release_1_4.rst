@@ -8,7 +8,7 @@ Run ``record_1_4`` signed off the two grade levels with ``--record`` on the layo
 Trial and RTL decisions
 -----------------------
 
-``runs/fast_trial.rst`` is the trial. The grade's base was synthesized at 952 ps and taken through the tree and its repair to global route on release 1.2's floorplan and on three floorplans of the grade, and the range as an ECO on each. No end failed after the tree and its repair or at global route on any of them, and every routed layout timed by sign-off met setup at SS, so no report shows a path that layout cannot close. The grade has no RTL change: there is no ``eco/fast.patch``, no multicycle path and no bench patch of the grade (``eco/fast_bench.patch``), its RTL is release 1.3's patched RTL in both revisions, and no register was added or removed between the west port registers and the east output registers. The history's -19.0 ps for release 1.3's layout timed at 952 ps came from a layout repaired against 1,000 ps; repaired against 952 ps from synthesis on, the same RTL closed with 2.0% of the base's cells in SLVT.
+The trial record (Trial of the 1.05 GHz grade) holds the trial. The grade's base was synthesized at 952 ps and taken through the tree and its repair to global route on release 1.2's floorplan and on three floorplans of the grade, and the range as an ECO on each. No end failed after the tree and its repair or at global route on any of them, and every routed layout timed by sign-off met setup at SS, so no report shows a path that layout cannot close. The grade has no RTL change: there is no ``eco/fast.patch``, no multicycle path and no bench patch of the grade (``eco/fast_bench.patch``), its RTL is release 1.3's patched RTL in both revisions, and no register was added or removed between the west port registers and the east output registers. The history's -19.0 ps for release 1.3's layout timed at 952 ps came from a layout repaired against 1,000 ps; repaired against 952 ps from synthesis on, the same RTL closed with 2.0% of the base's cells in SLVT.
 
 Floorplan and layout changes
 ----------------------------
