@@ -103,6 +103,8 @@ Release run
 
 The release run, a clean ``make signoff`` of the release commit from an empty build folder, follows this record.
 
+CI (``.ci/run`` on a fresh clone with an empty home folder) passed 28 checks and failed none in 693 s on ``2556bc0``, beside the release run. On ``1e5fa5c`` it passed the same 28 in 1,221 s beside a sign-off run, the grade's lane the longest, and the grade's lock, design and bench checks then moved to the metal lane.
+
 What failed or went unchecked
 -----------------------------
 
