@@ -101,7 +101,14 @@ Pictures
 Release run
 -----------
 
-The release run, a clean ``make signoff`` of the release commit from an empty build folder, follows this record.
+Run ``release_1_4`` is ``make signoff`` from a clean checkout of the release commit ``a083040`` with an empty build folder. It rebuilt release 1.2 in both revisions and both metal revisions of release 1.3 in one lane, and both revisions of the grade in another beside it, then ran the six sign-off runs one after the other with the release bars, each level's own checks after its run and ``make views`` beside them. It exited 0 after 134 minutes: SIGNOFF PASS for ``pfu`` (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), ``pfu-range``, ``pfu-metal1``, ``pfu-range-metal1``, ``pfu-fast`` and ``pfu-range-fast`` (30 passed each; not applicable: antenna, rebuilt, levels, faults), with every figure held to runs/signoff.csv, every own check of all six levels passing, and ``make views`` building and checking the views of all six, the grade's abstract equal to release 1.2's.
+
+The four 1.0 GHz final DEFs are byte-identical to the checksums in the release 1.3 record, and the grade's to the layouts of run ``record_1_4``:
+
+::
+
+    870d9f5a18c493d4082912ec75104b235d2fc27aaea840d9de8855ed6e14f20f  fast 6_final.def
+    c149d92a2b82e5e14a3408b3a01bbf472cec4c42b020ec1031940eed451a929b  range-fast 6_final.def
 
 CI (``.ci/run`` on a fresh clone with an empty home folder) passed 28 checks and failed none in 693 s on ``2556bc0``, beside the release run. On ``1e5fa5c`` it passed the same 28 in 1,221 s beside a sign-off run, the grade's lane the longest, and the grade's lock, design and bench checks then moved to the metal lane.
 

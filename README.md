@@ -48,7 +48,7 @@ Release 1.3 is metal revision 1 of release 1.2 in both revisions, signed off at 
 | power, IR drop, wire length | | 47.02 mW, 1.34%, 471,929 um (+260) | 47.91 mW, 1.38%, 513,107 um (+406) | sign-off |
 | abstract | release 1.2's | the same outline, pins and obstructions | the same | `make views` |
 
-Release 1.4 is the 1.05 GHz grade of release 1.3's logic in both revisions, signed off at the levels `pfu-fast` and `pfu-range-fast` against the grade's limits (`signoff/pfu_fast.limits.toml`: the core clock at 952 ps, the port budgets in picoseconds as at 1.0 GHz, macro powers for the drop of 2.1 and 1.05 mW). The trial, the floorplans tried and the RTL decision (no RTL change) are in [runs/fast_trial.rst](runs/fast_trial.rst). Its figures come from run `record_1_4` (the sign-off runs of both grade levels with `--record` on the layouts of commit `15b9469`, with every own check of both passing), and the 1.0 GHz columns from release 1.3 (run `record_1_3`).
+Release 1.4 is the 1.05 GHz grade of release 1.3's logic in both revisions, signed off at the levels `pfu-fast` and `pfu-range-fast` against the grade's limits (`signoff/pfu_fast.limits.toml`: the core clock at 952 ps, the port budgets in picoseconds as at 1.0 GHz, macro powers for the drop of 2.1 and 1.05 mW). The trial, the floorplans tried and the RTL decision (no RTL change) are in [runs/fast_trial.rst](runs/fast_trial.rst). Its figures come from run `record_1_4` (the sign-off runs of both grade levels with `--record` on the layouts of commit `15b9469`, with every own check of both passing), and the 1.0 GHz columns from release 1.3 (run `record_1_3`). Release 1.4 is commit `a083040`: its release run `release_1_4`, a clean `make signoff` of that commit, gave SIGNOFF PASS for all six levels with the release bars, every own check and `make views` passed, on layouts identical to those of `record_1_4`, so the figures below are those of the release.
 
 | target | specification or plan | base, 1.05 GHz grade | range, 1.05 GHz grade | release 1.3 at 1.0 GHz, base and range | source |
 |---|---|---|---|---|---|
@@ -95,12 +95,13 @@ Each release is named by its commit:
 | 1.1 | `34f720b` | release 1.0 with 448 spare cells in both revisions, their checks, the metal-only procedure and its base-layer check, and the macro clock buffers moved beside their leaf buffers; SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check and view check passing, in one clean `make signoff` (the first release run at `ecb3082` failed only its views' fixed port-slack tolerance) | `release_1_1` ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 | 1.2 | `725bde5` | a clock gate before each macro's clock pin in both revisions (the one RTL change after freeze), gates sized and placed beside their pins, threshold recovery after the last repair, scan chains ordered by clock leaf, the range's clock arrival held within 5 ps of the base's, and the checks of gated duty, enable paths, hold buffers and arrivals; a new set of base layers, with pins, outline, macro places and spare cells as in 1.1; SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check and view check passing, in one clean `make signoff` of 45 minutes; the overflow targets of its plan missed | `release_1_2` ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 1.3 | `5ff4c92` | metal revision 1 of release 1.2 in both revisions: `CONTROL.resident_off` and `REVISION` bits 23:16 as patches on release 1.2's sources, made on 10 and 8 spares of group `g11` by a metal-only stage on release 1.2's final databases (masks V1 to V6 and M2 to M7 alone), with its own sign-off levels `pfu-metal1` and `pfu-range-metal1`, the own checks holding the spares to the change's lists, and the waiter enable proof; SIGNOFF PASS for `pfu` (29 passed), `pfu-range`, `pfu-metal1` and `pfu-range-metal1` (30 passed each) with the release bars, every own check and view check passing, in one clean `make signoff` of 83 minutes; release 1.2's layouts rebuilt byte-identical | `release_1_3` ([runs/release_1_3.rst](runs/release_1_3.rst)) |
+| 1.4 | `a083040` | a 1.05 GHz grade of release 1.3's logic in both revisions, at the levels `pfu-fast` and `pfu-range-fast`: release 1.3's patched RTL with no change of its own, constraints at 952 ps, the residency-to-table gap widened to 8 um out of the table rows' pin channels, spares placed anew, the range as an ECO on the grade's base with its clock root sized to hold its arrival to the base's, the grade's own checks and views, and the reset check on every level's RTL; SIGNOFF PASS for all six levels with the release bars (`pfu` 29 passed, the others 30), every own check and view check passing, in one clean `make signoff` of 134 minutes; the 1.0 GHz layouts rebuilt byte-identical; the overflow aims of its plan missed | `release_1_4` ([runs/release_1_4.rst](runs/release_1_4.rst)) |
 
 - The hand-off views of both revisions by `make views` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against the sign-off constraints, and on identical abstracts. [doc/integration.rst](doc/integration.rst) tells how one revision is swapped for the other.
 
 Open:
 
-- Release 1.4 is recorded (run `record_1_4`) and its release run is to follow. The overflow aims of its plan are missed after three floorplans of the grade and listed with the best figures: 213 tracks in the base (aim 160) and 600 in the range (aim 256) at the first global route, most of them in the residency channels ([runs/fast_trial.rst](runs/fast_trial.rst)). Every target of the specification is met on both grade levels.
+- Release 1.4 is made (see the release table). The overflow aims of its plan are missed after three floorplans of the grade and listed with the best figures: 213 tracks in the base (aim 160) and 600 in the range (aim 256) at the first global route, most of them in the residency channels ([runs/fast_trial.rst](runs/fast_trial.rst)). Every target of the specification is met on both grade levels.
 - Release 1.3 is made (see the release table). Two deviations are listed with their reasons: sign-off's frozen comparison of M1 excepts the rewired nets, whose V1 pads the own base-layer check holds instead, and the metal revisions' abstracts match release 1.2's in content but list the pins in another order.
 - Release 1.2 missed two targets of its plan after the layouts tried, and the release went on with them listed: the base's global-route overflow (218 tracks at the first global route against release 1.0's 160) and the range's (317 against release 1.1's 256). No metal-only change can move a cell, so release 1.3 keeps them. [runs/release_1_2.rst](runs/release_1_2.rst) gives the layouts tried and the causes. Every target of the specification is met.
 
