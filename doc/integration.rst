@@ -75,7 +75,7 @@ Acknowledgements with the hub
 
 Each invalidation carries an id of seven bits (``invalidate_data[47:41]``), the epoch and the slot. The hub delivers the invalidation to the die's 16 translation clients and returns their acknowledgements on ``ack_`` with the same id in ``ack_id`` and a mask of the clients that acknowledge in ``ack_clients``. It may return any number of beats for one invalidation, and a client may appear in more than one. ``ack_ready`` is high whenever the block is enabled, and beats with another epoch or for a slot that is not waiting are dropped and counted in ``STALE_ACKS``.
 
-The block sustains one resolution every four cycles while the round trip from an invalidation leaving to its last acknowledgement beat stays within 64 cycles (at ``TRACKER_DEPTH`` 16), with up to four beats a resolution. A longer round trip lowers the resolution rate but loses nothing. The hub's replay timer relies on a fault record or forwarded miss leaving within 7 cycles of an uncontended miss.
+The block sustains one resolution every four cycles while the round trip from an invalidation leaving to its last acknowledgement beat stays within 82 cycles (at ``TRACKER_DEPTH`` 24), with up to four beats a resolution. A longer round trip lowers the resolution rate but loses nothing. The hub's replay timer relies on a fault record or forwarded miss leaving within 7 cycles of an uncontended miss.
 
 Power
 -----

@@ -22,7 +22,7 @@ A valid/ready interface transfers at every edge at which valid and ready are bot
      - ``ready`` is high while the port's skid buffer has room, the sweep has ended, ``CONTROL.enable`` is set and the core is out of reset. It is a register output, masked by the synchronized core reset.
    * - ``resolution_``
      - valid/ready, PFU receives
-     - ``ready`` is high under the same conditions. ``ready`` rises only when the offered resolution can be installed, so a resolution that finds no free slot, or a slot holding its page, is not taken, and nothing is held behind it.
+     - ``ready`` is high under the same conditions. ``ready`` rises only when the offered resolution can be installed, so a resolution that finds no free slot, or a slot holding its page, is not taken, and nothing is held behind it. ``resolution_ready`` is low while ``resolution_valid`` is low and rises two cycles after valid at the earliest, so the hub raises valid without waiting for ready.
    * - ``ack_``
      - valid/ready, PFU receives
      - ``ready`` is high under the same conditions, and is never lowered for any other reason.
@@ -98,7 +98,7 @@ Every accepted resolution increments ``RESOLUTIONS`` and installs a slot. For ea
 
    * - acknowledgement beat
      - outcome
-   * - epoch equal to ``EPOCH.epoch`` and slot waiting for acknowledgements
+   * - epoch equal to ``EPOCH.epoch`` and slot waiting for acknowledgements, including a beat taken at the edge at which the invalidation transfers
      - the client mask is ORed into the slot's vector, with no output. A client may acknowledge more than once, and an empty mask changes nothing.
    * - any other beat (another epoch, an idle slot, a slot whose invalidation has not transferred, or a slot whose 16 bits are already set)
      - dropped, and ``STALE_ACKS`` is incremented
@@ -176,7 +176,7 @@ Registers
    * - a request still high from before a core reset
      - ``pslverr``, and the access is not executed
 
-``prdata`` is zero with ``pslverr``. Writes of ``DIE``, ``WINDOW`` and ``EPOCH`` are taken at any time, but software changes them only while ``CONTROL.enable`` is clear, and changes ``EPOCH`` only while ``STATUS`` shows no busy slot. A slot that is waiting when ``EPOCH`` changes would otherwise see every acknowledgement dropped. Software that moves ``WINDOW`` sets ``CONTROL.resident_off`` and keeps it set until the next core reset, as the specification's section Registers, subsection Moving the window, states.
+``prdata`` is not defined with ``pslverr``. Writes of ``DIE``, ``WINDOW`` and ``EPOCH`` are taken at any time, but software changes them only while ``CONTROL.enable`` is clear, and changes ``EPOCH`` only while ``STATUS`` shows no busy slot. A slot that is waiting when ``EPOCH`` changes would otherwise see every acknowledgement dropped. Software that moves ``WINDOW`` sets ``CONTROL.resident_off`` and keeps it set until the next core reset, as the specification's section Registers, subsection Moving the window, states.
 
 Requests that meet
 ------------------
@@ -341,7 +341,7 @@ Acknowledgements and credits
    * - credit count at 255
      - further credits are ignored
 
-While ``CONTROL.enable`` is clear, lookups already admitted decide and their records enter the queues, the tracker sends invalidations for its installed slots, and releases whose acknowledgements are complete run. Only the west ports and the fault credits stop.
+While ``CONTROL.enable`` is clear, misses already in a skid buffer are looked up or forwarded, lookups already admitted decide and their records enter the queues, the tracker sends invalidations for its installed slots, and releases whose acknowledgements are complete run. Only the west ports and the fault credits stop.
 
 Backpressure
 ------------
@@ -384,16 +384,16 @@ The core reset is asserted as soon as ``rst_n`` falls and ends two ``clk`` edges
      - ``ready`` low from the edge at which the reset is asserted, so no transfer is taken at that edge
      - ``ready`` low until ``CONTROL.enable`` is set
    * - ``fault_``
-     - ``fault_valid`` and ``fault_active`` low, credit count zero, ``fault_credit`` ignored, queued records discarded
+     - ``fault_valid`` and ``fault_active`` low, credit count zero, ``fault_credit`` ignored, queued records discarded. A record presented at the first ``clk`` edge after ``rst_n`` falls may still transfer at that edge, and ``fault_valid`` is low from the next.
      - as during the sweep until ``CONTROL.enable`` is set. ``sequence`` restarts at zero.
    * - ``forward_``, ``replay_``, ``invalidate_``
-     - ``valid`` low, queued items discarded, an item presented but not taken is withdrawn, ``ready`` ignored
+     - ``valid`` low, queued items discarded, an item presented but not taken is withdrawn, ``ready`` ignored. An item presented at the first ``clk`` edge after ``rst_n`` falls may still transfer at that edge, and ``valid`` is low from the next.
      - ``valid`` low until new work arrives
    * - APB
-     - every access is answered at once with ``pslverr``. An access in flight when the reset is asserted ends with ``pslverr``.
+     - accesses are answered at once with ``pslverr`` while the ``pclk`` side sees the reset, and executed during the sweep. An access in flight when the reset is asserted ends with ``pslverr``.
      - accesses are executed. A request still high from before the reset is answered with ``pslverr`` and not executed.
    * - registers
-     - every register reads zero except ``REVISION``
+     - every register reads zero except ``REVISION`` and one written during the sweep
      - ``STATUS`` shows the sweep done
 
 Tables, residency map, tracker, queues, configuration and counters are cleared. Work in flight before the reset produces nothing after it.
@@ -435,7 +435,7 @@ End-to-end rules
 
 These rules hold in every run and are the ones that a scoreboard checks.
 
-* Every accepted miss has exactly one outcome: a forwarded miss, a fault record, an answer of kind resident or retry, or its client bit in exactly one released replay of its page.
+* Every accepted miss has exactly one outcome: a forwarded miss, an answer of kind resident or retry, or its client bit in exactly one released replay of its page. A miss that opens an entry also makes one fault record.
 * At most one entry holds a page, so the driver receives at most one fault record for a page until a release frees its entry.
 * The number of records presented on ``fault_`` since ``fault_active`` last rose never exceeds the credits counted since then.
 * No record, replay, forward or invalidation is lost or duplicated under backpressure.

@@ -21,7 +21,7 @@ Slot
    One of the ``TRACKER_DEPTH`` shootdown tracker slots.
 
 Edge
-   A rising edge of ``clk``. Edges are counted from the end of the core reset sweep, and an edge is even or odd by that count.
+   A rising edge of ``clk``. Edges are counted from the end of the core reset sweep, and an edge is even or odd by that count. Edge 0, at which the sweep ends, is the 258th rising edge of ``clk`` after ``rst_n`` rises.
 
 Clocks and resets
 -----------------
@@ -219,7 +219,7 @@ Nothing pending is ever evicted.
 Tracker
 ~~~~~~~
 
-A resolution is accepted into a free slot. The slot holds the page, the size bit, the unmap bit, the entry number and its valid bit, a 16-bit acknowledgement vector and its state. The resolution input register samples the offered resolution and compares it with the slots, so ``resolution_ready`` is a register output that rises only when the resolution can be installed. A resolution for a page that a slot already holds is not taken until that slot is free, so two resolutions of one page complete in order. A resolution that finds every slot busy is not taken either, and nothing is held behind it. The slot is installed on the edge after the transfer, which allows one resolution every three cycles at the port. A slot's entry counts as valid only when ``entry_valid`` is set, the named set equals ``page[9:2]`` and the page is home here, and its residency write applies only when the page is home and in the window.
+A resolution is accepted into a free slot. The slot holds the page, the size bit, the unmap bit, the entry number and its valid bit, a 16-bit acknowledgement vector and its state. The resolution input register samples the offered resolution and compares it with the slots, so ``resolution_ready`` is a register output that rises only when the resolution can be installed. A resolution for a page that a slot already holds is not taken until that slot is free, so two resolutions of one page complete in order. A resolution that finds every slot busy is not taken either, and nothing is held behind it. The slot is installed on the edge after the transfer, which allows one resolution every three cycles at the port. A slot's entry counts as valid only when ``entry_valid`` is set, the named set equals ``page[9:2]`` and the page is home here, and its residency write applies only when the page is home and in the window, both as ``DIE`` and ``WINDOW`` stand when the slot is installed.
 
 For each new slot the tracker sends one invalidation east, in the order the slots were filled. Each acknowledgement beat whose epoch equals ``EPOCH.epoch`` and whose slot is waiting for acknowledgements ORs its client mask into the slot's vector. Other beats are dropped and counted in ``STALE_ACKS``. ``ack_ready`` is high whenever the west ports are enabled.
 
@@ -228,7 +228,7 @@ A lookup carries a match bit for each slot. The bits are computed from the arbit
 Release
 ~~~~~~~
 
-When all 16 acknowledgement bits are set, the slot queues a release. A release uses odd edges only. On one it reads the entry's tag and sharer word and the residency word. On a later one it writes the tag to invalid if the tag still holds the page, and writes the residency word with the page's bit set for a map or cleared for an unmap (home pages in the window only). The lookup write of an odd edge touches one way, and never the residency map. The release scheduler therefore starts, on each odd edge, the oldest queued release whose way the lookup write of that edge does not touch, and it never starts a release on the odd edge at which a lookup of the release's own page writes the table. A release write waits while the lookup write of its edge allocates into the same way. Releases are taken oldest first by the order in which their acknowledgements completed, and a new release may read on the edge at which another writes when they touch different tag macros, and different residency macros or the same residency word, which is then forwarded. The engine holds one release at a time, so a read never passes a write that waits. A queued release that the lookup write has held back on eight odd edges in a row makes the arbiter skip every other lookup slot until no release of its way is queued. A skipped slot frees the odd edge four cycles later for a release read, and the release write shares the next odd edge with a lookup, so neither lookups nor releases can starve the other. Eight edges rather than fewer keep spread traffic from ever skipping a slot, since a release is held back on an odd edge about one time in four. A release write that has waited four odd edges makes the arbiter skip every slot until it writes. Back-to-back read-modify-writes of one residency word are forwarded. A release whose slot has no valid entry only writes the residency word.
+When all 16 acknowledgement bits are set, the slot queues a release. A release uses odd edges only. On one it reads the entry's tag and sharer word and the residency word. On a later one it writes the tag to invalid if the tag still holds the page, and writes the residency word with the page's bit set for a map or cleared for an unmap (home pages in the window only). The lookup write of an odd edge touches one way, and never the residency map. The release scheduler therefore starts, on each odd edge, the oldest queued release whose way the lookup write of that edge does not touch, and it never starts a release on the odd edge at which a lookup of the release's own page writes the table. A release write waits while the lookup write of its edge allocates into the same way. Releases are taken oldest first by the order in which their acknowledgements completed, and the oldest release that may start on the edge goes first, ahead of older ones that may not. A new release may read on the edge at which another writes when they touch different tag macros, and different residency macros or the same residency word, which is then forwarded. The engine holds one release at a time, so a read never passes a write that waits. A queued release that the lookup write has held back on eight odd edges in a row makes the arbiter skip every other lookup slot until no release of its way is queued. A skipped slot frees the odd edge four cycles later for a release read, and the release write shares the next odd edge with a lookup, so neither lookups nor releases can starve the other. Eight edges rather than fewer keep spread traffic from ever skipping a slot, since a release is held back on an odd edge about one time in four. A release write that has waited four odd edges makes the arbiter skip every slot until it writes. Back-to-back read-modify-writes of one residency word are forwarded. A release whose slot has no valid entry only writes the residency word.
 
 The release hands its sharer word, with any clients added while it was in progress, and the page to the waiter queue. A release starts only while the waiter queue has room for eight records on top of those reserved by admission and by releases in progress. A started release keeps its eight records reserved until it hands them over. When the release has written the table, its slot is free.
 
@@ -254,7 +254,7 @@ Latency and throughput
 
 Latency is counted from the edge at which a miss is sampled at the west pins to the edge after which its record is first presented at the east pins, on an idle block with credits available and all east readies high. A new page's fault record is presented after 5 cycles, or 6 when the miss is accepted on an odd edge, against the specification's bound of 7. A forwarded miss is presented after 2 or 3 cycles.
 
-The PFU sustains one lookup every two cycles and one page resolution every four cycles together, while the round trip from an invalidation leaving to its last acknowledgement beat stays within 64 cycles, with up to four beats a resolution, and while the pending entries are spread over the four ways, as the rotating allocation start leaves them. Traffic that keeps every pending entry in one way and writes a new sharer bit into that way with every lookup needs 1.25 accesses a cycle of that way's sharer macro, more than its single port gives. The skip rule then shares the port, and at the worst one lookup and one release are made every four cycles. Tracker depth 16 covers that round trip: 16 slots at one resolution every four cycles last 64 cycles.
+The PFU sustains one lookup every two cycles and one page resolution every four cycles together, while the round trip from an invalidation leaving to its last acknowledgement beat stays within the tracker's bound (82 cycles at depth 24, see Sizing), with up to four beats a resolution, and while the pending entries are spread over the four ways, as the rotating allocation start leaves them. Traffic that keeps every pending entry in one way and writes a new sharer bit into that way with every lookup needs 1.25 accesses a cycle of that way's sharer macro, more than its single port gives, and the skip rule then shares the port. Traffic whose lookups allocate into the way that the releases free is bounded by that way's tag macro. When three ways of every set hold pending entries that stay, every new page allocates the fourth way and every resolution releases an entry of that way. Each allocation writes that way's tag macro and each release reads and writes it, all on odd edges, so the macro allows at most one release every six cycles.
 
 Range resolution (``range`` only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,13 +318,13 @@ address   name                access fields
 0x11C     RESOLUTIONS         RW     resolutions accepted
 0x120     RANGE_UNSUPPORTED   RW     range resolutions resolved as one page (``base``, zero in ``range``)
 0x124     RELEASES            RW     releases that wrote the table
-0x128     REPLAYS             RW     replay records sent
+0x128     REPLAYS             RW     replay records sent, each counted when it transfers
 0x12C     STALE_ACKS          RW     acknowledgement beats dropped
-0x130     INVALIDATIONS       RW     invalidations sent
+0x130     INVALIDATIONS       RW     invalidations sent, each counted when it transfers
 0x134     PARKED              RW     misses parked
 ========= =================== ====== ========================================================
 
-Each miss is counted once. ``PARKED`` counts misses parked by the first rule of the decision, including those added to a release in progress. A parked miss that finds no free way counts only in ``RETRIES``, and a relayed miss that is not home counts only in ``RELAY_MISROUTED``. ``RELEASES`` counts releases that freed an entry. Clearing ``CONTROL.enable`` closes the west ports and stops the credits, while lookups, invalidations and releases already under way go on.
+Each miss is counted once. ``PARKED`` counts misses parked by the first rule of the decision, including those added to a release in progress. A parked miss that finds no free way counts only in ``RETRIES``, and a relayed miss that is not home counts only in ``RELAY_MISROUTED``. ``RELEASES`` counts releases that freed an entry. Clearing ``CONTROL.enable`` closes the west ports and stops the credits, while lookups, invalidations and releases already under way go on, and misses already in a skid buffer are looked up or forwarded.
 
 Every register resets to zero with the core. Counters are 32 bits and wrap. A write loads the written value. A counter increment in the same core cycle as a write of that counter is lost, so software that clears a counter under traffic reads either the written value or a later count. The configuration registers may be written at any time, but the hash and window take effect for lookups arbitrated after the write, and software changes ``DIE``, ``WINDOW`` and ``EPOCH`` only while ``CONTROL.enable`` is clear.
 
@@ -536,7 +536,9 @@ Cells are LVT, with SLVT where timing needs it, at most 25% of the cells. The re
 Sizing
 ------
 
-``TRACKER_DEPTH`` is the sizing parameter. It is planned at 16, and any value from 8 to 24 is accepted. The cells are counted at the first synthesis of the full design, and the depth is then set within that range to come nearest 46,000 cells for ``base``. The chosen depth, the cell count and the reason are recorded in the runs table, and ``REVISION`` reports the depth. One resolution every four cycles is sustained while the invalidation round trip stays within four cycles per slot, that is 32 cycles at depth 8, 64 at 16 and 96 at 24. The 5-bit slot number and the 5-bit busy count hold every accepted depth. The locked ceiling of 92,000 cells bounds the synthesized netlist at any depth.
+``TRACKER_DEPTH`` is the sizing parameter. It is planned at 16, and any value from 8 to 24 is accepted. The cells are counted at the first synthesis of the full design, and the depth is then set within that range to come nearest 46,000 cells for ``base``. The chosen depth, the cell count and the reason are recorded in the runs table, and ``REVISION`` reports the depth. A slot stays busy about 14 cycles beyond its invalidation round trip (from the transfer of the invalidation to its last acknowledgement beat), for its installation, the sending of the invalidation, the release and the port's ready. One resolution every four cycles is therefore sustained while the round trip stays within about four cycles per slot less 14, that is 18 cycles at depth 8, 50 at 16 and 82 at 24. The delivered depth of 24 covers a 64-cycle round trip, and depth 16 does not.
+
+The 5-bit slot number and the 5-bit busy count hold every accepted depth. The locked ceiling of 92,000 cells bounds the synthesized netlist at any depth.
 
 1.05 GHz grade (release 1.4)
 ----------------------------

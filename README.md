@@ -112,7 +112,7 @@ The pending list is empty.
 - Where the pins cannot show exact timing, the bench accepts any consistent outcome: a resolution that lands just after a miss of its page is checked against a cycle bound, a resident answer is allowed while a map of the page is in flight, `MERGES` and `PARKED` are checked as a sum, and the way choice only in the merge run. In the range runs, a miss deciding exactly while its page's steps run cannot be confirmed at the pins, so every edge around the steps is swept instead, and `RELEASES` is held to bounds in the scoreboard and checked exactly only in the directed cases.
 - Mutants that change nothing the pins show: in the base five of the sign-off draw (two macro read enables, a counter's clock-gate enable, the reset of one install-order entry, the reset value of the request synchronizer), and in the range also the lost reset of one slot's size bit. The bench's assertions inside the design catch three of the base's five on the RTL. Since release 1.2 the waiter bank's clock gate closes on a quiet block, so its chip enable stuck at 1 no longer shows to the quiet-macro rule. The sign-off command refuses a bench that binds inside the design, so its own bench, gate-level and mutant runs judge the pins only. [tb/README.rst](tb/README.rst) gives the reason for each.
 - The waiter banks' gate enable is proved a superset of their chip enable (`make prove-waiter-enable`), but with the bank wrapper's clock gate and macro left out, so the wrapper's wiring and the enable's setup at the gate rest on the equivalence checks and sign-off's timing. In the workload run the waiter and fault queue macros are almost never accessed, so their gates are barely exercised there.
-- When every pending entry sits in one way and every lookup writes a new sharer bit there, one lookup and one release every four cycles is the bound, because that way's sharer macro has one port. The same traffic holds back range steps of that way, and the skip rule then takes lookup slots. The specification states both.
+- When three ways of every set hold pending entries that stay, every new page allocates the fourth way and every release frees an entry of that way. The allocations and the releases then share that way's single-port tag macro on odd edges, so at most one release every six cycles is made. Traffic that keeps every lookup writing one way also holds back range steps of that way, and the skip rule then takes lookup slots. The specification states both.
 - The tracker indexes its 24-entry slot arrays with 5-bit slot numbers, and the waiter queue holds one answer that arrives while its macros read, which relies on answers arriving at most every other cycle. Assertions of the bench check both in every run, which is simulated and not proved.
 - At twice the range share that the specification derives as sustainable (one range in 64 answers instead of 128, `+range_every=64`), the release engine can fall behind, and two draws of the range bench miss the resolution rate: `workload +seed=41` (4.086 cycles) and the chain `sharers.workload` (4.069). In the phase of ranges alone the bench wants exactly one lookup every two cycles, which is stricter than the release scheduler's skip rule, and `sharers.workload +pclk_ns=10.12` at that share fails it by one lookup (2399 in 4800 cycles). All pass at the default share of one in 128. These stay listed misses (run `bench_range_share`, [runs/bench_range_share.rst](runs/bench_range_share.rst)).
 - The range's sign-off bench chains the smaller runs into twelve entries, and a chain takes its `pclk` draw from the whole list, so its traffic differs from that of its tests alone. (`sharers.merge`, which failed before, failed on a bench fault: the sharers run could draw its round's own page or a mapped page as another page of the set. The bench now draws only pages that no miss or resolution names.)
