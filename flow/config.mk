@@ -50,7 +50,9 @@ export PLACE_DENSITY = 0.62
 # channel between the residency macros and the table rows
 # every net between the north strip and the table band passes the 5 um channel, and over
 # the macros on either side only M6 runs east to west, so global placement holds the
-# channel to half density and swells cells sooner in congested bins, as the range does
+# channel to 25% density and swells cells sooner in congested bins. Of the densities
+# tried, 25% left the least overflow at the first global route: 218 tracks, against 252
+# at 50% and 331 with the channel open
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)channel_density.tcl
 export PFU_TABLE_CHANNEL_DENSITY = 25
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.95 -routability_inflation_ratio_coef 4 \
