@@ -175,10 +175,10 @@ slack: $(RESULTS)/6_final.gds
 
 # the whole sign-off from a clean build. Only one runs on a machine at a time, since it
 # takes most of the memory.
-# release 1.2 in both revisions: the base from its RTL, then the range as an ECO on the
-# base's final database; then release 1.3, the metal revision of each, on those databases.
-# Beside them, release 1.4's 1.05 GHz grade in both revisions (mk/fast.mk), whose layouts run
-# in a lane of their own on the remaining cores.
+# release 1.5 in both revisions at 1.0 GHz: the base from the repaired RTL with release 1.2's
+# settings, then the range as an ECO on that base's final database (mk/repair.mk). Beside them,
+# in a lane of their own on the remaining cores, the same at 1.05 GHz with release 1.4's
+# settings. Release 1.2's base is built first, since every level keeps its outline and pins.
 # Each sign-off and each set of own checks runs even when one before failed, beside the
 # hand-off views of all four (scripts/signoff_all.sh). The release bars apply, so nothing may
 # stand open and the figures must lie near runs/signoff.csv. After a change that moves them,
@@ -186,19 +186,16 @@ slack: $(RESULTS)/6_final.gds
 SIGNOFF_ARGS ?= --release
 
 signoff:
-	rm -rf $(BUILD) build/range build/views build/metal1 build/range-metal1 build/fast build/range-fast
+	rm -rf $(BUILD) build/views build/repair build/range-repair build/fast-repair build/range-fast-repair
 	mkdir -p build
-	{ $(MAKE) fast-gds && $(MAKE) fast-power-sources && $(MAKE) range-fast-gds && $(MAKE) range-fast-power-sources; } \
-	  > build/grade_layouts.log 2>&1 & grade=$$!; \
+	{ $(MAKE) fast-repair-gds && $(MAKE) fast-repair-power-sources && $(MAKE) range-fast-repair-gds && \
+	  $(MAKE) range-fast-repair-power-sources; } > build/grade_layouts.log 2>&1 & grade=$$!; \
 	status=0; \
-	{ $(MAKE) gds && $(MAKE) power-sources && $(MAKE) range-gds && $(MAKE) range-power-sources && \
-	  $(MAKE) metal1-gds range-metal1-gds metal1-synth range-metal1-synth; } || status=1; \
+	{ $(MAKE) gds && $(MAKE) repair-gds && $(MAKE) repair-power-sources && $(MAKE) range-repair-gds && \
+	  $(MAKE) range-repair-power-sources; } || status=1; \
 	wait $$grade || { tail -40 build/grade_layouts.log; status=1; }; \
 	exit $$status
-	status=0; \
-	$(MAKE) check-floorplan || status=1; \
-	scripts/signoff_all.sh "$(SIGNOFF_ARGS)" || status=1; \
-	exit $$status
+	scripts/signoff_all.sh "$(SIGNOFF_ARGS)"
 
 clean:
 	rm -rf $(BUILD)
@@ -233,3 +230,4 @@ include mk/metal1_src.mk
 include mk/fast.mk
 include mk/reset_checks.mk
 include mk/fast_checks.mk
+include mk/repair.mk

@@ -2,8 +2,13 @@ include tools/views.mk
 
 # the routed results of a revision are named by their full path, which no rule of the
 # flow matches, so that the views never start a layout run and a missing file stops make
-VIEWS_REVISIONS = base range metal1 range-metal1 fast range-fast
-VIEWS_REVISION ?= base
+# make views writes release 1.5's four levels; views-NAME writes any revision whose layout stands
+VIEWS_REVISIONS = repair range-repair fast-repair range-fast-repair
+VIEWS_REVISION ?= repair
+VIEWS_FROM_repair ?= $(CURDIR)/build/repair/flow/results/asap7/pfu/repair
+VIEWS_FROM_range-repair ?= $(CURDIR)/build/range-repair/flow/results/asap7/pfu/range-repair
+VIEWS_FROM_fast-repair ?= $(CURDIR)/build/fast-repair/flow/results/asap7/pfu/fast-repair
+VIEWS_FROM_range-fast-repair ?= $(CURDIR)/build/range-fast-repair/flow/results/asap7/pfu/range-fast-repair
 VIEWS_FROM_base ?= $(CURDIR)/$(RESULTS)
 VIEWS_FROM_fast ?= $(CURDIR)/build/fast/flow/results/asap7/pfu/fast
 VIEWS_FROM_range-fast ?= $(CURDIR)/build/range-fast/flow/results/asap7/pfu/range-fast
@@ -18,7 +23,7 @@ VIEWS_WORK = $(VIEWS)/work
 
 # the 1.05 GHz grade's views are written from its own functional constraints at 952 ps,
 # copied under the name of the mode, and from the shift constraints, which it keeps
-VIEWS_GRADE = fast range-fast
+VIEWS_GRADE = fast range-fast fast-repair range-fast-repair
 VIEWS_SDC_DIR = $(if $(filter $(VIEWS_GRADE),$(VIEWS_REVISION)),$(VIEWS)/constraints,constraints)
 ifneq ($(filter $(VIEWS_GRADE),$(VIEWS_REVISION)),)
 $(VIEWS)/constraints/pfu_func.sdc: constraints/pfu_fast_func.sdc
@@ -51,25 +56,23 @@ VIEWS_SLACK_TOLERANCE = 1
 VIEWS_UNCOMPARED = rst_n presetn
 
 .PHONY: views views-revision views-base views-range views-metal1 views-range-metal1 views-fast views-range-fast check-views \
-        check-views-pair check-views-metal check-views-bad check-views-grade
+        check-views-pair check-views-metal check-views-bad check-views-grade views-repair views-range-repair views-fast-repair \
+        views-range-fast-repair check-views-repair
 
 views:
-	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=base
-	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=range
-	$(MAKE) --no-print-directory check-views-pair
-	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=metal1
-	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=range-metal1
-	$(MAKE) --no-print-directory check-views-metal
-	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=fast
-	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=range-fast
-	$(MAKE) --no-print-directory check-views-grade
+	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=repair
+	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=range-repair
+	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=fast-repair
+	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=range-fast-repair
+	$(MAKE) --no-print-directory check-views-repair
 	@for revision in $(VIEWS_REVISIONS); do echo "build/views/$$revision:"; \
 	  (cd build/views/$$revision && ls -l $$($(MAKE) --no-print-directory -s -C $(CURDIR) views-files VIEWS_REVISION=$$revision)); done
 
 views-files:
 	@echo $(VIEW_FILES)
 
-views-base views-range views-metal1 views-range-metal1 views-fast views-range-fast: views-%:
+views-base views-range views-metal1 views-range-metal1 views-fast views-range-fast views-repair views-range-repair views-fast-repair \
+  views-range-fast-repair: views-%:
 	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=$*
 
 views-revision: $(addprefix $(VIEWS)/,$(VIEW_FILES))
@@ -186,6 +189,15 @@ check-views-grade: build/views/base/pfu.lef build/views/fast/pfu.lef build/views
 	tclsh flow/views/compare_abstracts.tcl build/views/base/pfu.lef build/views/fast/pfu.lef > build/views/grade_place.txt || status=1; \
 	tclsh flow/views/compare_abstracts.tcl build/views/fast/pfu.lef build/views/range-fast/pfu.lef > build/views/grade_pair.txt || status=1; \
 	cat build/views/grade_place.txt build/views/grade_pair.txt; exit $$status
+
+# release 1.5 goes into the chip in release 1.2's place, at either clock: the four abstracts
+# hold one outline, one set of pins and one set of obstructions
+check-views-repair: $(foreach revision,$(VIEWS_REVISIONS),build/views/$(revision)/pfu.lef)
+	@status=0; rm -f build/views/repair_pairs.txt; \
+	for revision in range-repair fast-repair range-fast-repair; do \
+	  tclsh flow/views/compare_abstracts.tcl build/views/repair/pfu.lef build/views/$$revision/pfu.lef \
+	    >> build/views/repair_pairs.txt || status=1; \
+	done; cat build/views/repair_pairs.txt; exit $$status
 
 # failing cases: an abstract and a timing view that each lack one pin, hand-off constraints
 # with one input budget 10 ps longer, and a range abstract with one pin moved one M4 track

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Each step runs to the end even when an earlier one failed, so one landing shows every miss.
-# The function checks, the flows, the metal revisions and the 1.05 GHz grade run as four lanes side by side; steps within a lane run in
-# order, and the flow lane's range steps need the base's floorplan from the same lane.
+# The function checks, the 1.0 GHz flows, the 1.05 GHz grade's flows and the other checks run as four lanes side
+# by side; steps within a lane run in order, and a flow lane's range steps need its base's floorplan from the same lane.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -18,70 +18,63 @@ step() {
   fi
 }
 
+# release 1.5's levels: the repaired model and sources, and sign-off's function checks of the
+# two 1.0 GHz levels with coverage and mutants
 function_lane() {
-  step function model-tests python3 -m pytest -q model
-  step function signoff-function signoff run signoff/pfu.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff_ci
-  step function range-sources make range-src
-  step function range-signoff-function signoff run signoff/pfu_range.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff_range_ci
+  step function model-tests make repair-model-test
+  step function repair-signoff-function signoff run signoff/pfu_repair.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff_repair_ci
+  step function range-repair-signoff-function signoff run signoff/pfu_range_repair.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff_range_repair_ci
 }
 
 # the range takes the base's floorplan and the spares of its global placement, which are
 # fixed there and stay where the final layout has them
-range_inputs="RANGE_FROM_DEF=build/flow/results/asap7/pfu/base/2_floorplan.def
-              RANGE_SPARES_FROM=build/flow/results/asap7/pfu/base/3_3_place_gp.def"
+range_inputs="RANGE_FROM_DEF=build/repair/flow/results/asap7/pfu/repair/2_floorplan.def
+              RANGE_SPARES_FROM=build/repair/flow/results/asap7/pfu/repair/3_3_place_gp.def"
 
 flow_lane() {
-  step flow flow-to-global-place make ci-flow
-  step flow equivalence make equivalence
-  step flow early-signoff make early-ci
-  step flow floorplan-targets make check-floorplan-ci
+  step flow flow-to-global-place make repair-ci-flow
+  step flow equivalence make repair-equivalence
+  step flow early-signoff make repair-early
+  step flow floorplan-targets make repair-check-floorplan-ci
   step flow floorplan-bad-case make test-check-floorplan
-  step flow range-global-place make range-global $range_inputs
-  step flow range-early-signoff make range-early $range_inputs
-  step flow range-macros-bad-case make range-own-checks-bad $range_inputs
+  step flow range-global-place make range-repair-global $range_inputs
+  step flow range-early-signoff make range-repair-early $range_inputs
+  step flow range-macros-bad-case make range-repair-own-checks-bad $range_inputs
 }
 
-# the metal revisions of release 1.3: their patched sources, model and bench, the constraints
-# on the patched RTL's netlist, and the proof of the waiter banks' gate enable
-metal_lane() {
-  step metal metal-sources make metal1-src range-metal1-src
-  step metal metal-model-tests make metal1-model-test
-  step metal metal1-signoff-function signoff run signoff/pfu_metal1.toml --only lock,design,bench --out build/signoff_metal1_ci
-  step metal range-metal1-signoff-function signoff run signoff/pfu_range_metal1.toml --only lock,design,bench --out build/signoff_range_metal1_ci
-  step metal metal1-early-signoff make metal1-early
-  step metal range-metal1-early-signoff make range-metal1-early
-  step metal waiter-enable-proof make prove-waiter-enable
-  step metal waiter-enable-bad-case make prove-waiter-enable-bad
-  # the grade's function checks run here, where the lane has room; the grade's lane has made
-  # its sources by then
-  step metal fast-signoff-function signoff run signoff/pfu_fast.toml --only lock,design,bench --out build/signoff_fast_ci
-  step metal range-fast-signoff-function signoff run signoff/pfu_range_fast.toml --only lock,design,bench --out build/signoff_range_fast_ci
-}
-
-# release 1.4's 1.05 GHz grade: its base flow through global placement with the CI flow's
-# checks, the early runs of both of its levels (the range on the grade's floorplan and the
-# spares of its global placement), the reset check of both with its failing case, and
-# sign-off's lock, design and bench checks of both levels at the grade's clock (in the metal
-# lane, which is the shortest). The grade has
-# no RTL change of its own, so its coverage and mutants are those of the metal levels' RTL.
-fast_range_inputs="RANGE_FROM_DEF=build/fast/flow/results/asap7/pfu/fast/2_floorplan.def
-                   RANGE_SPARES_FROM=build/fast/flow/results/asap7/pfu/fast/3_3_place_gp.def"
+# the 1.05 GHz grade of release 1.5: its base flow through global placement with the CI
+# flow's checks, the early runs of both of its levels (the range on the grade's floorplan and
+# the spares of its global placement), and sign-off's lock, design and bench checks of both at
+# the grade's clock. Its RTL is the 1.0 GHz levels', whose coverage and mutants the function
+# lane runs.
+fast_range_inputs="RANGE_FROM_DEF=build/fast-repair/flow/results/asap7/pfu/fast-repair/2_floorplan.def
+                   RANGE_SPARES_FROM=build/fast-repair/flow/results/asap7/pfu/fast-repair/3_3_place_gp.def"
 
 fast_lane() {
-  step fast fast-sources make fast-src range-fast-src
-  step fast fast-flow-to-global-place make fast-ci-flow
-  step fast fast-early-signoff make fast-early
-  step fast range-fast-global-place make range-fast-global $fast_range_inputs
-  step fast range-fast-early-signoff make range-fast-early $fast_range_inputs
-  step fast fast-reset-checks make fast-check-reset range-fast-check-reset fast-check-reset-bad range-fast-check-reset-bad
+  step fast fast-flow-to-global-place make fast-repair-ci-flow
+  step fast fast-early-signoff make fast-repair-early
+  step fast range-fast-global-place make range-fast-repair-global $fast_range_inputs
+  step fast range-fast-early-signoff make range-fast-repair-early $fast_range_inputs
 }
 
-lanes="build/ci/function.txt build/ci/flow.txt build/ci/metal.txt build/ci/fast.txt"
+# the reset checks of both revisions with their failing cases, the proof of the waiter banks'
+# gate enable with its failing case, and the grade's function checks
+checks_lane() {
+  step checks reset-checks make repair-check-reset repair-check-reset-bad range-repair-check-reset range-repair-check-reset-bad
+  step checks waiter-enable-proof make prove-waiter-enable
+  step checks waiter-enable-bad-case make prove-waiter-enable-bad
+  step checks fast-signoff-function signoff run signoff/pfu_fast_repair.toml --only lock,design,bench --out build/signoff_fast_repair_ci
+  step checks range-fast-signoff-function signoff run signoff/pfu_range_fast_repair.toml --only lock,design,bench --out build/signoff_range_fast_repair_ci
+}
+
+lanes="build/ci/function.txt build/ci/flow.txt build/ci/checks.txt build/ci/fast.txt"
 rm -f $lanes
 start=$SECONDS
+# the patched sources, which every lane reads, come first
+step function sources make repair-src range-repair-src
 function_lane &
 flow_lane &
-metal_lane &
+checks_lane &
 fast_lane &
 wait
 cat $lanes

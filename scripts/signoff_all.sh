@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The six sign-off runs, one after the other. Each level's own checks follow its run in a
+# The four sign-off runs, one after the other. Each level's own checks follow its run in a
 # second lane, one level at a time, and the hand-off views are written in a third, so the
 # whole takes about as long as the sign-off runs. Every run and check goes on when one
 # before it failed; the exit status is 1 when any failed.
@@ -11,12 +11,10 @@ lanes=build/signoff_lanes
 rm -rf $lanes
 mkdir -p $lanes
 
-levels="pfu:signoff/pfu.toml:own-checks
-pfu-range:signoff/pfu_range.toml:range-own-checks
-pfu-metal1:signoff/pfu_metal1.toml:metal1-own-checks
-pfu-range-metal1:signoff/pfu_range_metal1.toml:range-metal1-own-checks
-pfu-fast:signoff/pfu_fast.toml:fast-own-checks
-pfu-range-fast:signoff/pfu_range_fast.toml:range-fast-own-checks"
+levels="pfu-repair:signoff/pfu_repair.toml:repair-own-checks
+pfu-range-repair:signoff/pfu_range_repair.toml:range-repair-own-checks
+pfu-fast-repair:signoff/pfu_fast_repair.toml:fast-repair-own-checks
+pfu-range-fast-repair:signoff/pfu_range_fast_repair.toml:range-fast-repair-own-checks"
 
 views_lane() {
   make --no-print-directory views > $lanes/views.log 2>&1
