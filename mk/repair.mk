@@ -165,3 +165,35 @@ doc/images/pfu_range_fast_repair_layout.png: $(RANGE_FAST_REPAIR_RESULTS)/6_fina
 	$(call repair_picture,$<,$(RANGE_FAST_REPAIR))
 
 include mk/repair_checks.mk
+
+# each new run of the repair's bench must fail on release 1.3's RTL, which lacks the repair:
+# the bench patches go onto the metal levels' sources alone
+REPAIR_NEW_RUNS = fault_disable core_reset_read core_reset_write short_reset_write apb_reset_ready
+
+.PHONY: repair-unrepaired range-repair-unrepaired
+
+# $(call repair_unrepaired,metal sources,bench patch,folder)
+define repair_unrepaired
+	rm -rf $(3) && mkdir -p $(3)/obj
+	cp -r $(1)/rtl $(1)/tb $(3)/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(3) < $(2)
+	verilator --binary --timing -j $(REPAIR_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module pfu_tb -Mdir $(3)/obj \
+	  $(3)/rtl/*.sv $(3)/tb/macros/*.v $(3)/tb/cells/*.v $(3)/tb/pfu_tb_pkg.sv $(3)/tb/pfu_tb_checks.sv $(3)/tb/pfu_tb.sv \
+	  > $(3)/obj/build.log 2>&1 || { tail -20 $(3)/obj/build.log; exit 1; }
+	@failed=0; \
+	for run in $(REPAIR_NEW_RUNS); do \
+	  $(3)/obj/Vpfu_tb +test=$$run +period_ns=1 > $(3)/$$run.log 2>&1; \
+	  if grep -q '^BENCH FAIL' $(3)/$$run.log && ! grep -q '^BENCH PASS' $(3)/$$run.log; then \
+	    echo "$$run fails on release 1.3's RTL: $$(grep -m1 '^BENCH FAIL' $(3)/$$run.log)"; \
+	  else \
+	    echo "$$run does not fail on release 1.3's RTL"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+endef
+
+repair-unrepaired: $(METAL1_SOURCES)/patched
+	$(call repair_unrepaired,$(METAL1_SOURCES),$(REPAIR_BENCH_PATCH),$(REPAIR)/unrepaired)
+
+range-repair-unrepaired: $(RANGE_METAL1_SOURCES)/patched
+	$(call repair_unrepaired,$(RANGE_METAL1_SOURCES),$(REPAIR_BENCH_RANGE_PATCH),$(RANGE_REPAIR)/unrepaired)

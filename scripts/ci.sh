@@ -57,10 +57,12 @@ fast_lane() {
   step fast range-fast-early-signoff make range-fast-repair-early $fast_range_inputs
 }
 
-# the reset checks of both revisions with their failing cases, the proof of the waiter banks'
-# gate enable with its failing case, and the grade's function checks
+# the reset checks of both revisions with their failing cases, the repair's new bench runs on
+# release 1.3's RTL (each must fail), the proof of the waiter banks' gate enable with its
+# failing case, and the grade's function checks
 checks_lane() {
   step checks reset-checks make repair-check-reset repair-check-reset-bad range-repair-check-reset range-repair-check-reset-bad
+  step checks repair-tests-unrepaired make repair-unrepaired range-repair-unrepaired
   step checks waiter-enable-proof make prove-waiter-enable
   step checks waiter-enable-bad-case make prove-waiter-enable-bad
   step checks fast-signoff-function signoff run signoff/pfu_fast_repair.toml --only lock,design,bench --out build/signoff_fast_repair_ci

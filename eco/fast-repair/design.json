@@ -63,15 +63,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +round_trip=82",
       "+test=merge",
       "+test=release",
       "+test=backpressure",
       "+test=tracker",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset_read.core_reset_write.short_reset_write.core_reset",
+      "+test=apb_reset_ready.apb_reset",
       "+test=registers",
-      "+test=reenable",
+      "+test=fault_disable.reenable",
       "+test=revision.resident_off.resident_off_traffic.resident_off_idle.resident_off_core_reset.resident_off_reset_write.resident_off_apb_reset.sharers",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -63,13 +63,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +round_trip=82",
       "+test=merge.sharers.revision.resident_off.resident_off_traffic.resident_off_idle.resident_off_core_reset.resident_off_reset_write.resident_off_apb_reset",
       "+test=release",
       "+test=backpressure",
       "+test=tracker",
-      "+test=core_reset",
-      "+test=apb_reset.registers.reenable",
+      "+test=core_reset.core_reset_read.core_reset_write.short_reset_write",
+      "+test=apb_reset.registers.reenable.apb_reset_ready.fault_disable",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=range_race",
