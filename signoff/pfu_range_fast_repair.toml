@@ -51,7 +51,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through its own two-flop synchronizer"
+reason = "asynchronous core reset, asserted at once and released through a two-flop synchronizer in each clock domain (u_core_reset on clk, u_apb.u_core_reset_early on pclk)"
 
 [[crossing]]
 scheme = "reset"
@@ -83,7 +83,7 @@ reason = "core acknowledge back to the APB side, second half of the handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.rdata_core", "u_registers.error_core"]
-reason = "loaded into the core holding register before the acknowledge rises, and held until the request falls"
+reason = "loaded into the core holding register before the acknowledge rises and kept through a core reset, which does not clear it, until the core executes a request or refuses one still up after a reset; the APB side takes it only while it sees the acknowledge with its request up, and a word that such a refusal may change under it is answered with pslverr, since the APB side sees rst_n at once"
 
 [[crossing]]
 scheme = "synchroniser"
