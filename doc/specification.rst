@@ -33,16 +33,16 @@ clock       period   domain
 ``pclk``    10 ns    APB slave, asynchronous to ``clk``
 =========== ======== ===================================================
 
-``rst_n`` and ``presetn`` are active-low asynchronous inputs. Each passes through its own two-flop reset synchronizer, whose output resets the rest of its domain synchronously, because no ASAP7 scan flop has an asynchronous reset. With ``test_mode`` high both synchronizers are bypassed and the pin drives the domain reset directly.
+``rst_n`` and ``presetn`` are active-low asynchronous inputs. Each passes through its own two-flop reset synchronizer, whose output resets the rest of its domain synchronously, because no ASAP7 scan flop has an asynchronous reset. ``rst_n`` also has a synchronizer on ``pclk``, through which the APB slave sees the core reset at once (see Registers). With ``test_mode`` high every reset synchronizer is bypassed and the pin drives the domain reset directly.
 
 Core reset
    A core reset alone clears the fault table state, the residency map, every queue, the tracker, the configuration registers and the counters. When it ends the PFU runs a sweep of 256 cycles that writes every tag word to invalid and every residency word to zero. The sharer macros are not swept. During the reset and the sweep no port is ready, ``fault_active`` is low and the credit count is zero. After the sweep the west ports stay not ready until software sets ``CONTROL.enable``. Software must write ``DIE``, ``WINDOW`` and ``EPOCH`` before it sets the enable bit.
 
 APB reset
-   An APB reset alone aborts the access in flight (``pready`` is low while ``presetn`` is asserted) and leaves the core, its configuration and its counters untouched.
+   An APB reset alone aborts the access in flight and leaves the core, its configuration and its counters untouched. ``pready`` and ``pslverr`` are masked by the APB reset synchronizer's output, which falls as soon as ``presetn`` does, so ``pready`` is low at every ``pclk`` edge at which ``presetn`` is low.
 
 Clock gating
-   Every register bank with an enable is clocked through an integrated clock gate (``pfu_clock_gate``). Every clock-gate enable includes the synchronized reset of its domain, so that gated banks are reset, and every west ready is masked by the synchronized core reset, so that no transfer is taken at the first edge of a reset.
+   Every register bank with an enable is clocked through an integrated clock gate (``pfu_clock_gate``). Every clock-gate enable includes the synchronized reset of its domain, so that gated banks are reset, except the gate of the core's APB holding register, which a core reset must not change (see Registers). Every west ready is masked by the synchronized core reset, so that no transfer is taken at the first edge of a reset.
 
 Ports
 -----
@@ -242,6 +242,8 @@ Fault queue and credits
 
 Fault records are stored in the two 128x64 macros, one half of each record in each, 128 records in all. When the queue is empty and the output can send, a record passes straight to the output register. ``fault_valid`` is high for one cycle for each record, and only while the credit count is above zero. Each cycle with ``fault_credit`` high adds one credit, and each record sent takes one. A read from the macros in flight counts as occupancy and reserves its credit when it is issued.
 
+No record is presented while ``fault_active`` is low. A send starts only when the value that ``fault_active`` takes at the next edge is high, since the output register presents a bypassed record one edge later. A macro read presents its record two edges after it is issued, so a read whose data comes out in a cycle in which ``fault_active`` falls keeps its record in the output register without presenting it. That record goes out first after the next rise of ``fault_active``, against a credit counted after the rise, and nothing passes it.
+
 ``fault_active`` is high while the core is out of reset, the sweep has ended and ``CONTROL.enable`` is set. While it is low the credit count is held at zero and ``fault_credit`` is ignored. The egress station returns one credit for each of its free buffers when ``fault_active`` rises, and one for each occupied buffer when that buffer drains. The count saturates at 255, which bounds the station's buffers.
 
 Forward queue
@@ -296,7 +298,7 @@ Registers
 
 The APB slave runs on ``pclk``. Configuration and counters live in the core domain. An access crosses by a four-phase request and acknowledge handshake through two-flop synchronizers, with address and write data held steady by the ``pclk`` side and read data loaded into a holding register in the core before the acknowledge, so a counter is never read mid-increment. ``pready`` is low until the access completes. An access to an address not in the table, or a write to a read-only register, completes with ``pslverr`` and changes nothing.
 
-While the synchronized core reset is asserted, the ``pclk`` side answers every access at once with ``pslverr``. A core reset latches a reset event in the core side, and until the ``pclk`` side has lowered its request the core takes no request: a request still high from before the reset is answered with an error acknowledge and is not executed, so a short core reset that the ``pclk`` side never saw cannot let an old write run after the reset.
+The ``pclk`` side sees the core reset in two ways: through a two-flop synchronizer of the core's synchronized reset, and through a reset synchronizer of its own on ``pclk``, which ``rst_n`` asserts at once and which releases two ``pclk`` edges after ``rst_n`` rises. While the first is asserted, the ``pclk`` side answers every access that has not raised its request at once with ``pslverr``. While either is asserted no request is raised, and a request in flight ends at the next ``pclk`` edge with ``pslverr``, whether or not its acknowledge has been seen. The core's holding register is not cleared by the core reset, so the word that the ``pclk`` side takes with the acknowledge never changes under it, and ``prdata`` is loaded only then. An access whose deciding ``pclk`` edge falls within a register's setup window of the fall of ``rst_n`` may end either way: completed with the word or write that the core executed before the reset, which the reset then clears, or with ``pslverr`` and no effect. Either answer agrees with what the core did. A core reset latches a reset event in the core side, and until the ``pclk`` side has lowered its request the core takes no request: a request still high from before the reset is answered with an error acknowledge and is not executed, so a short core reset that the ``pclk`` side never saw cannot let an old write run after the reset.
 
 ========= =================== ====== ========================================================
 address   name                access fields
