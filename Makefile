@@ -96,6 +96,7 @@ check-floorplan: $(RESULTS)/3_place.def
 # the bad case has a macro turned S, pins on the wrong edge and layer, and no chains, so
 # the check must fail on each of these.
 test-check-floorplan:
+	mkdir -p $(BUILD)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk > $(BUILD)/floorplan_bad.txt
 	grep -q "FAIL  macro orientation" $(BUILD)/floorplan_bad.txt
 	grep -q "FAIL  pin sides" $(BUILD)/floorplan_bad.txt

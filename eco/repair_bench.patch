@@ -213,7 +213,18 @@
        error($sformatf("resolution interval %0.3f cycles in the mixed phase, the limit is 4", resolution_interval));
      if (fault_latency_samples == 0 || fault_latency_max > 6)
        error($sformatf("fault record latency %0d cycles on an idle block, expected 5 or 6", fault_latency_max));
-@@ -3997,6 +4086,311 @@
+@@ -3290,6 +3379,10 @@
+     tick(2);
+     core_reset(8);
+     tick(4);
++    // the apb side takes the raw reset too, so once it has seen the reset end an access is executed
++    tick(40);
++    apb_write(REG_EPOCH, 32'd1);
++    apb_expect(REG_EPOCH, 32'd1);
+     test_mode = 1'b0;
+     wait_sweep();
+     tick(10);
+@@ -3997,6 +4090,311 @@
      apb_expect(REG_REVISION, expected);
    endtask
  
@@ -525,7 +536,7 @@
    // an assertion inside the design counts as a bench error
    int checks_reported = 0;
  
-@@ -4019,10 +4413,16 @@
+@@ -4019,10 +4417,16 @@
    string chain_names [] = '{"revision", "resident_off", "resident_off_traffic", "resident_off_idle", "resident_off_core_reset",
                              "resident_off_reset_write", "resident_off_apb_reset"};
  
@@ -542,7 +553,7 @@
      return -1;
    endfunction
  
-@@ -4267,6 +4667,51 @@
+@@ -4267,6 +4671,51 @@
        chain_defaults();
        chained = -1;
      end

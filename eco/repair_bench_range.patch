@@ -228,7 +228,18 @@
        error($sformatf("resolution interval %0.3f cycles in the mixed phase, the limit is 4", resolution_interval));
      if (fault_latency_samples == 0 || fault_latency_max > 6)
        error($sformatf("fault record latency %0d cycles on an idle block, expected 5 or 6", fault_latency_max));
-@@ -5529,6 +5623,311 @@
+@@ -3730,6 +3824,10 @@
+     tick(2);
+     core_reset(8);
+     tick(4);
++    // the apb side takes the raw reset too, so once it has seen the reset end an access is executed
++    tick(40);
++    apb_write(REG_EPOCH, 32'd1);
++    apb_expect(REG_EPOCH, 32'd1);
+     test_mode = 1'b0;
+     wait_sweep();
+     tick(10);
+@@ -5529,6 +5627,311 @@
      apb_expect(REG_REVISION, expected);
    endtask
  
@@ -540,7 +551,7 @@
    // an assertion inside the design counts as a bench error
    int checks_reported = 0;
  
-@@ -5570,6 +5969,7 @@
+@@ -5570,6 +5973,7 @@
                              "registers", "reenable", "sharers", "random", "range_race", "range_entries", "range_order",
                              "range_tracker", "range_reset", "range_backpressure", "range_latency", "revision",
                              "resident_off", "resident_off_traffic", "resident_off_idle", "resident_off_core_reset",
@@ -548,7 +559,7 @@
                              "resident_off_reset_write", "resident_off_apb_reset"}))
          error($sformatf("unknown run %s", test_queue[i]));
      end
-@@ -5577,6 +5977,7 @@
+@@ -5577,6 +5981,7 @@
                              "registers", "reenable", "sharers", "random", "range_race", "range_entries", "range_order",
                              "range_tracker", "range_reset", "range_backpressure", "range_latency", "revision",
                              "resident_off", "resident_off_traffic", "resident_off_idle", "resident_off_core_reset",
@@ -556,7 +567,7 @@
                              "resident_off_reset_write", "resident_off_apb_reset"})) begin
        error($sformatf("unknown run %s", test_name));
        finish_run();
-@@ -5737,4 +6138,34 @@
+@@ -5737,4 +6142,34 @@
      next_test();
    end
  
