@@ -171,6 +171,15 @@ Inside, the macros of the table rows and the queues stand 3 um further east than
 
 What the chip takes from the grade as a set, in place of release 1.3's: the GDS, the routed and placed netlists, the SPEF, the Liberty views and the hand-off constraints, all written at 952 ps (``make views`` writes them into ``build/views/fast`` and ``build/views/range-fast``). The grade's clock arrivals at the port registers are its own (see Constraints for how they are written), and its range's mean arrival lies within 5 ps of its base's at SS, TT and FF, so that one revision of the grade replaces the other without the chip's tree being balanced again. The chip's tree is balanced to the grade's arrivals, not to release 1.3's. The port budgets keep their picosecond values at 952 ps, so the neighbours' output stages and wires keep theirs.
 
+Release 1.5: the repair
+-----------------------
+
+Release 1.5 repairs three faults of release 1.3's logic in both revisions and at both clocks, and lays the repaired logic out anew: ``repair`` and ``range-repair`` at 1.0 GHz on release 1.2's floorplan, settings and macro places, and ``fast-repair`` and ``range-fast-repair`` at 1.05 GHz on the grade's floorplan and settings of release 1.4. Each drops into the chip in the place of the level it replaces (``pfu-metal1``, ``pfu-range-metal1``, ``pfu-fast``, ``pfu-range-fast``). The four abstracts have release 1.2's outline, pins with their layers, shapes and order, and obstructions, so the chip's floorplan, pin assignment and top-level routing do not change, and the supply grid and bump feed points are release 1.2's. The register map and ``REVISION`` are release 1.3's.
+
+What changes at the pins, as the interface description gives it: no fault record is presented while ``fault_active`` is low (a record held across the fall goes out after the next rise, against a credit counted after it), so an egress station that voids its credits while ``fault_active`` is low loses no record; an APB access in flight when ``rst_n`` falls ends with ``pslverr`` at the next ``pclk`` edge, and ``prdata`` is not defined with ``pslverr``; ``pready`` is low at every ``pclk`` edge at which ``presetn`` is low. Software and the hub need no change.
+
+The layouts are new at every layer, so release 1.3's metal-only change and its spare places do not apply to them. Release 1.5's spares are release 1.1's 14 groups of the same mix, placed anew by the same rules, and a later metal-only change of release 1.5 follows the procedure above on its final databases. The chip takes each level's views as a set (``make views`` writes them into ``build/views/repair``, ``range-repair``, ``fast-repair`` and ``range-fast-repair``), and balances its tree to their clock arrivals. At each clock the range's mean arrival at the port registers lies within 5 ps of its base's, so one revision replaces the other without the tree being balanced again.
+
 Views
 -----
 

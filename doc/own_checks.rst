@@ -317,3 +317,10 @@ Supply wiring   a supply via ``VIA_VIA34_1_2_58_52`` (V3 of the   supply vias, n
 Release 1.4's grade is signed off at the levels ``pfu-fast`` and ``pfu-range-fast``. ``make fast-own-checks`` and ``make range-fast-own-checks`` run the base's and the range's checks with the same scripts and rules (``mk/fast_checks.mk``), in the grade's folders, on its layouts and with its constraints at 952 ps, and write their reports under ``build/fast/checks`` and ``build/range-fast/checks``. The reset check reads the grade's RTL (``eco/fast/design.json``, ``eco/range-fast/design.json``). The clock arrivals are read from the grade's own sign-off extractions (``build/signoff/pfu-fast`` or ``build/signoff_fast_slack``, and the range's), with the check stopping where none is newer than the layout, and the range's mean arrival is held within 5 ps of the grade's base at SS, TT and FF. The clock check also holds the core period that the constraints give (952 ps), so that a level's checks never run on another level's constraints. The macro check compares the range's macros and spares with the grade's base. The base's own checks also run the floorplan check and the routed-netlist equivalence with the grade's RTL, and the range's the routed equivalence.
 
 ``make fast-own-checks-bad`` runs the base's failing cases of scan, reset, clock arrivals (both), spares and macro duty on the grade's layout, and ``make range-fast-own-checks-bad`` the range's: the spare moved, the reset removed, and a macro moved, which for the grade moves the tag macro of way 1 one site east in a copy of the grade's base final DEF, since ``tests/cases/macro_moved.def`` holds release 1.2's macro places.
+
+Release 1.5
+-----------
+
+Release 1.5's four levels, ``pfu-repair``, ``pfu-range-repair``, ``pfu-fast-repair`` and ``pfu-range-fast-repair``, run the checks of release 1.2's levels by the same scripts and rules (``mk/repair_checks.mk``), each in its own folder under ``build/repair``, ``build/range-repair``, ``build/fast-repair`` and ``build/range-fast-repair``, on its own layout, constraints and sign-off extraction. The reset check reads the repaired RTL, which both clocks of a revision share. Each range holds its mean clock arrival at the port registers within 5 ps of its own base at SS, TT and FF, and its macros and spares to its base's. ``make repair-own-checks``, ``range-repair-own-checks``, ``fast-repair-own-checks`` and ``range-fast-repair-own-checks`` run them, with the floorplan check and the routed-netlist equivalence in the bases' and the routed equivalence in the ranges'. The ``-bad`` forms run the failing cases of the grade's levels, with release 1.2's moved-macro case for the 1.0 GHz range, whose macros stand at release 1.2's places.
+
+The five new runs of the repair's bench are held to fail on release 1.3's RTL: ``make repair-unrepaired`` and ``range-repair-unrepaired`` build each revision's bench from release 1.3's sources with the repair's bench patch alone and pass only when every new run ends in ``BENCH FAIL``.

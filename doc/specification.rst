@@ -538,7 +538,7 @@ Cells are LVT, with SLVT where timing needs it, at most 25% of the cells. The re
 Sizing
 ------
 
-``TRACKER_DEPTH`` is the sizing parameter. It is planned at 16, and any value from 8 to 24 is accepted. The cells are counted at the first synthesis of the full design, and the depth is then set within that range to come nearest 46,000 cells for ``base``. The chosen depth, the cell count and the reason are recorded in the runs table, and ``REVISION`` reports the depth. A slot stays busy about 14 cycles beyond its invalidation round trip (from the transfer of the invalidation to its last acknowledgement beat), for its installation, the sending of the invalidation, the release and the port's ready. One resolution every four cycles is therefore sustained while the round trip stays within about four cycles per slot less 14, that is 18 cycles at depth 8, 50 at 16 and 82 at 24. The delivered depth of 24 covers a 64-cycle round trip, and depth 16 does not.
+``TRACKER_DEPTH`` is the sizing parameter. It is planned at 16, and any value from 8 to 24 is accepted. The cells are counted at the first synthesis of the full design, and the depth is then set within that range to come nearest 46,000 cells for ``base``. The chosen depth, the cell count and the reason are recorded in the runs table, and ``REVISION`` reports the depth. A slot stays busy about 14 cycles beyond its invalidation round trip (from the transfer of the invalidation to its last acknowledgement beat), for its installation, the sending of the invalidation, the release and the port's ready. One resolution every four cycles is therefore sustained while the round trip stays within about four cycles per slot less 14, that is 18 cycles at depth 8, 50 at 16 and 82 at 24. The delivered depth of 24 covers a 64-cycle round trip, and depth 16 does not. The testbench's workload run, whose driver offers one resolution every four cycles and keeps at most one in hand, holds every round trip at 82 cycles and measures a mean interval of 4.066 cycles in the base and 4.150 in the range at 1.0 GHz, so the rate is missed at the bound itself. The base holds 4.000 up to a round trip of 78 cycles and the range up to 70 (run ``round_trip_sweep``). The miss is listed as open.
 
 The 5-bit slot number and the 5-bit busy count hold every accepted depth. The locked ceiling of 92,000 cells bounds the synthesized netlist at any depth.
 

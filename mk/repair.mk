@@ -139,9 +139,10 @@ repair-power-sources: repair-gds
 fast-repair-power-sources: fast-repair-gds
 	python3 scripts/power_sources.py --def $(FAST_REPAIR_RESULTS)/6_final.def --toml signoff/pfu_fast_repair.toml
 
-# pictures of the four routed layouts, from the final DEFs by flow/picture.tcl
+# pictures of the four routed layouts, from the final DEFs by flow/picture.tcl, and the
+# floorplan of the 1.0 GHz base drawn from its final DEF (cell density, macros, pins, top mesh)
 .PHONY: repair-pictures
-REPAIR_PICTURES = doc/images/pfu_repair_layout.png doc/images/pfu_range_repair_layout.png \
+REPAIR_PICTURES = doc/images/pfu_repair_floorplan.svg doc/images/pfu_repair_layout.png doc/images/pfu_range_repair_layout.png \
                   doc/images/pfu_fast_repair_layout.png doc/images/pfu_range_fast_repair_layout.png
 repair-pictures: $(REPAIR_PICTURES)
 
@@ -151,6 +152,11 @@ define repair_picture
 	PICTURE_DEF=$(1) PICTURE_PNG=$(2)/$(notdir $@) $(call picture,flow/picture.tcl)
 	python3 scripts/png_palette.py $(2)/$(notdir $@) $@
 endef
+
+doc/images/pfu_repair_floorplan.svg: $(REPAIR_RESULTS)/6_final.def scripts/floorplan_svg.py
+	mkdir -p $(@D)
+	python3 scripts/floorplan_svg.py --def $< --lef-folder $(FLOW_HOME)/platforms/asap7/lef \
+	  --svg $@ --title "pfu, release 1.5, base revision at 1.0 GHz, routed" --spare-prefix $(SPARE_PREFIX_FLOW)
 
 doc/images/pfu_repair_layout.png: $(REPAIR_RESULTS)/6_final.def flow/picture.tcl scripts/png_palette.py
 	$(call repair_picture,$<,$(REPAIR))
