@@ -227,8 +227,9 @@ sources.VSS = [
 ]
 
 # still in [power], after the feed points that scripts/power_sources.py rewrites: the workload
-# run at the APB period that the func mode times, since the bench draws pclk's period by seed
-workload = "test=workload +pclk_ns=10"
+# run at the APB period that the func mode times, since the bench draws pclk's period by seed,
+# with the round trip held at the bound as in the bench's own workload run
+workload = "test=workload,round_trip=82 +pclk_ns=10"
 
 # bits 53 to 127 of the resolution word
 [[allow]]

@@ -46,7 +46,7 @@ Release 1.3 is metal revision 1 of release 1.2 in both revisions, signed off at 
 | skew at port registers, and the range's mean arrival against the base's | within 30 ps; within 5 ps | 22.3 ps at SS (19.4 TT, 18.3 FF) | 24.7 ps at SS; +1.5, -1.5 and -3.1 ps | own checks |
 | worst path through the new logic | slack >= 0 | +30.3 ps setup at SS, +26.1 ps hold at FF | +19.2 ps, +27.4 ps | sign-off's tables |
 | power, IR drop, wire length | | 47.02 mW, 1.34%, 471,929 um (+260) | 47.91 mW, 1.38%, 513,107 um (+406) | sign-off |
-| abstract | release 1.2's | the same outline, pins and obstructions | the same | `make views` |
+| abstract | release 1.2's | the same outline, pins and obstructions | the same | `make views` | the hand-off views of release 1.5's four levels under `build/views/repair`, `range-repair`, `fast-repair` and `range-fast-repair` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port and on port slacks against sign-off, and the four abstracts held to one another; `make views-NAME` writes the views of any revision whose layout stands, release 1.2 to 1.4's included |
 
 Release 1.4 is the 1.05 GHz grade of release 1.3's logic in both revisions, signed off at the levels `pfu-fast` and `pfu-range-fast` against the grade's limits (`signoff/pfu_fast.limits.toml`: the core clock at 952 ps, the port budgets in picoseconds as at 1.0 GHz, macro powers for the drop of 2.1 and 1.05 mW). The trial, the floorplans tried and the RTL decision (no RTL change) are in [runs/fast_trial.rst](runs/fast_trial.rst). Its figures come from run `record_1_4` (the sign-off runs of both grade levels with `--record` on the layouts of commit `15b9469`, with every own check of both passing), and the 1.0 GHz columns from release 1.3 (run `record_1_3`). Release 1.4 is commit `a083040`: its release run `release_1_4`, a clean `make signoff` of that commit, gave SIGNOFF PASS for all six levels with the release bars, every own check and `make views` passed, on layouts identical to those of `record_1_4`, so the figures below are those of the release.
 
@@ -135,15 +135,15 @@ The make targets build each stage into `build/`, which may be a link to a cache 
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow stage by stage |
 | `make bench-verilator`, `make bench-sim` | every bench run in Verilator and in the simulator |
 | `make model` | the protocol models of both revisions (outside CI, needs the Debian package rumur) |
-| `make ci` | the test command of CI: model tests, the function checks of sign-off for both revisions, the flow of both through global placement, equivalence of the base's netlist with the RTL, the early sign-off runs and the floorplan and macro checks, and for release 1.3 the patched sources and model, sign-off's lock, design and bench checks and early runs of `pfu-metal1` and `pfu-range-metal1`, and the waiter enable proof, and for release 1.4 the grade's base flow through global placement, the early runs of both grade levels, their reset checks and sign-off's lock, design and bench checks |
+| `make ci` | the test command of CI, for release 1.5's four levels: the patched sources and model tests, sign-off's lock, design, bench, coverage and mutant checks of `pfu-repair` and `pfu-range-repair` and the lock, design and bench checks of the grade's two, the flows of both clocks' bases through global placement with the CI checks and equivalence, the ranges' global placement, the early sign-off runs of all four, the floorplan checks and their failing cases, the reset checks, the repair's new bench runs on release 1.3's RTL (each must fail), and the waiter enable proof |
 | `make slack` | sign-off's timing and electrical checks on the routed layout |
 | `make equivalence-routed` | equivalence of the routed netlist with the RTL, scan held off |
 | `make views` | the hand-off views of both revisions, of their metal revisions and of the 1.05 GHz grade under `build/views/base`, `range`, `metal1`, `range-metal1`, `fast` and `range-fast` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF; a metal revision has no placed netlist of its own), checked on every port, on port slacks against sign-off, on identical abstracts of the two revisions and on each metal revision's abstract against its release's |
-| `make signoff` | a clean rebuild of both revisions to GDS, the range as an ECO on the base's final database, then the metal revision of each, and beside them both revisions of the 1.05 GHz grade, the whole sign-off run of all six levels with the release bars (`--release`, which holds the figures to runs/signoff.csv; `SIGNOFF_ARGS=--record` writes them there instead), the project's own checks of each, and then `make views` |
+| `make signoff` | a clean rebuild of release 1.2's base (the outline and pins that every level keeps) and of release 1.5's four levels to GDS, the 1.0 GHz levels in one lane and the grade's in another, each range as an ECO on its base's final database, then the four sign-off runs with the release bars (`--release`, which holds the figures to runs/signoff.csv; `SIGNOFF_ARGS=--record` writes them there instead), the own checks of each level, and `make views`. Releases 1.2 to 1.4 are built and signed off by `make signoff` at their commits |
 | `make range-gds`, `make range-slack`, `make range-own-checks`, `make range-equivalence-routed` | the range revision's flow, timing checks, own checks and routed-netlist equivalence |
 | `make floorplan-picture` | the small floorplan picture of the README |
 | `make own-checks`, `make own-checks-bad` | scan shift, four-state reset, SLVT share, utilization, clock arrivals (each macro clock pin against its registers, and for the range its mean arrival against the base's), spare cells, macro power against gated duty from sign-off's power run, and the reports of enable paths and hold buffers by class; and their failing cases |
-| `make metal1-layout`, `make range-metal1-layout` | release 1.3: the metal-only stage on release 1.2's final database of each revision (rewiring by the change's list, routing of the changed nets with every other net held, splice, GDS), started only from release 1.2 as recorded |
+| `make metal1-layout`, `make range-metal1-layout` | release 1.3: the metal-only stage on release 1.2's final database of each revision (rewiring by the change's list, routing of the changed nets with every other net held, splice, GDS), started only from release 1.2 as recorded. Release 1.5's new layouts do not need it, so it is outside `make signoff` and CI, with the metal levels' own checks; it runs in the build of commit `a083040` (release 1.4) |
 | `make metal1-src`, `metal1-bench`, `metal1-faults`, `metal1-model-test` and the `range-` forms | the patched sources, every run of the patched bench, the hand-made faults of the new logic, and the patched model's cases |
 | `make metal1-own-checks`, `make range-metal1-own-checks` and their `-bad` forms | the own checks on the metal layouts, with the spares held to the change's list, the reduced base-layer check, the routed equivalence with the patched RTL and the change's report |
 | `make fast-gds`, `make range-fast-gds`, `make fast-slack`, `make range-fast-slack` | release 1.4: the 1.05 GHz grade's layouts (the Makefile's and the range's stages in `build/fast` and `build/range-fast` with the settings of `eco/fast/` and `eco/range-fast/`) and sign-off's timing and electrical checks on them |
@@ -151,6 +151,9 @@ The make targets build each stage into `build/`, which may be a link to a cache 
 | `make fast-NAME-global-route fast-NAME-ends` (NAME `r12`, `columns`, `residency`), `make fast-ends`, `make range-fast-trial` | the trial of the grade: a floorplan to global route and its setup ends by class after the tree and at global route |
 | `make fast-pictures` | the grade's floorplan picture and both routed pictures in `doc/images/` |
 | `make range-check-reset`, `make range-metal1-check-reset`, `make fast-check-reset`, `make range-fast-check-reset` and their `-bad` forms | the four-state reset check on each level's patched RTL, and its failing case on a copy of that RTL |
+| `make repair-gds`, `range-repair-gds`, `fast-repair-gds`, `range-fast-repair-gds` and the `-slack` forms | release 1.5: the four layouts of the repaired logic (`mk/repair.mk`, settings in `eco/repair/`, `eco/range-repair/`, `eco/fast-repair/`, `eco/range-fast-repair/`) and sign-off's timing and electrical checks on them |
+| `make repair-src`, `repair-bench`, `range-repair-bench`, `repair-model-test`, `repair-unrepaired`, `range-repair-unrepaired` | the repaired sources, every run of the four levels' design files, the model's cases, and the new runs on release 1.3's RTL, where each must fail |
+| `make repair-own-checks`, `range-repair-own-checks`, `fast-repair-own-checks`, `range-fast-repair-own-checks` and their `-bad` forms | the own checks of the four levels and their failing cases |
 | `make prove-waiter-enable`, `make prove-waiter-enable-bad` | the proof that each waiter bank's gate enable covers its chip enable, and its failing case |
 | `make check-base-layers TAPED_OUT_GDS=... ECO_GDS=...`, `make check-base-layers-bad` | after a metal-only change, the base layers, cells and supply shapes held to the taped-out GDS, and the check's passing and failing cases |
 
