@@ -463,3 +463,49 @@ Release 1.4 adds a grade of release 1.3's logic at a core clock of 952 ps, in bo
      - Fixed by the RTL decision: the grade has no RTL change of its own, so there is no ``eco/fast.patch`` and no retimed counter, and its RTL is release 1.3's patched RTL. A survivor would get a better test in a bench patch of the grade that only adds checks or runs. CI runs sign-off's lock, design and bench checks of both grade levels; coverage and mutants run at the release, since without a patch of the grade there is no new logic for CI to draw from.
      - sign-off's coverage and mutant checks on both grade levels at the record and release runs
      - pass in run ``record_1_4``: 26 of 30 mutants caught in the base (19 of 20 in control logic) and 27 of 30 in the range (18 of 20), as at the metal levels; CI ran the lock, design and bench checks of both grade levels (28 passed, 0 failed)
+
+Release 1.5, repair of release 1.3's logic
+------------------------------------------
+
+Release 1.5 repairs three faults that were found at the pins of release 1.3's logic, in both revisions and in the 1.05 GHz grade, after release 1.4, and lays the repaired logic out anew at both clocks (levels ``pfu-repair``, ``pfu-range-repair``, ``pfu-fast-repair`` and ``pfu-range-fast-repair``). It also holds the workload run's invalidation round trip at the bound that the specification states. Rows F1 to F5 give each fault with its case. They are faults of the logic as built, not findings on a plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 28 28 18 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - F1
+     - serious
+     - With records made on every port and the station credited, a write that clears ``CONTROL.enable`` lands while the fault queue sends. The bypass loads a record on the edge at which ``fault_active`` falls, and a macro read presents its record one edge later still, so the station sees ``fault_valid`` with ``fault_active`` low. A station that has voided its credits loses the record, and every client merged into its entry waits without end.
+     - Fixed. A send starts only when ``fault_active``'s next value is high, and a macro read whose data comes out as ``fault_active`` falls keeps its record in the output register, which goes out first after the next rise against a credit counted after it.
+     - ``fault_disable`` (fails on release 1.3's RTL, ``make repair-unrepaired``)
+     - pass in run ``record_1_5``: ``fault_disable`` passes in sign-off's bench and gate-level checks of all four levels and fails on release 1.3's RTL in both revisions
+   * - F2
+     - serious
+     - A read or write whose acknowledge is crossing to ``pclk`` when ``rst_n`` falls completes without ``pslverr``: the read returns zero (or a torn word, since the core reset clears the holding register under the ``pclk`` side), and the write is reported done although the reset clears it.
+     - Fixed. The ``pclk`` side has a reset synchronizer of its own on ``rst_n``, asserted at once, and ends an access in flight with ``pslverr`` at the next ``pclk`` edge. The core reset no longer clears the holding register, and ``prdata`` is loaded only with the acknowledge.
+     - ``core_reset_read``, ``core_reset_write`` (each fails on release 1.3's RTL)
+     - pass in run ``record_1_5``: both runs pass at all four levels and fail on release 1.3's RTL; the race at a fall within a register's setup window is not simulated
+   * - F3
+     - serious
+     - After a 0.6 ns core reset, a write that starts 0.9 ns after ``rst_n`` rises raises its request before the ``pclk`` side sees the reset and is then aborted with ``pslverr``, while the core, out of reset and armed, executes it.
+     - Fixed by F2's synchronizer, which holds the reset on the ``pclk`` side until two ``pclk`` edges after ``rst_n`` rises, so no request is raised before the core is armed and the access is answered with ``pslverr`` and no effect.
+     - ``short_reset_write`` (fails on release 1.3's RTL)
+     - pass in run ``record_1_5``: passes at all four levels and fails on release 1.3's RTL
+   * - F4
+     - medium
+     - ``presetn`` falls while ``pready`` is high for a completing access: ``pready`` is still high at the first ``pclk`` edge at which ``presetn`` is low, and from power-up it is unknown until that edge.
+     - Fixed. ``pready`` and ``pslverr`` are masked by the APB reset synchronizer's output, which falls as soon as ``presetn`` does.
+     - ``apb_reset_ready`` (fails on release 1.3's RTL)
+     - pass in run ``record_1_5``: passes at all four levels and fails on release 1.3's RTL
+   * - F5
+     - medium
+     - The workload run drew the hub's round trip from 8 to 40 cycles, far below the bound of 82 cycles that the specification states for depth 24, so the sign-off goal on the resolution interval passed whatever the block did near the bound.
+     - The workload run holds every round trip at the bound of the delivered depth (``+round_trip=82``), with up to four beats and lookups at one every two cycles. No logic change.
+     - ``workload +round_trip=82`` and sign-off's goal on ``bench_resolution_interval_cycles``
+     - open in run ``record_1_5``: at 82 cycles the interval is 4.066 cycles (base) and 4.150 (range) at 1.0 GHz and 4.045 and 4.150 at 952 ps, listed in the pending list (run ``round_trip_sweep``)

@@ -41,3 +41,7 @@ record_1_3_metal1,metal-only route,29.0,0.0,12.3,,0,6085,41828,ab1ac39
 record_1_3_range_metal1,metal-only route,17.3,0.0,7.5,,0,6570,46263,ab1ac39
 release_1_3_metal1,metal-only route,29.0,0.0,12.3,,0,6085,41828,5ff4c92
 release_1_3_range_metal1,metal-only route,17.3,0.0,7.5,,0,6570,46263,5ff4c92
+record_1_5_repair,route,31.3,0.0,9.9,262,0,6043,42005,647dd21
+record_1_5_range_repair,route,19.3,0.0,12.3,1055,0,6567,46510,647dd21
+record_1_5_fast_repair,route,28.5,0.0,11.0,222,0,6078,42589,647dd21
+record_1_5_range_fast_repair,route,26.0,0.0,9.3,565,0,6658,47638,647dd21
