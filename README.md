@@ -139,6 +139,8 @@ Open:
 - Release 1.3 is made (see the release table). Two deviations are listed with their reasons: sign-off's frozen comparison of M1 excepts the rewired nets, whose V1 pads the own base-layer check holds instead, and the metal revisions' abstracts match release 1.2's in content but list the pins in another order.
 - Release 1.2 missed two targets of its plan after the layouts tried, and the release went on with them listed: the base's global-route overflow (218 tracks at the first global route against release 1.0's 160) and the range's (317 against release 1.1's 256). No metal-only change can move a cell, so release 1.3 keeps them. [runs/release_1_2.rst](runs/release_1_2.rst) gives the layouts tried and the causes. Every target of the specification is met.
 
+CI passed 22 of 22 in 664 s on a fresh clone of `b486f5a`.
+
 The pending list (`signoff/pending`) holds the six rows of release 1.5 named above: the resolution-rate goal of each of the four levels, the grade range's synthesized cells, and the grade range's own clock-arrival check.
 
 ## Known weaknesses
