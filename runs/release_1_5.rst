@@ -60,7 +60,7 @@ The frozen checks hold the bases' pins, pin order and outline to release 1.2's f
 
 and every failing case of the four levels failed as it must (the ``-bad`` forms, run after the sign-off runs). ``make views`` wrote and checked the views of the four levels, and their four abstracts have release 1.2's outline, 903 pins and 13 obstructions. The four final DEFs are byte-identical to those built beside the run in the working tree, from which the pictures were drawn.
 
-CI (``.ci/run`` on a fresh clone with an empty home folder) passed 22 checks and failed none in 664 s on ``b486f5a``. On ``5ab72d6``'s parent it had failed only the floorplan check's failing case, whose report folder a fresh clone lacked (mended in ``5ab72d6``).
+CI (``.ci/run`` on a fresh clone with an empty home folder) passed 22 checks and failed none in 664 s on ``b486f5a``. On ``1f763fc`` it had passed 21 and failed only the floorplan check's failing case, whose report folder a fresh clone lacked (mended in ``5ab72d6``).
 
 Before and after
 ----------------
