@@ -134,7 +134,7 @@ Each release is named by its commit:
 
 Open:
 
-- Release 1.5 is not signed off. Its open items, each in `signoff/pending` with its figure: the resolution rate at the specification's round-trip bound of 82 cycles, 4.066 cycles (base) and 4.150 (range) at 1.0 GHz and 4.045 and 4.150 at 952 ps against one every 4 cycles, in all four levels; the grade range's synthesized cells, 36,484 against the project's own bound of 36,400; and the grade range's mean clock arrival at the port registers, -8.1 and -9.7 ps from its base's at TT and FF against 5 ps (-4.9 ps at SS), with the tree's root at release 1.4's size and no other size tried on this layout. The overflow aims of release 1.2's plan are missed again: 262, 1,055, 222 and 565 tracks at the first global route, the 1.0 GHz range's the largest of any release; every layout routes with no violation.
+- Release 1.5 is not signed off. Its open items, each in `signoff/pending` with its figure: the resolution rate at the specification's round-trip bound of 82 cycles, 4.066 cycles (base) and 4.150 (range) at 1.0 GHz and 4.045 and 4.150 at 952 ps against one every 4 cycles, in all four levels; the grade range's synthesized cells, 36,484 against the project's own bound of 36,400; and the grade range's mean clock arrival at the port registers, -8.1 and -9.7 ps from its base's at TT and FF against 5 ps (-4.9 ps at SS), with the tree's root at release 1.4's size; a smaller root (`BUFx4f`) moved the slow corner alone and broke the 30 ps skew limit, and was left. The overflow aims of release 1.2's plan are missed again: 262, 1,055, 222 and 565 tracks at the first global route, the 1.0 GHz range's the largest of any release; every layout routes with no violation.
 - Release 1.4 is made (see the release table). The overflow aims of its plan are missed after three floorplans of the grade and listed with the best figures: 213 tracks in the base (aim 160) and 600 in the range (aim 256) at the first global route, most of them in the residency channels ([runs/fast_trial.rst](runs/fast_trial.rst)). Every target of the specification is met on both grade levels.
 - Release 1.3 is made (see the release table). Two deviations are listed with their reasons: sign-off's frozen comparison of M1 excepts the rewired nets, whose V1 pads the own base-layer check holds instead, and the metal revisions' abstracts match release 1.2's in content but list the pins in another order.
 - Release 1.2 missed two targets of its plan after the layouts tried, and the release went on with them listed: the base's global-route overflow (218 tracks at the first global route against release 1.0's 160) and the range's (317 against release 1.1's 256). No metal-only change can move a cell, so release 1.3 keeps them. [runs/release_1_2.rst](runs/release_1_2.rst) gives the layouts tried and the causes. Every target of the specification is met.
