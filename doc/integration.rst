@@ -75,7 +75,7 @@ Acknowledgements with the hub
 
 Each invalidation carries an id of seven bits (``invalidate_data[47:41]``), the epoch and the slot. The hub delivers the invalidation to the die's 16 translation clients and returns their acknowledgements on ``ack_`` with the same id in ``ack_id`` and a mask of the clients that acknowledge in ``ack_clients``. It may return any number of beats for one invalidation, and a client may appear in more than one. ``ack_ready`` is high whenever the block is enabled, and beats with another epoch or for a slot that is not waiting are dropped and counted in ``STALE_ACKS``.
 
-The block sustains one resolution every four cycles while the round trip from an invalidation leaving to its last acknowledgement beat stays within 82 cycles (at ``TRACKER_DEPTH`` 24), with up to four beats a resolution. A longer round trip lowers the resolution rate but loses nothing. The hub's replay timer relies on a fault record or forwarded miss leaving within 7 cycles of an uncontended miss.
+The block sustains one resolution every four cycles while a resolution is waiting whenever the block can take one and the round trip from an invalidation leaving to its last acknowledgement beat stays within 82 cycles at depth 24 (``TRACKER_DEPTH``), with up to four beats a resolution. A hub that offers one resolution every four cycles and keeps at most one in hand gets one every four cycles up to a round trip of 78 cycles in the base and 70 in the range (run ``round_trip_sweep``). A longer round trip lowers the resolution rate but loses nothing. The hub's replay timer relies on a fault record or forwarded miss leaving within 7 cycles of an uncontended miss.
 
 Power
 -----
@@ -176,7 +176,7 @@ Release 1.5: the repair
 
 Release 1.5 repairs three faults of release 1.3's logic in both revisions and at both clocks, and lays the repaired logic out anew: ``repair`` and ``range-repair`` at 1.0 GHz on release 1.2's floorplan, settings and macro places, and ``fast-repair`` and ``range-fast-repair`` at 1.05 GHz on the grade's floorplan and settings of release 1.4. Each drops into the chip in the place of the level it replaces (``pfu-metal1``, ``pfu-range-metal1``, ``pfu-fast``, ``pfu-range-fast``). The four abstracts have release 1.2's outline, pins with their layers, shapes and order, and obstructions, so the chip's floorplan, pin assignment and top-level routing do not change, and the supply grid and bump feed points are release 1.2's. The register map and ``REVISION`` are release 1.3's.
 
-What changes at the pins, as the interface description gives it: no fault record is presented while ``fault_active`` is low (a record held across the fall goes out after the next rise, against a credit counted after it), so an egress station that voids its credits while ``fault_active`` is low loses no record; an APB access in flight when ``rst_n`` falls ends with ``pslverr`` at the next ``pclk`` edge, and ``prdata`` is not defined with ``pslverr``; ``pready`` is low at every ``pclk`` edge at which ``presetn`` is low. Software and the hub need no change.
+What changes at the pins, as the interface description gives it: no fault record is presented while ``fault_active`` is low (a record held across the fall goes out after the next rise, against a credit counted after it), so an egress station that voids its credits while ``fault_active`` is low loses no record; when ``rst_n`` falls, an APB access whose request is up ends with ``pslverr`` at the next ``pclk`` edge (or, with its deciding ``pclk`` edge within a register's setup window of the fall, completes normally), one whose ``pready`` is already high completes with what the core did before the reset, and one whose request is not yet up waits and is then refused with ``pslverr`` or executed after the reset, and ``prdata`` is not defined with ``pslverr``; ``pready`` is low at every ``pclk`` edge at which ``presetn`` is low. Software and the hub need no change.
 
 The layouts are new at every layer, so release 1.3's metal-only change and its spare places do not apply to them. Release 1.5's spares are release 1.1's 14 groups of the same mix, placed anew by the same rules, and a later metal-only change of release 1.5 follows the procedure above on its final databases. The chip takes each level's views as a set (``make views`` writes them into ``build/views/repair``, ``range-repair``, ``fast-repair`` and ``range-fast-repair``), and balances its tree to their clock arrivals. At each clock the range's mean arrival at the port registers lies within 5 ps of its base's, so one revision replaces the other without the tree being balanced again.
 

@@ -390,7 +390,7 @@ The core reset is asserted as soon as ``rst_n`` falls and ends two ``clk`` edges
      - ``valid`` low, queued items discarded, an item presented but not taken is withdrawn, ``ready`` ignored. An item presented at the first ``clk`` edge after ``rst_n`` falls may still transfer at that edge, and ``valid`` is low from the next.
      - ``valid`` low until new work arrives
    * - APB
-     - accesses are answered at once with ``pslverr`` while the ``pclk`` side sees the reset, and executed during the sweep. An access in flight when the reset is asserted ends with ``pslverr`` at the next ``pclk`` edge. One whose deciding ``pclk`` edge comes within a register's setup window of the fall of ``rst_n`` may instead complete normally, with the word or write that the core executed before the reset.
+     - accesses are answered at once with ``pslverr`` while the ``pclk`` side sees the reset, and executed during the sweep. When the reset is asserted, an access whose request is up ends with ``pslverr`` at the next ``pclk`` edge, one whose ``pready`` is already high completes with the word or write that the core executed before the reset, and one whose request is not yet up (in its setup phase, or waiting for the acknowledge of the access before it to fall) waits and is then refused with ``pslverr`` or executed after the reset. One whose request is up and whose deciding ``pclk`` edge comes within a register's setup window of the fall of ``rst_n`` may instead complete normally, with the word or write that the core executed before the reset.
      - accesses are executed. A request still high from before the reset is answered with ``pslverr`` and not executed.
    * - registers
      - every register reads zero except ``REVISION`` and one written during the sweep

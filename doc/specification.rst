@@ -256,7 +256,7 @@ Latency and throughput
 
 Latency is counted from the edge at which a miss is sampled at the west pins to the edge after which its record is first presented at the east pins, on an idle block with credits available and all east readies high. A new page's fault record is presented after 5 cycles, or 6 when the miss is accepted on an odd edge, against the specification's bound of 7. A forwarded miss is presented after 2 or 3 cycles.
 
-The PFU sustains one lookup every two cycles and one page resolution every four cycles together, while the round trip from an invalidation leaving to its last acknowledgement beat stays within the tracker's bound (82 cycles at depth 24, see Sizing), with up to four beats a resolution, and while the pending entries are spread over the four ways, as the rotating allocation start leaves them. Traffic that keeps every pending entry in one way and writes a new sharer bit into that way with every lookup needs 1.25 accesses a cycle of that way's sharer macro, more than its single port gives, and the skip rule then shares the port. Traffic whose lookups allocate into the way that the releases free is bounded by that way's tag macro. When three ways of every set hold pending entries that stay, every new page allocates the fourth way and every resolution releases an entry of that way. Each allocation writes that way's tag macro and each release reads and writes it, all on odd edges, so the macro allows at most one release every six cycles.
+The PFU sustains one lookup every two cycles and one page resolution every four cycles together, while a resolution is waiting whenever the block can take one and the round trip from an invalidation leaving to its last acknowledgement beat stays within 82 cycles at depth 24 (see Sizing), with up to four beats a resolution, and while the pending entries are spread over the four ways, as the rotating allocation start leaves them. A hub that offers one resolution every four cycles and keeps at most one in hand gets one every four cycles up to a round trip of 78 cycles in the base and 70 in the range (run ``round_trip_sweep``). Traffic that keeps every pending entry in one way and writes a new sharer bit into that way with every lookup needs 1.25 accesses a cycle of that way's sharer macro, more than its single port gives, and the skip rule then shares the port. Traffic whose lookups allocate into the way that the releases free is bounded by that way's tag macro. When three ways of every set hold pending entries that stay, every new page allocates the fourth way and every resolution releases an entry of that way. Each allocation writes that way's tag macro and each release reads and writes it, all on odd edges, so the macro allows at most one release every six cycles.
 
 Range resolution (``range`` only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -538,7 +538,7 @@ Cells are LVT, with SLVT where timing needs it, at most 25% of the cells. The re
 Sizing
 ------
 
-``TRACKER_DEPTH`` is the sizing parameter. It is planned at 16, and any value from 8 to 24 is accepted. The cells are counted at the first synthesis of the full design, and the depth is then set within that range to come nearest 46,000 cells for ``base``. The chosen depth, the cell count and the reason are recorded in the runs table, and ``REVISION`` reports the depth. A slot stays busy about 14 cycles beyond its invalidation round trip (from the transfer of the invalidation to its last acknowledgement beat), for its installation, the sending of the invalidation, the release and the port's ready. One resolution every four cycles is therefore sustained while the round trip stays within about four cycles per slot less 14, that is 18 cycles at depth 8, 50 at 16 and 82 at 24. The delivered depth of 24 covers a 64-cycle round trip, and depth 16 does not. The testbench's workload run, whose driver offers one resolution every four cycles and keeps at most one in hand, holds every round trip at 82 cycles and measures a mean interval of 4.066 cycles in the base and 4.150 in the range at 1.0 GHz, so the rate is missed at the bound itself. The base holds 4.000 up to a round trip of 78 cycles and the range up to 70 (run ``round_trip_sweep``). The miss is listed as open.
+``TRACKER_DEPTH`` is the sizing parameter. It is planned at 16, and any value from 8 to 24 is accepted. The cells are counted at the first synthesis of the full design, and the depth is then set within that range to come nearest 46,000 cells for ``base``. The chosen depth, the cell count and the reason are recorded in the runs table, and ``REVISION`` reports the depth. A slot stays busy about 14 cycles beyond its invalidation round trip (from the transfer of the invalidation to its last acknowledgement beat), for its installation, the sending of the invalidation, the release and the port's ready. One resolution every four cycles is therefore sustained while a resolution is waiting whenever the block can take one and the round trip stays within about four cycles per slot less 14, that is 18 cycles at depth 8, 50 at 16 and 82 at 24. The delivered depth of 24 covers a 64-cycle round trip, and depth 16 does not. A hub that offers one resolution every four cycles and keeps at most one in hand gets one every four cycles up to a round trip of 78 cycles in the base and 70 in the range (run ``round_trip_sweep``). The testbench's workload run is such a hub: with every round trip at 82 cycles it measures a mean interval of 4.066 cycles in the base and 4.150 in the range at 1.0 GHz, and the sign-off goal that holds that run to four cycles is listed as open.
 
 The 5-bit slot number and the 5-bit busy count hold every accepted depth. The locked ceiling of 92,000 cells bounds the synthesized netlist at any depth.
 

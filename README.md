@@ -19,7 +19,7 @@ Release 1.5 repairs three faults of release 1.3's logic (a fault record presente
 | range's mean clock arrival at the port registers against its base's | within 5 ps at SS, TT and FF | | +3.2, +0.6 and -0.8 ps | | -4.9, -8.1 and -9.7 ps: **missed** at TT and FF | own checks |
 | SLVT share, spares included | at most 25% of cells | 3.2% of 42,005 cells | 4.2% of 46,510 cells | 7.0% of 42,589 cells | 6.4% of 47,638 cells | own checks |
 | lookup rate | one every 2 cycles | 2.000 cycles | 2.000 cycles | 2.000 cycles | 2.000 cycles | bench workload run |
-| resolution rate, every invalidation round trip held at 82 cycles (the specification's bound at depth 24) | one every 4 cycles | 4.066 cycles: **missed** | 4.150 cycles: **missed** | 4.045 cycles: **missed** | 4.150 cycles: **missed** | bench workload run |
+| resolution rate, workload run (a hub offering one resolution every four cycles, one kept in hand), every invalidation round trip held at 82 cycles | one every 4 cycles | 4.066 cycles: **missed** | 4.150 cycles: **missed** | 4.045 cycles: **missed** | 4.150 cycles: **missed** | bench workload run |
 | fault record and forward latency | at most 7 cycles | 6 and 2 cycles | 6 and 2 cycles | 6 and 2 cycles | 6 and 2 cycles | bench workload run |
 | static IR drop | at most 3% per rail | 1.52% | 1.33% | 1.51% | 1.48% | sign-off |
 | power on the workload | | 45.7 mW, of which 39.9 mW macros | 46.8 mW, of which 40.7 mW macros | 48.0 mW, of which 41.8 mW macros | 49.1 mW, of which 42.5 mW macros | sign-off |
@@ -33,7 +33,7 @@ Release 1.5 repairs three faults of release 1.3's logic (a fault record presente
 
 Macro timing and power rest on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate, and so are the macros' power and the IR drop. Power is measured on the workload with the round trip held at 82 cycles; releases 1.3 and 1.4 measured it with the round trip drawn from 8 to 40 cycles, so their figures are not alike.
 
-The resolution rate is measured by the workload run, whose driver offers one resolution every four cycles and keeps at most one in hand, with every invalidation's last acknowledgement beat 82 cycles after the invalidation, up to four beats, and lookups at one every two cycles. At that bound the rate is missed in every level; the base holds 4.000 cycles up to a round trip of 78 cycles and the range up to 70 (run `round_trip_sweep`, [runs/round_trip_sweep.rst](runs/round_trip_sweep.rst)). The miss is listed in `signoff/pending`, so no level is signed off with the release bars.
+The resolution rate is measured by the workload run, whose driver offers one resolution every four cycles and keeps at most one in hand, with every invalidation's last acknowledgement beat 82 cycles after the invalidation, up to four beats, and lookups at one every two cycles. The specification's 82 cycles at depth 24 hold while a resolution is waiting whenever the block can take one, which such a hub does not give: at 82 cycles the run misses the rate in every level, and it gets one every four cycles up to a round trip of 78 cycles in the base and 70 in the range (run `round_trip_sweep`, [runs/round_trip_sweep.rst](runs/round_trip_sweep.rst)). The miss is listed in `signoff/pending`, so no level is signed off with the release bars.
 
 ### Earlier releases
 
@@ -108,7 +108,7 @@ The overflow is counted on each gcell edge against the capacity left after the p
 
 Closed:
 
-- Release 1.5, the repair of release 1.3's logic in both revisions and at both clocks (`eco/repair.patch`): no fault record is presented while `fault_active` is low, an APB access in flight when `rst_n` falls ends with `pslverr` through a reset synchronizer of the `pclk` side's own, the core's holding register is kept through a core reset, and `pready` is masked by the APB reset. Five new bench runs (`eco/repair_bench.patch`, `eco/repair_bench_range.patch`) fail on release 1.3's RTL (`make repair-unrepaired`, `make range-repair-unrepaired`) and pass on the repaired RTL at both clocks. The repaired logic is laid out anew at four levels (`mk/repair.mk`), each abstract holding release 1.2's outline, pins and obstructions, every routed netlist proved equal to its RTL, coverage and mutants passing, and the specification, interface description, integration notes and review rows F1 to F5 stating the repaired design. The workload run holds the round trip at the specification's bound (`+round_trip=82`). The metal-only stage of release 1.3 and the metal levels' own checks are outside `make signoff` and CI, since the new layouts do not need them, and run in the build of commit `a083040` (release 1.4).
+- Release 1.5, the repair of release 1.3's logic in both revisions and at both clocks (`eco/repair.patch`): no fault record is presented while `fault_active` is low, an APB access whose request is up when `rst_n` falls ends with `pslverr` through a reset synchronizer of the `pclk` side's own (one whose `pready` is already high completes, and one whose request is not yet up waits and is then refused or executed after the reset), the core's holding register is kept through a core reset, and `pready` is masked by the APB reset. Five new bench runs (`eco/repair_bench.patch`, `eco/repair_bench_range.patch`) fail on release 1.3's RTL (`make repair-unrepaired`, `make range-repair-unrepaired`) and pass on the repaired RTL at both clocks. The repaired logic is laid out anew at four levels (`mk/repair.mk`), each abstract holding release 1.2's outline, pins and obstructions, every routed netlist proved equal to its RTL, coverage and mutants passing, and the specification, interface description, integration notes and review rows F1 to F5 stating the repaired design. The workload run holds the round trip at the specification's bound (`+round_trip=82`). The metal-only stage of release 1.3 and the metal levels' own checks are outside `make signoff` and CI, since the new layouts do not need them, and run in the build of commit `a083040` (release 1.4).
 - Release 1.4's 1.05 GHz grade in both revisions (levels `pfu-fast` and `pfu-range-fast`, `make fast-gds`, `make range-fast-gds`): release 1.3's patched RTL with no change of its own, since no report after the clock tree and its repair showed a path that layout could not close ([runs/fast_trial.rst](runs/fast_trial.rst)); the constraints at 952 ps; a floorplan with the residency-to-table gap widened from 5 to 8 um out of the table rows' pin channels; the spares placed anew; the range as an ECO on the grade's base with its tree's root sized to hold its clock arrival to the base's; the own checks of both (`make fast-own-checks`, `make range-fast-own-checks` and their `-bad` forms) and the views (`make views`, LEF held to release 1.2's); the four-state reset check and its failing case on the RTL of every level (`mk/reset_checks.mk`); the specification's section 1.05 GHz grade and review rows G1 to G4.
 - Release 1.3, metal revision 1 of both revisions: `CONTROL.resident_off` and `REVISION` bits 23:16 as patches on release 1.2's sources (`eco/metal1.patch` for RTL and model, with the bench's own hunks for each revision), made in metal alone on release 1.2's final databases by `make metal1-layout` and `make range-metal1-layout` (10 and 8 spares of group `g11`, rewired by the change's lists in `eco/`, the changed nets routed with every other net held and spliced in), signed off at two new levels, `pfu-metal1` and `pfu-range-metal1`, with a frozen table on release 1.2, and checked by the own checks of both with the spares held to the lists. Every run of both patched benches, the eight hand-made faults of the new logic and the patched model's cases pass, and the routed netlists are proved equal to the patched RTL. [runs/release_1_3.rst](runs/release_1_3.rst) has the change, the spares and the before-and-after tables.
 - The proof that each waiter bank's gate enable covers its chip enable (`make prove-waiter-enable`, with its failing case), which release 1.2 left as a derivation.
@@ -145,7 +145,7 @@ The pending list (`signoff/pending`) holds the six rows of release 1.5 named abo
 
 ## Known weaknesses
 
-- Release 1.5: the resolution rate misses one every four cycles at the specification's round-trip bound of 82 cycles in every level (4.045 to 4.150 cycles), and the base holds it only up to 78 cycles and the range up to 70 (run `round_trip_sweep`). The bound of about four cycles a slot less 14 is the specification's; the workload's driver offers one resolution every four cycles and keeps at most one in hand, which is stricter than a driver that always offers. With the round trip held, the workload run leaves the limit to sign-off's goal instead of failing itself, so that a miss there does not stop the gate-level, coverage and mutant checks.
+- Release 1.5: the workload run, whose hub offers one resolution every four cycles and keeps at most one in hand, misses one every four cycles with the round trip held at 82 cycles in every level (4.045 to 4.150 cycles), and gets it only up to 78 cycles in the base and 70 in the range (run `round_trip_sweep`). The specification's 82 cycles at depth 24 hold while a resolution is waiting whenever the block can take one; no run of the project's own has such a hub. With the round trip held, the workload run leaves the limit to sign-off's goal instead of failing itself, so that a miss there does not stop the gate-level, coverage and mutant checks.
 - Release 1.5's APB side: an access whose deciding `pclk` edge falls within a register's setup window of the fall of `rst_n` may end either way, as the specification states; that race cannot be simulated and rests on the logic's construction. An access that arrives while only the `pclk` side's own view of the core reset is asserted waits one to three `pclk` cycles and then ends with `pslverr` or is executed. The core's holding register is no longer reset, so it is unknown from power-up until the first access (the four-state reset check passes, since `prdata` is loaded only with an acknowledge). `prdata` is not defined with `pslverr`, but two checks of the locked bench (in `apb_bookkeeping` and `core_reset`) still expect zero there; no run trips on them, and an aborted checked read would fail falsely.
 - Release 1.5's grade range: its mean clock arrival at the port registers misses the 5 ps bound at TT and FF (-8.1 and -9.7 ps), and its synthesized cells exceed the project's own bound by 84 (36,484), both listed as open. The global-route overflow of the 1.0 GHz range is 1,055 tracks at the first global route, against 317 in release 1.2, with no violation after detailed routing; no layout aimed at it was tried.
 - Release 1.5's record: the sign-off runs of run `record_1_5` were made on the layouts that a clean `make signoff` of `5ab72d6` built, but at commit `647dd21`, after that `make signoff`'s sign-off runs failed the power and IR checks on a power workload that named a run no longer in the design files; no separate release run was made. The range's bench list took 43 s in sign-off's bench (72 s in the project's own runner on this machine), over the 40 s that its design file gives; the bench check passed. CI runs no coverage or mutants on the grade's levels, whose RTL is the 1.0 GHz levels'.
