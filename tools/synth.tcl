@@ -30,7 +30,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells -hierarchical *u_bypass]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-synthesize -stages $out/stages
+# the effort of the search for cells, medium unless a level names another
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne "" ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 write_netlist $out/pfu.v

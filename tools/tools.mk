@@ -5,8 +5,9 @@ SLOW_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(LIBERTY_DIR)/asap7sc7p5t_, \
                $(foreach macro,$(MACROS),$(LIBERTY_DIR)/$(macro).lib)
 
 # synthesis: gatesyn, by the script beside this file
-# $(call synthesize,folder,rtl files,sdc)
+# $(call synthesize,folder,rtl files,sdc[,effort: medium when empty, or high])
 synthesize = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_TOP=pfu SYNTH_MACROS="$(MACROS)" SYNTH_THREADS=8 \
+             SYNTH_EFFORT=$(4) \
              gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }; \
              grep -E "FLOW-04[0-9]|PROOF-001" $(1)/synth.log
 
