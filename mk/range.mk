@@ -8,6 +8,8 @@ RANGE_CONFIG ?= eco/range/config.mk flow/config.mk
 RANGE_FUNC_SDC ?= constraints/pfu_func.sdc
 RANGE_SIGNOFF ?= signoff/pfu_range.toml
 RANGE_EARLY_OUT ?= build/signoff_range_early
+# synthesis effort: the default (medium) unless a level names another
+RANGE_SYNTH_EFFORT ?=
 RANGE_SOURCES = $(RANGE)/src
 RANGE_BUILD = $(RANGE)/flow
 RANGE_RESULTS = $(RANGE_BUILD)/results/asap7/pfu/$(RANGE_VARIANT)
@@ -46,13 +48,13 @@ endif
 
 # synthesis
 range_synth_inputs = $(RANGE_RTL) tools/synth.tcl $(RANGE_FUNC_SDC)
-range_synth_settings = $(RANGE_RTL)
+range_synth_settings = $(RANGE_RTL) $(RANGE_SYNTH_EFFORT)
 $(RANGE_STAMPS)/synth.sum: $(RANGE_SOURCES)/patched tools/synth.tcl $(RANGE_FUNC_SDC)
 
 range-synth: $(RANGE_RESULTS)/1_2_yosys.v
 $(RANGE_RESULTS)/1_2_yosys.v: $(RANGE_STAMPS)/synth.sum
 	rm -rf $(RANGE)/synth && mkdir -p $(RANGE)/synth $(RANGE_RESULTS)
-	$(call synthesize,$(RANGE)/synth,$(RANGE_RTL),$(RANGE_FUNC_SDC))
+	$(call synthesize,$(RANGE)/synth,$(RANGE_RTL),$(RANGE_FUNC_SDC),$(RANGE_SYNTH_EFFORT))
 	cp $(RANGE_FUNC_SDC) $(RANGE_RESULTS)/1_2_yosys.sdc
 	cp $(RANGE)/synth/pfu.v $@
 

@@ -93,7 +93,10 @@ range_repair_stage = $(call repair_stage,RANGE=$(RANGE_REPAIR) RANGE_VARIANT=ran
                      RANGE_FUNC_SDC=$(REPAIR_FUNC_SDC) RANGE_SIGNOFF=signoff/pfu_range_repair.toml \
                      RANGE_EARLY_OUT=build/signoff_range_repair_early RANGE_SIGNOFF_OUT=$(RANGE_REPAIR_SIGNOFF_OUT) \
                      RANGE_SLACK_OUT=$(RANGE_REPAIR_SLACK_OUT) $(1))
+# the grade's range is synthesized at high effort: at the default its repaired logic took
+# 36,484 cells at 952 ps, over the specification's 36,400, where release 1.4's took 36,226
 range_fast_repair_stage = $(call fast_repair_stage,RANGE=$(RANGE_FAST_REPAIR) RANGE_SOURCES=$(RANGE_REPAIR_SOURCES) \
+                          RANGE_SYNTH_EFFORT=high \
                           RANGE_VARIANT=range-fast-repair RANGE_DESIGN=eco/range-fast-repair/design.json \
                           RANGE_CONFIG_MK=eco/range-fast-repair/config.mk \
                           RANGE_CONFIG="eco/range-fast-repair/config.mk eco/range-fast/config.mk eco/range/config.mk eco/fast/settings.mk eco/fast/cts_finish.tcl flow/config.mk" \

@@ -2,22 +2,39 @@
 # on every input port that the repair left bare. At 952 ps the repair of the grade's range
 # removed the buffer that the placement repair had put on rst_n, which sign-off's
 # electrical check fails (a port meeting logic with no buffer between).
-# the range's mean clock arrival at the port registers is held within 5 ps of the base's. Its
-# tree, built without a skew bound as at 1.0 GHz, reached them 9.7, 6.7 and 4.5 ps before the
-# grade's base at SS, TT and FF with the tree builder's BUFx12f at its root, so the range sizes
-# the root (the one cell that the clock port drives) to PFU_CLOCK_ROOT_CELL, which delays every
-# sink of clk alike and leaves the skew as built. The base sets none. It is done before the
-# repair, which then times the final clock.
-if {[info exists ::env(PFU_CLOCK_ROOT_CELL)] && $::env(PFU_CLOCK_ROOT_CELL) ne ""} {
+# the range's mean clock arrival at the port registers is held within 5 ps of its base's by
+# what stands ahead of the tree's first buffer, which delays every sink of clk alike and
+# leaves the skew as built: the root (the one cell that the clock port drives) is sized to
+# PFU_CLOCK_ROOT_CELL, and the cells of PFU_CLOCK_ROOT_DELAY go between the port and the root.
+# Each range's configuration gives its cells and the figures behind them; the bases set
+# neither. Both are done before the repair, which then times the final clock.
+proc clock_tree_root {} {
     set block [ord::get_db_block]
     set roots [lmap iterm [[[$block findBTerm clk] getNet] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
     if {[llength $roots] != 1} {
         utl::error FLW 981 "the clock port drives [llength $roots] pins, one tree root expected"
     }
-    set root [[lindex $roots 0] getInst]
+    return [[lindex $roots 0] getInst]
+}
+if {[info exists ::env(PFU_CLOCK_ROOT_CELL)] && $::env(PFU_CLOCK_ROOT_CELL) ne ""} {
+    set root [clock_tree_root]
     set was [[$root getMaster] getName]
     replace_cell [get_cells [$root getName]] $::env(PFU_CLOCK_ROOT_CELL)
     utl::info FLW 982 "clock tree root [$root getName] sized from $was to $::env(PFU_CLOCK_ROOT_CELL)"
+}
+# the delay cells go beside the root, in the order given, the first driven by the port
+if {[info exists ::env(PFU_CLOCK_ROOT_DELAY)] && $::env(PFU_CLOCK_ROOT_DELAY) ne ""} {
+    set root [clock_tree_root]
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set place [lmap value [$root getLocation] { expr {double($value) / $micron} }]
+    set index 0
+    foreach cell $::env(PFU_CLOCK_ROOT_DELAY) {
+        set input [lindex [get_pins -of_objects [get_cells [$root getName]] -filter "direction == input"] 0]
+        insert_buffer -buffer_cell $cell -load_pins [list $input] -location $place \
+            -buffer_name clk_root_delay_$index -net_name clk_root_delay_$index
+        incr index
+    }
+    utl::info FLW 983 "clock delay ahead of the tree root [$root getName]: $::env(PFU_CLOCK_ROOT_DELAY)"
 }
 source $::env(PFU_CTS_FINISH_TCL)
 set bare {}
