@@ -1,7 +1,8 @@
 set block [ord::get_db_block]
 
+# a delay cell (HB) ahead of a tree's root counts as one of its buffers
 proc is_clock_buffer {inst} {
-    return [regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]
 }
 
 # nets of the tree below a root net, through buffers and inverters but not clock gates
