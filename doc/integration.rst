@@ -174,7 +174,7 @@ What the chip takes from the grade as a set, in place of release 1.3's: the GDS,
 Release 1.5: the repair
 -----------------------
 
-Release 1.5 repairs three faults of release 1.3's logic in both revisions and at both clocks, and lays the repaired logic out anew: ``repair`` and ``range-repair`` at 1.0 GHz on release 1.2's floorplan, settings and macro places, and ``fast-repair`` and ``range-fast-repair`` at 1.05 GHz on the grade's floorplan and settings of release 1.4. Each drops into the chip in the place of the level it replaces (``pfu-metal1``, ``pfu-range-metal1``, ``pfu-fast``, ``pfu-range-fast``). The four abstracts have release 1.2's outline, pins with their layers, shapes and order, and obstructions, so the chip's floorplan, pin assignment and top-level routing do not change, and the supply grid and bump feed points are release 1.2's. The register map and ``REVISION`` are release 1.3's.
+Release 1.5 repairs three faults of release 1.3's logic in both revisions and at both clocks, and lays the repaired logic out anew: ``repair`` and ``range-repair`` at 1.0 GHz on release 1.2's floorplan, settings and macro places, and ``fast-repair`` and ``range-fast-repair`` at 1.05 GHz on the grade's floorplan and settings of release 1.4, except that the grade's range is synthesized at high effort and its ``clk`` pin drives a delay cell (``HB1xp67``) ahead of its tree's root, whose input the pin's capacitance in the range's Liberty views includes in place of the root's. Each drops into the chip in the place of the level it replaces (``pfu-metal1``, ``pfu-range-metal1``, ``pfu-fast``, ``pfu-range-fast``). The four abstracts have release 1.2's outline, pins with their layers, shapes and order, and obstructions, so the chip's floorplan, pin assignment and top-level routing do not change, and the supply grid and bump feed points are release 1.2's. The register map and ``REVISION`` are release 1.3's.
 
 What changes at the pins, as the interface description gives it: no fault record is presented while ``fault_active`` is low (a record held across the fall goes out after the next rise, against a credit counted after it), so an egress station that voids its credits while ``fault_active`` is low loses no record; when ``rst_n`` falls, an APB access whose request is up ends with ``pslverr`` at the next ``pclk`` edge (or, with its deciding ``pclk`` edge within a register's setup window of the fall, completes normally), one whose ``pready`` is already high completes with what the core did before the reset, and one whose request is not yet up waits and is then refused with ``pslverr`` or executed after the reset, and ``prdata`` is not defined with ``pslverr``; ``pready`` is low at every ``pclk`` edge at which ``presetn`` is low. Software and the hub need no change.
 

@@ -581,7 +581,7 @@ Floorplan of the grade
    The outline, the pin shapes and the pin order are release 1.2's, and so is the order, orientation and row of every macro. The gap between the residency macros and the table rows is 8 um in place of 5, and the tag, sharer and waiter pin channels of the table rows are 4 um in place of 5, which moves the table rows and queues 3 um east and keeps the port columns at 12.5 and 10.2 um. The trial of the grade gives the floorplans tried and the reasons (the trial record of the grade, section Floorplan decision). The spare cells follow the plan of section Spare cells and are placed anew.
 
 Clock tree of the grade
-   The tree, its gates, its skew bounds (20 ps in the base, none in the range) and the threshold recovery are release 1.2's. No skew is built on purpose. One latency is: the range's tree, built without a bound, reached the port registers 9.7 ps (SS), 6.7 ps (TT) and 4.5 ps (FF) before the grade's base, so the range sizes the tree's root (the one cell that the clock port drives) from the tree builder's ``BUFx12f_ASAP7_75t_L`` to ``BUFx8_ASAP7_75t_L``, which delays every ``clk`` sink alike and brings the range to 2.6, 2.1 and 1.1 ps before the base. It serves no register path; it holds the range's mean arrival to the base's, which the chip balances against once.
+   The tree, its gates, its skew bounds (20 ps in the base, none in the range) and the threshold recovery are release 1.2's. No skew is built on purpose. One latency is: the range's tree, built without a bound, reached the port registers 9.7 ps (SS), 6.7 ps (TT) and 4.5 ps (FF) before the grade's base, so the range sizes the tree's root (the one cell that the clock port drives) from the tree builder's ``BUFx12f_ASAP7_75t_L`` to ``BUFx8_ASAP7_75t_L``, which delays every ``clk`` sink alike and brings the range to 2.6, 2.1 and 1.1 ps before the base. It serves no register path; it holds the range's mean arrival to the base's, which the chip balances against once. Release 1.5's grade range, synthesized at high effort, has a tree one level shallower than its base's, and a delay cell (``HB1xp67_ASAP7_75t_L``) between the clock port and the root holds it to +1.1, -1.5 and -2.5 ps from its base at SS, TT and FF (run ``record_1_5_1``).
 
 Registers between the ports
    No register is added to or removed from the paths between the west port registers and the east output registers. The locked bench holds an idle miss's fault record and resident answer to 5 or 6 cycles and a forwarded miss to 2 or 3, so one more register between arbitration and the table read makes the late-aligned record 7 cycles and the workload run fails; it would also move the lookup's macro reads to the odd edges that releases use, and keeping the parity would cost two cycles (7 or 8, beyond the latency limit). A path of the lookup pipeline, the residency address among them, is closed by placement, sizing, threshold, the clock tree or a duplicate of the register that already drives it. An RTL change for speed is made only where a timing report taken after the clock tree and its repair shows a path that layout cannot close, may retime logic only off the lookup pipeline where the pins see the same transfers on the same edges, keeps every register of the map, and forms one patch of the grade applied after the metal revision's.

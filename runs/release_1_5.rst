@@ -91,7 +91,7 @@ What failed or went unchecked
 -----------------------------
 
 * The resolution rate at the specification's round-trip bound, in all four levels (listed; run ``round_trip_sweep``). No logic change was made for it.
-* The grade range's mean clock arrival at TT and FF, and its synthesized cells against the project's own bound (both listed). One more layout of the grade's range, with the tree's root at ``BUFx4f`` (release 1.4's trial had it 3.5 ps later than ``BUFx8`` at SS), gave -1.0, -6.5 and -9.6 ps against the base at SS, TT and FF and a port-register skew of 37.0 ps at SS (over 30 ps): the smaller root moves the slow corner alone, so it was left and ``BUFx8`` kept. Holding the arrival at every corner needs a change in the tree's leaves, not its root, which was not tried.
+* The grade range's mean clock arrival at TT and FF, and its synthesized cells against the project's own bound (both listed). One more layout of the grade's range, with the tree's root at ``BUFx4f`` (release 1.4's trial had it 3.5 ps later than ``BUFx8`` at SS), gave -1.0, -6.5 and -9.6 ps against the base at SS, TT and FF and a port-register skew of 37.0 ps at SS (over 30 ps): the smaller root moves the slow corner alone, so it was left and ``BUFx8`` kept. Holding the arrival at every corner needs a change in the tree's leaves, not its root, which was not tried. Release 1.5.1 lays the grade range out again for both (``runs/release_1_5_1.rst``).
 * No release run was made after ``record_1_5``, and that run's sign-off runs were made at a later commit than its layouts (see Sign-off). The commits after ``647dd21`` change documents, records and the pending list alone.
 * The APB race at a fall of ``rst_n`` within a register's setup window of the deciding ``pclk`` edge cannot be simulated; the consistency of its two outcomes rests on the logic's construction.
 * The overflow aims of release 1.2's plan are missed at all four levels.

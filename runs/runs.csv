@@ -45,3 +45,4 @@ record_1_5_repair,route,31.3,0.0,9.9,262,0,6043,42005,647dd21
 record_1_5_range_repair,route,19.3,0.0,12.3,1055,0,6567,46510,647dd21
 record_1_5_fast_repair,route,28.5,0.0,11.0,222,0,6078,42589,647dd21
 record_1_5_range_fast_repair,route,26.0,0.0,9.3,565,0,6658,47638,647dd21
+record_1_5_1_range_fast_repair,route,19.3,0.0,8.1,176,0,6470,45013,7b202ab

@@ -108,19 +108,19 @@ pfu-range-fast-repair,bench_forward_latency_cycles,2
 pfu-range-fast-repair,bench_lookup_interval_cycles,2
 pfu-range-fast-repair,bench_range_interval_cycles,77.18
 pfu-range-fast-repair,bench_resolution_interval_cycles,4.15
-pfu-range-fast-repair,cell_area_um2,6658.1
+pfu-range-fast-repair,cell_area_um2,6469.88
 pfu-range-fast-repair,core_area_um2,22120.5
 pfu-range-fast-repair,die_area_um2,23462.4
 pfu-range-fast-repair,excepted_endpoints,17758
 pfu-range-fast-repair,exceptions,15
-pfu-range-fast-repair,hold_slack_ns,0.009273
+pfu-range-fast-repair,hold_slack_ns,0.008052
 pfu-range-fast-repair,max_delays_ns,10.952
 pfu-range-fast-repair,period_ns,0.952
-pfu-range-fast-repair,power_mw,49.0838
-pfu-range-fast-repair,setup_slack_ns,0.02596
-pfu-range-fast-repair,synth_cells,36484
+pfu-range-fast-repair,power_mw,48.8294
+pfu-range-fast-repair,setup_slack_ns,0.019301
+pfu-range-fast-repair,synth_cells,34443
 pfu-range-fast-repair,timed_endpoints,37710
-pfu-range-fast-repair,wire_length_um,525643
+pfu-range-fast-repair,wire_length_um,489866
 pfu-range-metal1,bench_fault_latency_cycles,6
 pfu-range-metal1,bench_forward_latency_cycles,2
 pfu-range-metal1,bench_lookup_interval_cycles,2

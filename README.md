@@ -8,28 +8,28 @@ The picture is drawn from release 1.5's routed base revision at 1.0 GHz by `make
 
 ## Targets and results
 
-Release 1.5 repairs three faults of release 1.3's logic (a fault record presented after `fault_active` fell, APB answers that disagreed with the core across a core reset, and `pready` high under the APB reset) in both revisions and at both clocks, and lays the repaired logic out anew at four levels: `pfu-repair` and `pfu-range-repair` at 1.0 GHz on release 1.2's floorplan, and `pfu-fast-repair` and `pfu-range-fast-repair` at 1.05 GHz on release 1.4's. The figures below come from run `record_1_5`: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `5ab72d6` rebuilt release 1.2's base and the four layouts, whose sign-off runs failed only the power and IR checks on a power workload that named a run no longer in the design files; the configurations were mended in `647dd21`, which changed nothing else that the layouts or the sign-off read, and `scripts/signoff_all.sh --record` then signed off the same layouts at that commit. The run exited 1 after 80 minutes. It gave SIGNOFF OPEN at `pfu-repair`, `pfu-range-repair` and `pfu-fast-repair` (28 checks passed each, the resolution rate's goal open at each) and SIGNOFF FAIL at `pfu-range-fast-repair` (28 passed), whose synthesized cells (36,484) exceeded the project's own bound of 36,400, now listed as open. Every own check and failing case of the four passed but one, the grade range's clock arrival against its base (missed at TT and FF, listed as open), and `make views` passed. [runs/release_1_5.rst](runs/release_1_5.rst) has the faults, the tests, the before-and-after table against releases 1.3 and 1.4 and what failed.
+Release 1.5 repairs three faults of release 1.3's logic (a fault record presented after `fault_active` fell, APB answers that disagreed with the core across a core reset, and `pready` high under the APB reset) in both revisions and at both clocks, and lays the repaired logic out anew at four levels: `pfu-repair` and `pfu-range-repair` at 1.0 GHz on release 1.2's floorplan, and `pfu-fast-repair` and `pfu-range-fast-repair` at 1.05 GHz on release 1.4's. Release 1.5.1 lays out the grade's range again, synthesized at high effort and with a delay cell ahead of its clock tree's root, so that it keeps the specification's cell count and its mean clock arrival at the port registers lies within 5 ps of its base's; the three other levels are release 1.5's. The figures below come from run `record_1_5_1`: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `7b202ab` with an empty build folder rebuilt release 1.2's base and the four layouts (the three unchanged ones byte-identical to run `record_1_5`) and signed them off, exiting 0 after 107 minutes, with SIGNOFF OPEN at all four levels (28 checks passed each, only the resolution rate's goal open at each). Every own check of the four levels and `make views` passed, and the grade range's failing cases failed as they must. [runs/release_1_5_1.rst](runs/release_1_5_1.rst) has the grade range's synthesis, clock trials and before-and-after, and [runs/release_1_5.rst](runs/release_1_5.rst) the faults, the tests and the before-and-after against releases 1.3 and 1.4.
 
 | target | specification | `pfu-repair` | `pfu-range-repair` | `pfu-fast-repair` (952 ps) | `pfu-range-fast-repair` (952 ps) | source |
 |---|---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps (952 ps in the grade) | +31.3 ps | +19.3 ps | +28.5 ps | +26.0 ps | sign-off |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.9 ps | +12.3 ps | +11.0 ps | +9.3 ps | sign-off |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1,000 ps (952 ps in the grade) | +31.3 ps | +19.3 ps | +28.5 ps | +19.3 ps | sign-off |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.9 ps | +12.3 ps | +11.0 ps | +8.1 ps | sign-off |
 | shift mode at 10 ns, port budgets | slack >= 0, as stated | pass | pass | pass | pass | sign-off |
-| skew at port registers | within 30 ps at SS, TT and FF | 18.9 ps at SS (19.1 TT, 19.0 FF) | 24.0 ps at SS (19.5 TT, 17.3 FF) | 22.5 ps at SS (23.6 TT, 24.0 FF) | 28.8 ps at SS (22.6 TT, 19.0 FF) | own checks |
-| range's mean clock arrival at the port registers against its base's | within 5 ps at SS, TT and FF | | +3.2, +0.6 and -0.8 ps | | -4.9, -8.1 and -9.7 ps: **missed** at TT and FF | own checks |
-| SLVT share, spares included | at most 25% of cells | 3.2% of 42,005 cells | 4.2% of 46,510 cells | 7.0% of 42,589 cells | 6.4% of 47,638 cells | own checks |
+| skew at port registers | within 30 ps at SS, TT and FF | 18.9 ps at SS (19.1 TT, 19.0 FF) | 24.0 ps at SS (19.5 TT, 17.3 FF) | 22.5 ps at SS (23.6 TT, 24.0 FF) | 17.1 ps at SS (14.1 TT, 14.1 FF) | own checks |
+| range's mean clock arrival at the port registers against its base's | within 5 ps at SS, TT and FF | | +3.2, +0.6 and -0.8 ps | | +1.1, -1.5 and -2.5 ps | own checks |
+| SLVT share, spares included | at most 25% of cells | 3.2% of 42,005 cells | 4.2% of 46,510 cells | 7.0% of 42,589 cells | 5.1% of 45,013 cells | own checks |
 | lookup rate | one every 2 cycles | 2.000 cycles | 2.000 cycles | 2.000 cycles | 2.000 cycles | bench workload run |
 | resolution rate, workload run (a hub offering one resolution every four cycles, one kept in hand), every invalidation round trip held at 82 cycles | one every 4 cycles | 4.066 cycles: **missed** | 4.150 cycles: **missed** | 4.045 cycles: **missed** | 4.150 cycles: **missed** | bench workload run |
 | fault record and forward latency | at most 7 cycles | 6 and 2 cycles | 6 and 2 cycles | 6 and 2 cycles | 6 and 2 cycles | bench workload run |
-| static IR drop | at most 3% per rail | 1.52% | 1.33% | 1.51% | 1.48% | sign-off |
-| power on the workload | | 45.7 mW, of which 39.9 mW macros | 46.8 mW, of which 40.7 mW macros | 48.0 mW, of which 41.8 mW macros | 49.1 mW, of which 42.5 mW macros | sign-off |
+| static IR drop | at most 3% per rail | 1.52% | 1.33% | 1.51% | 1.60% | sign-off |
+| power on the workload | | 45.7 mW, of which 39.9 mW macros | 46.8 mW, of which 40.7 mW macros | 48.0 mW, of which 41.8 mW macros | 48.8 mW, of which 42.5 mW macros | sign-off |
 | DRC, LVS, routing, equivalence | clean, routed netlist equal to the RTL | pass | pass | pass | pass | sign-off, own checks |
 | coverage, mutants | sign-off's bars | lines 99.8%, branches 98.7%; mutants 27 of 30 (19 of 20 control) | lines 99.8%, branches 98.8%; mutants 27 of 30 (18 of 20 control) | lines 99.8%, branches 98.7%; mutants 27 of 30 (19 of 20 control) | lines 99.8%, branches 98.8%; mutants 27 of 30 (18 of 20 control) | sign-off |
-| utilization | 50% base, near 54% range | 50.0% with the spares | 53.9% | 50.1% | 54.2% | own checks |
-| cells | 46,000 and 50,000 estimated, 92,000 ceiling | 32,433 synthesized, 42,005 placed with 448 spares | 36,239, 46,510 | 32,450, 42,589 | 36,484, 47,638 | sign-off |
+| utilization | 50% base, near 54% range | 50.0% with the spares | 53.9% | 50.1% | 53.2% | own checks |
+| cells | 46,000 and 50,000 estimated, 92,000 ceiling | 32,433 synthesized, 42,005 placed with 448 spares | 36,239, 46,510 | 32,450, 42,589 | 34,443, 45,013 | sign-off |
 | outline, pins, pin order | release 1.2's | held (frozen check from release 1.2's final DEF) | its base's | held | its base's | sign-off |
 | abstract | release 1.2's | the same outline, pins and obstructions in all four | | | | `make views` |
-| global-route overflow at the first global route | plan of release 1.2: at most 160 (base) and 256 (range) tracks | 262 tracks: missed | 1,055 tracks: missed | 222 tracks: missed | 565 tracks: missed | router log |
+| global-route overflow at the first global route | plan of release 1.2: at most 160 (base) and 256 (range) tracks | 262 tracks: missed | 1,055 tracks: missed | 222 tracks: missed | 176 tracks | router log |
 
 Macro timing and power rest on typical-only Liberty views, derated by 10%, so every figure that involves a macro is an estimate, and so are the macros' power and the IR drop. Power is measured on the workload with the round trip held at 82 cycles; releases 1.3 and 1.4 measured it with the round trip drawn from 8 to 40 cycles, so their figures are not alike.
 
@@ -108,6 +108,7 @@ The overflow is counted on each gcell edge against the capacity left after the p
 
 Closed:
 
+- Release 1.5.1, the grade's range of release 1.5 laid out again (level `pfu-range-fast-repair`): synthesized at high effort (34,443 cells against the specification's 36,400), and a delay cell (`HB1xp67`) between the clock port and its tree's root, which brings its mean clock arrival at the port registers to +1.1, -1.5 and -2.5 ps from its base's at SS, TT and FF (run `record_1_5_1`). The step after the tree now counts a delay cell as a clock buffer, so the range's trunk keeps its double rule. The other levels are unchanged and rebuild byte-identical. Sign-off gives SIGNOFF OPEN at all four levels, with only the resolution rate's goal open.
 - Release 1.5, the repair of release 1.3's logic in both revisions and at both clocks (`eco/repair.patch`): no fault record is presented while `fault_active` is low, an APB access whose request is up when `rst_n` falls ends with `pslverr` through a reset synchronizer of the `pclk` side's own (one whose `pready` is already high completes, and one whose request is not yet up waits and is then refused or executed after the reset), the core's holding register is kept through a core reset, and `pready` is masked by the APB reset. Five new bench runs (`eco/repair_bench.patch`, `eco/repair_bench_range.patch`) fail on release 1.3's RTL (`make repair-unrepaired`, `make range-repair-unrepaired`) and pass on the repaired RTL at both clocks. The repaired logic is laid out anew at four levels (`mk/repair.mk`), each abstract holding release 1.2's outline, pins and obstructions, every routed netlist proved equal to its RTL, coverage and mutants passing, and the specification, interface description, integration notes and review rows F1 to F5 stating the repaired design. The workload run holds the round trip at the specification's bound (`+round_trip=82`). The metal-only stage of release 1.3 and the metal levels' own checks are outside `make signoff` and CI, since the new layouts do not need them, and run in the build of commit `a083040` (release 1.4).
 - Release 1.4's 1.05 GHz grade in both revisions (levels `pfu-fast` and `pfu-range-fast`, `make fast-gds`, `make range-fast-gds`): release 1.3's patched RTL with no change of its own, since no report after the clock tree and its repair showed a path that layout could not close ([runs/fast_trial.rst](runs/fast_trial.rst)); the constraints at 952 ps; a floorplan with the residency-to-table gap widened from 5 to 8 um out of the table rows' pin channels; the spares placed anew; the range as an ECO on the grade's base with its tree's root sized to hold its clock arrival to the base's; the own checks of both (`make fast-own-checks`, `make range-fast-own-checks` and their `-bad` forms) and the views (`make views`, LEF held to release 1.2's); the four-state reset check and its failing case on the RTL of every level (`mk/reset_checks.mk`); the specification's section 1.05 GHz grade and review rows G1 to G4.
 - Release 1.3, metal revision 1 of both revisions: `CONTROL.resident_off` and `REVISION` bits 23:16 as patches on release 1.2's sources (`eco/metal1.patch` for RTL and model, with the bench's own hunks for each revision), made in metal alone on release 1.2's final databases by `make metal1-layout` and `make range-metal1-layout` (10 and 8 spares of group `g11`, rewired by the change's lists in `eco/`, the changed nets routed with every other net held and spliced in), signed off at two new levels, `pfu-metal1` and `pfu-range-metal1`, with a frozen table on release 1.2, and checked by the own checks of both with the spares held to the lists. Every run of both patched benches, the eight hand-made faults of the new logic and the patched model's cases pass, and the routed netlists are proved equal to the patched RTL. [runs/release_1_3.rst](runs/release_1_3.rst) has the change, the spares and the before-and-after tables.
@@ -128,27 +129,28 @@ Each release is named by its commit:
 | 1.2 | `725bde5` | a clock gate before each macro's clock pin in both revisions (the one RTL change after freeze), gates sized and placed beside their pins, threshold recovery after the last repair, scan chains ordered by clock leaf, the range's clock arrival held within 5 ps of the base's, and the checks of gated duty, enable paths, hold buffers and arrivals; a new set of base layers, with pins, outline, macro places and spare cells as in 1.1; SIGNOFF PASS for `pfu` (29 passed) and `pfu-range` (30 passed) with the release bars, every own check and view check passing, in one clean `make signoff` of 45 minutes; the overflow targets of its plan missed | `release_1_2` ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 1.3 | `5ff4c92` | metal revision 1 of release 1.2 in both revisions: `CONTROL.resident_off` and `REVISION` bits 23:16 as patches on release 1.2's sources, made on 10 and 8 spares of group `g11` by a metal-only stage on release 1.2's final databases (masks V1 to V6 and M2 to M7 alone), with its own sign-off levels `pfu-metal1` and `pfu-range-metal1`, the own checks holding the spares to the change's lists, and the waiter enable proof; SIGNOFF PASS for `pfu` (29 passed), `pfu-range`, `pfu-metal1` and `pfu-range-metal1` (30 passed each) with the release bars, every own check and view check passing, in one clean `make signoff` of 83 minutes; release 1.2's layouts rebuilt byte-identical | `release_1_3` ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 | 1.4 | `a083040` | a 1.05 GHz grade of release 1.3's logic in both revisions, at the levels `pfu-fast` and `pfu-range-fast`: release 1.3's patched RTL with no change of its own, constraints at 952 ps, the residency-to-table gap widened to 8 um out of the table rows' pin channels, spares placed anew, the range as an ECO on the grade's base with its clock root sized to hold its arrival to the base's, the grade's own checks and views, and the reset check on every level's RTL; SIGNOFF PASS for all six levels with the release bars (`pfu` 29 passed, the others 30), every own check and view check passing, in one clean `make signoff` of 134 minutes; the 1.0 GHz layouts rebuilt byte-identical; the overflow aims of its plan missed | `release_1_4` ([runs/release_1_4.rst](runs/release_1_4.rst)) |
-| 1.5 | `b486f5a` | the repair of release 1.3's logic in both revisions and at both clocks (`eco/repair.patch`), with five bench runs that fail without it, laid out anew at the levels `pfu-repair`, `pfu-range-repair` (1.0 GHz, release 1.2's floorplan) and `pfu-fast-repair`, `pfu-range-fast-repair` (952 ps, release 1.4's), each in release 1.2's outline and with its pins, and the workload's round trip held at the specification's bound; **not signed off**: SIGNOFF OPEN for the first three and FAIL for the fourth in run `record_1_5`, with the resolution rate at the bound, the grade range's synthesized cells and its clock arrival at TT and FF open in the pending list; every other own check, failing case and view check passing. The layouts come from a clean `make signoff` of `5ab72d6`, and the commits after `647dd21` change documents and records alone | `record_1_5` ([runs/release_1_5.rst](runs/release_1_5.rst)); no separate release run |
+| 1.5 | `b486f5a` | the repair of release 1.3's logic in both revisions and at both clocks (`eco/repair.patch`), with five bench runs that fail without it, laid out anew at the levels `pfu-repair`, `pfu-range-repair` (1.0 GHz, release 1.2's floorplan) and `pfu-fast-repair`, `pfu-range-fast-repair` (952 ps, release 1.4's), each in release 1.2's outline and with its pins, and the workload's round trip held at 82 cycles; **not signed off**: SIGNOFF OPEN for the first three and FAIL for the fourth in run `record_1_5`, with the resolution rate at 82 cycles, the grade range's synthesized cells and its clock arrival at TT and FF open in the pending list; every other own check, failing case and view check passing. The layouts come from a clean `make signoff` of `5ab72d6`, and the commits after `647dd21` change documents and records alone | `record_1_5` ([runs/release_1_5.rst](runs/release_1_5.rst)); no separate release run |
+| 1.5.1 | RELEASE_COMMIT | release 1.5 with the grade's range laid out again, synthesized at high effort and with a delay cell ahead of its clock tree's root; **not signed off with the release bars**: SIGNOFF OPEN for all four levels in run `record_1_5_1`, with only the resolution rate at 82 cycles open in the pending list; every own check, the grade range's failing cases and the view checks passing. The layouts and sign-off runs come from one clean `make signoff` of `7b202ab`, and the commits after it change documents, records and log excerpts alone | `record_1_5_1` ([runs/release_1_5_1.rst](runs/release_1_5_1.rst)); no separate release run |
 
 - The hand-off views of both revisions by `make views` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against the sign-off constraints, and on identical abstracts. [doc/integration.rst](doc/integration.rst) tells how one revision is swapped for the other.
 
 Open:
 
-- Release 1.5 is not signed off. Its open items, each in `signoff/pending` with its figure: the resolution rate at the specification's round-trip bound of 82 cycles, 4.066 cycles (base) and 4.150 (range) at 1.0 GHz and 4.045 and 4.150 at 952 ps against one every 4 cycles, in all four levels; the grade range's synthesized cells, 36,484 against the project's own bound of 36,400; and the grade range's mean clock arrival at the port registers, -8.1 and -9.7 ps from its base's at TT and FF against 5 ps (-4.9 ps at SS), with the tree's root at release 1.4's size; a smaller root (`BUFx4f`) moved the slow corner alone and broke the 30 ps skew limit, and was left. The overflow aims of release 1.2's plan are missed again: 262, 1,055, 222 and 565 tracks at the first global route, the 1.0 GHz range's the largest of any release; every layout routes with no violation.
+- Release 1.5.1 is not signed off with the release bars. Its one open item, in `signoff/pending` at each of the four levels: the resolution rate of the workload run, whose hub offers one resolution every four cycles and keeps one in hand, with the round trip held at 82 cycles, 4.066 cycles (base) and 4.150 (range) at 1.0 GHz and 4.045 and 4.150 at 952 ps against one every 4 cycles. The overflow aims of release 1.2's plan are missed at three levels: 262, 1,055 and 222 tracks at the first global route, the 1.0 GHz range's the largest of any release, while the grade range's 176 tracks meet its aim of 256; every layout routes with no violation.
 - Release 1.4 is made (see the release table). The overflow aims of its plan are missed after three floorplans of the grade and listed with the best figures: 213 tracks in the base (aim 160) and 600 in the range (aim 256) at the first global route, most of them in the residency channels ([runs/fast_trial.rst](runs/fast_trial.rst)). Every target of the specification is met on both grade levels.
 - Release 1.3 is made (see the release table). Two deviations are listed with their reasons: sign-off's frozen comparison of M1 excepts the rewired nets, whose V1 pads the own base-layer check holds instead, and the metal revisions' abstracts match release 1.2's in content but list the pins in another order.
 - Release 1.2 missed two targets of its plan after the layouts tried, and the release went on with them listed: the base's global-route overflow (218 tracks at the first global route against release 1.0's 160) and the range's (317 against release 1.1's 256). No metal-only change can move a cell, so release 1.3 keeps them. [runs/release_1_2.rst](runs/release_1_2.rst) gives the layouts tried and the causes. Every target of the specification is met.
 
-CI passed 22 of 22 in 664 s on a fresh clone of `b486f5a`.
+CI passed 22 of 22 in 821 s on a fresh clone of `7b202ab`, beside run `record_1_5_1`.
 
-The pending list (`signoff/pending`) holds the six rows of release 1.5 named above: the resolution-rate goal of each of the four levels, the grade range's synthesized cells, and the grade range's own clock-arrival check.
+The pending list (`signoff/pending`) holds the four rows named above: the resolution-rate goal of each of the four levels.
 
 ## Known weaknesses
 
 - Release 1.5: the workload run, whose hub offers one resolution every four cycles and keeps at most one in hand, misses one every four cycles with the round trip held at 82 cycles in every level (4.045 to 4.150 cycles), and gets it only up to 78 cycles in the base and 70 in the range (run `round_trip_sweep`). The specification's 82 cycles at depth 24 hold while a resolution is waiting whenever the block can take one; no run of the project's own has such a hub. With the round trip held, the workload run leaves the limit to sign-off's goal instead of failing itself, so that a miss there does not stop the gate-level, coverage and mutant checks.
 - Release 1.5's APB side: an access whose deciding `pclk` edge falls within a register's setup window of the fall of `rst_n` may end either way, as the specification states; that race cannot be simulated and rests on the logic's construction. An access that arrives while only the `pclk` side's own view of the core reset is asserted waits one to three `pclk` cycles and then ends with `pslverr` or is executed. The core's holding register is no longer reset, so it is unknown from power-up until the first access (the four-state reset check passes, since `prdata` is loaded only with an acknowledge). `prdata` is not defined with `pslverr`, but two checks of the locked bench (in `apb_bookkeeping` and `core_reset`) still expect zero there; no run trips on them, and an aborted checked read would fail falsely.
-- Release 1.5's grade range: its mean clock arrival at the port registers misses the 5 ps bound at TT and FF (-8.1 and -9.7 ps), and its synthesized cells exceed the project's own bound by 84 (36,484), both listed as open. The global-route overflow of the 1.0 GHz range is 1,055 tracks at the first global route, against 317 in release 1.2, with no violation after detailed routing; no layout aimed at it was tried.
-- Release 1.5's record: the sign-off runs of run `record_1_5` were made on the layouts that a clean `make signoff` of `5ab72d6` built, but at commit `647dd21`, after that `make signoff`'s sign-off runs failed the power and IR checks on a power workload that named a run no longer in the design files; no separate release run was made. The range's bench list took 43 s in sign-off's bench (72 s in the project's own runner on this machine), over the 40 s that its design file gives; the bench check passed. CI runs no coverage or mutants on the grade's levels, whose RTL is the 1.0 GHz levels'.
+- Release 1.5.1's grade range: its mean arrival at the port registers is held to its base's by one delay cell, chosen from three tried on one layout each, and lies 2.5 ps inside the 5 ps bound at FF; a new layout of the range can move it. The delay cell (`HB1xp67`) is one of the kit's cells that the kit's flow bars from its repair; it is placed by name beside the root, and sign-off's DRC, electrical and clock checks pass with it. The grade range alone is synthesized at high effort, so its cells come from another search than its base's. The global-route overflow of the 1.0 GHz range is 1,055 tracks at the first global route, against 317 in release 1.2, with no violation after detailed routing; no layout aimed at it was tried.
+- Release 1.5.1's record: no separate release run was made after run `record_1_5_1`. In that run the range's bench list took 73 s (1.0 GHz) and 64 s (the grade) in sign-off's bench, over the 40 s that its design file gives, beside CI on the same machine; the bench check passed, with a note that gate-level simulation and mutants run slowly. CI runs no coverage or mutants on the grade's levels, whose RTL is the 1.0 GHz levels'.
 - Where the pins cannot show exact timing, the bench accepts any consistent outcome: a resolution that lands just after a miss of its page is checked against a cycle bound, a resident answer is allowed while a map of the page is in flight, `MERGES` and `PARKED` are checked as a sum, and the way choice only in the merge run. In the range runs, a miss deciding exactly while its page's steps run cannot be confirmed at the pins, so every edge around the steps is swept instead, and `RELEASES` is held to bounds in the scoreboard and checked exactly only in the directed cases.
 - Mutants that change nothing the pins show: in the base five of the sign-off draw (two macro read enables, a counter's clock-gate enable, the reset of one install-order entry, the reset value of the request synchronizer), and in the range also the lost reset of one slot's size bit. The bench's assertions inside the design catch three of the base's five on the RTL. Since release 1.2 the waiter bank's clock gate closes on a quiet block, so its chip enable stuck at 1 no longer shows to the quiet-macro rule. The sign-off command refuses a bench that binds inside the design, so its own bench, gate-level and mutant runs judge the pins only. [tb/README.rst](tb/README.rst) gives the reason for each.
 - The waiter banks' gate enable is proved a superset of their chip enable (`make prove-waiter-enable`), but with the bank wrapper's clock gate and macro left out, so the wrapper's wiring and the enable's setup at the gate rest on the equivalence checks and sign-off's timing. In the workload run the waiter and fault queue macros are almost never accessed, so their gates are barely exercised there.
