@@ -130,7 +130,7 @@ Each release is named by its commit:
 | 1.3 | `5ff4c92` | metal revision 1 of release 1.2 in both revisions: `CONTROL.resident_off` and `REVISION` bits 23:16 as patches on release 1.2's sources, made on 10 and 8 spares of group `g11` by a metal-only stage on release 1.2's final databases (masks V1 to V6 and M2 to M7 alone), with its own sign-off levels `pfu-metal1` and `pfu-range-metal1`, the own checks holding the spares to the change's lists, and the waiter enable proof; SIGNOFF PASS for `pfu` (29 passed), `pfu-range`, `pfu-metal1` and `pfu-range-metal1` (30 passed each) with the release bars, every own check and view check passing, in one clean `make signoff` of 83 minutes; release 1.2's layouts rebuilt byte-identical | `release_1_3` ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 | 1.4 | `a083040` | a 1.05 GHz grade of release 1.3's logic in both revisions, at the levels `pfu-fast` and `pfu-range-fast`: release 1.3's patched RTL with no change of its own, constraints at 952 ps, the residency-to-table gap widened to 8 um out of the table rows' pin channels, spares placed anew, the range as an ECO on the grade's base with its clock root sized to hold its arrival to the base's, the grade's own checks and views, and the reset check on every level's RTL; SIGNOFF PASS for all six levels with the release bars (`pfu` 29 passed, the others 30), every own check and view check passing, in one clean `make signoff` of 134 minutes; the 1.0 GHz layouts rebuilt byte-identical; the overflow aims of its plan missed | `release_1_4` ([runs/release_1_4.rst](runs/release_1_4.rst)) |
 | 1.5 | `b486f5a` | the repair of release 1.3's logic in both revisions and at both clocks (`eco/repair.patch`), with five bench runs that fail without it, laid out anew at the levels `pfu-repair`, `pfu-range-repair` (1.0 GHz, release 1.2's floorplan) and `pfu-fast-repair`, `pfu-range-fast-repair` (952 ps, release 1.4's), each in release 1.2's outline and with its pins, and the workload's round trip held at 82 cycles; **not signed off**: SIGNOFF OPEN for the first three and FAIL for the fourth in run `record_1_5`, with the resolution rate at 82 cycles, the grade range's synthesized cells and its clock arrival at TT and FF open in the pending list; every other own check, failing case and view check passing. The layouts come from a clean `make signoff` of `5ab72d6`, and the commits after `647dd21` change documents and records alone | `record_1_5` ([runs/release_1_5.rst](runs/release_1_5.rst)); no separate release run |
-| 1.5.1 | RELEASE_COMMIT | release 1.5 with the grade's range laid out again, synthesized at high effort and with a delay cell ahead of its clock tree's root; **not signed off with the release bars**: SIGNOFF OPEN for all four levels in run `record_1_5_1`, with only the resolution rate at 82 cycles open in the pending list; every own check, the grade range's failing cases and the view checks passing. The layouts and sign-off runs come from one clean `make signoff` of `7b202ab`, and the commits after it change documents, records and log excerpts alone | `record_1_5_1` ([runs/release_1_5_1.rst](runs/release_1_5_1.rst)); no separate release run |
+| 1.5.1 | `63a6a53` | release 1.5 with the grade's range laid out again, synthesized at high effort and with a delay cell ahead of its clock tree's root; **not signed off with the release bars**: SIGNOFF OPEN for all four levels in run `record_1_5_1`, with only the resolution rate at 82 cycles open in the pending list; every own check, the grade range's failing cases and the view checks passing. The layouts and sign-off runs come from one clean `make signoff` of `7b202ab`, and the commits after it change documents, records and log excerpts alone | `record_1_5_1` ([runs/release_1_5_1.rst](runs/release_1_5_1.rst)); no separate release run |
 
 - The hand-off views of both revisions by `make views` (GDS, routed and placed netlists, LEF, SPEF, and Liberty and stand-alone SDC of both modes at SS, TT and FF), checked on every port, on port slacks against the sign-off constraints, and on identical abstracts. [doc/integration.rst](doc/integration.rst) tells how one revision is swapped for the other.
 
